@@ -228,9 +228,9 @@ class Script:
             chosen.append(m.page_for(ctx, page_bank, set_index, high, spread))
         return chosen
 
-    def fresh_sets(self, bank, count):
-        """count sets of a bank that hold no translation, so their next four fills are kept."""
-        free = [index for index in range(256) if self.model.held_nothing(bank, index)]
+    def fresh_sets(self, bank, count, lowest=0):
+        """count sets of a bank from lowest up that hold no translation, so their next four fills are kept."""
+        free = [index for index in range(lowest, 256) if self.model.held_nothing(bank, index)]
         return self.random.sample(free, count)
 
     def warm(self, ctx, pages, stream=0):
@@ -645,9 +645,10 @@ def invalidations(script):
         base = s.random.randrange(1 << 36) >> size << size
         pages = []
         for bank in range(8):
-            for set_index in s.random.sample(range(128, 256), 6):
-                upper = base >> 11 | s.random.randrange(1 << 25) & ((1 << size - 11) - 1)
-                pages.append(m.page_for(ctx, bank, set_index, upper >> 11, upper & 0x7FF))
+            for set_index in s.fresh_sets(bank, 2, lowest=128):
+                for _ in range(4):
+                    upper = base >> 11 | s.random.randrange(1 << 25) & ((1 << size - 11) - 1)
+                    pages.append(m.page_for(ctx, bank, set_index, upper >> 11, upper & 0x7FF))
         for vpn in pages:
             s.map(ctx, vpn)
         s.warm(ctx, pages)
@@ -1015,6 +1016,25 @@ def faults(script):
 
 def backpressure(script):
     s = script
+    s.latency(2, 6, 100)
+
+    # the first fetches of each bank come from all four streams in one cycle, before any bank has served one
+    s.note("four streams fetch responses back from every bank at once")
+    done = [s.pages(2, 4, bank=bank) for bank in range(8)]
+    for bank_pages in done:
+        for stream, vpn in enumerate(bank_pages):
+            s.map(2, vpn)
+            s.request(stream, 2, vpn)
+        s.sync()
+    for bank_pages in done:
+        s.response_ready(READY_LOW)
+        for stream in range(4):
+            for index in range(8):
+                s.request(stream, 2, bank_pages[(index + stream) % 4])
+        s.wait_issued()
+        s.wait(40)
+        s.response_ready(READY_HIGH)
+        s.sync()
     s.latency(1, 30, 70)
 
     s.note("random response back-pressure with hits and misses")

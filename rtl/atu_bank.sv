@@ -1,5 +1,5 @@
 module atu_bank #(
-  parameter int MISS_DEPTH = 32
+  parameter int MISS_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -126,7 +126,7 @@ module atu_ingress (
   always_comb begin
     kept_three = (kept[0] & kept[1] & (kept[2] | kept[3])) | (kept[2] & kept[3] & (kept[0] | kept[1]));
     window_ok = !kept_three || (kept != 4'b1111 && !accept);
-    outstanding_ok = outstanding < 7'd63 || (outstanding == 7'd63 && !accept);
+    outstanding_ok = outstanding < 7'd47 || (outstanding == 7'd47 && !accept);
     for (int b = 0; b < 8; b++) begin
       arrival_here = accept && arrival_bank == 3'(b);
       bank_ok[b] = bank_count[b] < 6'd30
@@ -181,6 +181,6 @@ module atu_ingress (
   // invariants
   assert property (@(posedge clk) rst || !accept || capture != 4'b0000);
   assert property (@(posedge clk) rst || (entry_grant & ~entry_request) == 4'b0000);
-  assert property (@(posedge clk) rst || outstanding <= 7'd64);
+  assert property (@(posedge clk) rst || outstanding <= 7'd48);
 
 endmodule

@@ -328,7 +328,7 @@ module atu_merge_source (
   assign drain_clear = drain_remaining == 7'd0;
 
   // invariants
-  assert property (@(posedge clk) rst || committed - answered <= 7'd64);
+  assert property (@(posedge clk) rst || committed - answered <= 7'd48);
   assert property (@(posedge clk) rst || (arrive & (buffer_valid | buffer_pulling)) == 4'd0);
   assert property (@(posedge clk) rst || !pulled_write || (buffer_pulling[pulled_index] && !buffer_valid[pulled_index]));
   assert property (@(posedge clk) rst || (notice & notice_set) == 64'd0);

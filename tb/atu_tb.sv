@@ -10,6 +10,8 @@ module atu_tb;
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_PATTERN = 1;
   localparam int TRAFFIC_RANDOM = 2;
+  localparam int CLEARING_LOW_CYCLES = 243;
+  localparam int CLEARING_HIGH_CYCLES = 297;
 
   // design ports
   logic core_clk;
@@ -193,6 +195,11 @@ module atu_tb;
 
   // reset tracking
   logic reset_cleared;
+  logic quiet_after_reset;
+  logic [STREAMS-1:0] ready_before;
+  logic config_ready_before;
+  logic clearing_after_reset;
+  longint release_cycle;
   int core_reset_edges;
   logic core_checks_on;
 
@@ -382,6 +389,33 @@ module atu_tb;
   endfunction
 
   // core domain, one process so that every edge is judged in one order
+
+  // The caches are cleared for about 270 cycles after a core reset, taken as 10% either way, and no ready
+  // may rise before that ends.
+  function automatic void check_clearing_readies();
+    longint waited;
+    waited = cycle - release_cycle;
+    if (clearing_after_reset && (req_ready != 0 || cfg_in_ready)) begin
+      clearing_after_reset = 1'b0;
+      if (waited < CLEARING_LOW_CYCLES || waited > CLEARING_HIGH_CYCLES) begin
+        report_error($sformatf("req_ready %b and cfg_in_ready %b rose %0d cycles after a core reset, expected %0d to %0d", req_ready,
+                               cfg_in_ready, waited, CLEARING_LOW_CYCLES, CLEARING_HIGH_CYCLES));
+      end
+    end
+  endfunction
+
+  // with nothing offered yet, no limit or capacity can take a ready away once it has risen
+  function automatic void check_quiet_readies();
+    if (quiet_after_reset && ((ready_before & ~req_ready) != 0 || (config_ready_before && !cfg_in_ready))) begin
+      report_error($sformatf("req_ready %b or cfg_in_ready %b fell after a core reset with nothing offered", req_ready,
+                             cfg_in_ready));
+    end
+    if ((req_valid & req_ready) != 0 || (cfg_in_valid && cfg_in_ready)) begin
+      quiet_after_reset = 1'b0;
+    end
+    ready_before = req_ready;
+    config_ready_before = cfg_in_ready;
+  endfunction
 
   function automatic void clear_core_side();
     for (int s = 0; s < STREAMS; s++) begin
@@ -664,9 +698,16 @@ module atu_tb;
       if (reset_cleared) begin
         first_ready_due = '1;
         config_first_due = 1'b1;
+        quiet_after_reset = 1'b1;
+        ready_before = '0;
+        config_ready_before = 1'b0;
+        clearing_after_reset = 1'b1;
+        release_cycle = cycle;
       end
       reset_cleared = 1'b0;
       if (core_checks_on) begin
+        check_clearing_readies();
+        check_quiet_readies();
         accept_requests();
         check_responses();
         serve_reads();
@@ -1374,6 +1415,11 @@ module atu_tb;
     pool_warm = 0;
     expected_base = '0;
     reset_cleared = 1'b0;
+    quiet_after_reset = 1'b0;
+    ready_before = '0;
+    config_ready_before = 1'b0;
+    clearing_after_reset = 1'b0;
+    release_cycle = 0;
     core_reset_edges = 0;
     core_checks_on = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin

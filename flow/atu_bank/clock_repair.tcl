@@ -81,6 +81,10 @@ repair_timing_helper -setup
 source [file join [file dirname [info script]] gate_skew.tcl]
 detailed_placement
 estimate_parasitics -placement
+
+# The delayed gates move the registers' mean arrival, and the register that the port budgets
+# refer to may be one of theirs, so the constraints are read again.
+read_sdc $::env(BANK_SDC_FILE)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

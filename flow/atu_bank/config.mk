@@ -39,7 +39,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
-export PLACE_DENSITY = 0.62
+# At 0.62 the miss queue packed to 70 to 82% in 10 um bins, with over 20 pins per um2, and
+# detailed routing stalled there while a third of the core stood empty.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 2
 export TNS_END_PERCENT = 100
