@@ -15,7 +15,7 @@ synthesis and come in only through timing repair, which swaps a cell to SLVT whe
 because it has no scan twin, so every flop maps to DFFHQN. The adder map is left empty and ABC maps the whole
 netlist with the speed script (``-noabc`` keeps Yosys's own ABC pass out).
 
-Synthesis is flat with FSM extraction off. The round-robin pointers of the 32-entry pickers in the miss queue look
+Synthesis is flat with FSM extraction off. The round-robin pointers of the 24-entry pickers in the miss queue look
 like state machines to Yosys, and extracting them runs without end. Only the flat script passes the synthesis
 arguments, and so ``-nofsm``, to every Yosys step. Clock gates are the kit's ICG cell inside ``atu_clock_gate``, and
 none is inferred.
@@ -35,34 +35,35 @@ width is set from the scan-inserted netlist, so that standard cells, taps and ma
 start of placement. The core is inset 1.08 um (four rows) from the die on every side, and the width is rounded up to
 the 0.432 um step that is common to the placement sites and the M5 tracks.
 
-.. list-table:: Outline from the scan-inserted netlist (MISS_DEPTH 32)
+.. list-table:: Outline from the scan-inserted netlist (MISS_DEPTH 24)
    :header-rows: 1
 
    * - item
      - area (um\ :sup:`2`)
-   * - 27,193 standard cells after the scan swap, of which 7,026 are SDFH and 85 ICG
-     - 4,902
+   * - 22,870 standard cells after the scan swap, of which 5,679 are SDFH and 69 ICG
+     - 4,020
    * - 4 x fakeram7_256x34 (8.93 x 42)
      - 1,500
    * - 2 x fakeram_256x64 (16.72 x 42)
      - 1,404
    * - 1 x fakeram7_128x64 (16.72 x 21.6)
      - 361
-   * - taps, about 3,600 of 0.029 um\ :sup:`2`
-     - 105
+   * - taps, about 3,580 of 0.029 um\ :sup:`2`
+     - 104
    * - total
-     - 8,272
+     - 7,390
    * - core at 50%
-     - 16,545
+     - 14,780
    * - core width for a core height of 138.24 um
-     - 119.7 um
+     - 106.9 um
    * - die, rounded
-     - 122.256 x 140.4 um
+     - 109.296 x 140.4 um
 
-The planned 96 um came from a budget of 3,454 um\ :sup:`2` for standard cells and taps. The netlist holds 7,026 flops
-where the budget assumed about 3,100, and its standard cells take 4,902 um\ :sup:`2`, so the bank comes out 26 um
-wider than planned. The outline follows the netlist, and the figures above change with it. The narrowed revision
-(BANK_NARROW_UM = 4.5) takes ten 0.432 um steps, 4.32 um, off the width and starts near 51.7% against the limit of
+The planned 96 um came from a budget of 3,454 um\ :sup:`2` for standard cells and taps. The netlist holds 5,679 flops
+where the budget assumed about 3,100, and its standard cells take 4,020 um\ :sup:`2`, so the bank comes out 13 um
+wider than planned. The outline follows the netlist, and the figures above change with it. At the planned
+MISS_DEPTH of 32 the same netlist held 27,193 cells and gave a die of 122.256 x 140.4 um. The narrowed revision
+(BANK_NARROW_UM = 4.5) takes ten 0.432 um steps, 4.32 um, off the width and starts near 52% against the limit of
 56%.
 
 Macros

@@ -15,11 +15,23 @@ TOP_FLOORPLAN_INPUTS := flow/atu_top/outline.tcl flow/atu_top/pins.tcl flow/atu_
 
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-early
 
-# Bank views come from the placed bank, or only a LEF from its floorplan until that exists.
+# Bank views come from the routed bank once its own views exist, else from the placed bank, or only
+# a LEF from its floorplan until that exists.
 # Each timing view is written in a session of its own corner.
 top-views:
 	@mkdir -p $(TOP_VIEWS)
-	@source=$(BUILD)/atu_bank/3_place.odb ; \
+	@if [ -f $(BUILD)/atu_bank/views.key ] ; then \
+	  key=$$(cat $(BUILD)/atu_bank/views.key) ; \
+	  if [ -f $(TOP_VIEWS)/views.key ] && [ "$$(cat $(TOP_VIEWS)/views.key)" = "$$key" ] ; then \
+	    echo "atu_top views: routed bank views unchanged ($$key)" ; \
+	  else \
+	    rm -f $(TOP_VIEWS)/views.key $(TOP_VIEWS)/atu_bank* ; \
+	    cp $(BANK_VIEWS)/atu_bank.lef $(BANK_VIEWS)/atu_bank_*.lib $(TOP_VIEWS)/ && \
+	    echo $$key > $(TOP_VIEWS)/views.key && echo "atu_top views: the routed bank's views" ; \
+	  fi ; \
+	  exit 0 ; \
+	fi ; \
+	source=$(BUILD)/atu_bank/3_place.odb ; \
 	[ -f $$source ] || source=$(BUILD)/atu_bank/2_floorplan.odb ; \
 	if [ ! -f $$source ] ; then echo "top-views: no bank database under $(BUILD)/atu_bank" ; exit 1 ; fi ; \
 	key=$$($(call stage_key,$(TOP_VIEW_INPUTS) $$source,,atu_top,views,views)) ; \
@@ -46,7 +58,19 @@ top-floorplan: top-synth
 	$(call run_stage,atu_top,floorplan,$(TOP_FLOORPLAN_INPUTS),synth,$(TOP_ARGS) do-floorplan,2_floorplan.odb,,floorplan)
 
 top-place: top-floorplan
-	$(call run_stage,atu_top,place,flow/repair_place.tcl flow/atu_top/repair.tcl,floorplan,$(TOP_ARGS) do-place,3_place.odb,,placement)
+	$(call run_stage,atu_top,place,flow/repair_place.tcl flow/atu_top/repair.tcl flow/atu_top/scan_stitch.tcl,floorplan,$(TOP_ARGS) do-place,3_place.odb,,placement)
+
+.PHONY: top-cts top-route top-final
+
+top-cts: top-place
+	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
+
+top-route: top-cts
+	$(call run_stage,atu_top,grt,/dev/null,cts,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
+	$(call run_stage,atu_top,route,/dev/null,grt,$(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,route)
+
+top-final: top-route
+	$(call run_stage,atu_top,final,/dev/null,route,$(TOP_ARGS) do-finish do-gds,6_final.gds,,final)
 
 top-timing: top-place
 	VIEWS=$(TOP_VIEWS) RESULTS_DIR=$(BUILD)/atu_top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -68,3 +68,15 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/atu_top/repair.tcl
 export PLACE_REPAIR_ITERATIONS = 1000
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/atu_top/scan_stitch.tcl
+
+# cts
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock_repair.tcl
+export TOP_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# route
+export ADDITIONAL_GDS = $(FLOW_ROOT)/build/atu_bank/6_final.gds
