@@ -25,11 +25,13 @@ routed layout have not run yet, and their rows say so.
      - Dispatch offered only the head of each stream. With pages hashed independently the heads often fall on the
        same bank, and the blocked heads hold the block to about 3.3 translations per cycle against four.
      - serious
-     - Sequence number, order entry and slot are taken at acceptance, and dispatch grants any of a stream's four
-       oldest headers whose bank is free, oldest first for each bank.
+     - Sequence number and order entry are taken at acceptance. Each stream offers one of its four oldest headers a
+       cycle, the oldest whose bank has a credit and was not offered by two streams in the last cycle, and lets a
+       younger header go ahead only as far as the merge's reorder window allows. Each bank takes one offer, from the
+       stream it served longest ago.
      - ``test=workload`` (evenly spread), ``test=hashed`` (independent hashing), both printing translations per
        1000 cycles
-     - passes
+     - passes: 4000 evenly spread, 3387 hashed
    * - DR2
      - One cycle of rsp_ready low left a source pulling every later response from the pending SRAM, at a
        five-cycle round trip each, and it never came back to full rate.
@@ -132,8 +134,9 @@ routed layout have not run yet, and their rows say so.
        source's head. Each such push was stored and pulled, and every pull stopped the source, far below four per
        cycle.
      - serious
-     - Each source has a 4-entry reorder buffer at the merge over the head and the next three. A push it cannot
-       capture becomes a notice and its slot is pulled later. Only pulls stop acceptance.
+     - Each source has a 4-entry reorder buffer at the merge over the head and the next three, which captures one
+       push a cycle, the head's first. Every other push becomes a notice and its slot is pulled later. Only pulls
+       stop acceptance. Dispatch lets a header overtake an older one only within that window.
      - ``test=workload``, ``test=hashed``, and the messages model
      - passes
    * - D3

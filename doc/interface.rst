@@ -360,11 +360,11 @@ Ordering and flow control
 Responses to one stream leave in the order in which that stream's requests were accepted. Responses of different
 streams are independent. Every accepted request gets exactly one response unless a core reset intervenes.
 
-A stream has at most 64 requests outstanding, from acceptance to the response transfer, and at most 32 of them
+A stream has at most 48 requests outstanding, from acceptance to the response transfer, and at most 32 of them
 in one bank. req_ready of a stream falls while a limit is reached, while the stream's responses are held up by
 rsp_ready, or while earlier responses of the stream are being fetched back from a bank's response store. It
 never falls for the state of another stream, except through the shared capacity of a bank (its input, its miss
-queue of 32 entries, and its response store). Requests are never dropped.
+queue of 24 entries, and its response store). Requests are never dropped.
 
 Performance
 ~~~~~~~~~~~

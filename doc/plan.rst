@@ -27,16 +27,17 @@ The top instantiates the banks as ``u_bank_0`` to ``u_bank_7``. Every other unit
    * - ingress
      - atu_ingress
      - 4
-     - port register, skid buffer, page hash, sequence number and slot at acceptance, window of the four oldest
-       headers
+     - window of the four oldest headers, written straight from the pins, sequence number at acceptance, page
+       hash, offer register
    * - dispatch
      - atu_dispatch
      - 1
-     - crossbar from four streams to eight banks, oldest first for each bank, input credits per bank
+     - one of the four stream offers for each bank, slot counters, input credits per bank
    * - merge
      - atu_merge
      - 1
-     - order queues and reorder buffers per source, pulls, response port registers, drain count for invalidations
+     - order queues and reorder buffers per source, one capture a cycle for each source, pulls, response port
+       registers, drain count for invalidations
    * - walker
      - atu_walker
      - 1
@@ -175,11 +176,11 @@ request transfer, one fewer than the nine that the specification allows.
      - register at its end
    * - 1
      - spine
-     - header at the pins, page hash
-     - port register
+     - header at the pins, sequence number
+     - window entry and offer register
    * - 2
      - spine
-     - dispatch arbitration, sequence number, slot
+     - page hash, dispatch arbitration, slot
      - bank input register
    * - 3
      - bank
@@ -212,25 +213,47 @@ flop outputs. Every path across the bank boundary is therefore a register-to-reg
 Dispatch and ordering
 ---------------------
 
-A header accepted at a port takes, in arrival order, its stream's next sequence number, an entry in that stream's
-order queue and a response slot in its bank. The order queue holds 2 x MISS_DEPTH entries, and each bank has 32
-slots per source in its pending SRAM. Dispatch may grant any of a stream's four oldest headers whose bank has an
-input credit, oldest first for each bank. A grant of heads only would sustain about 3.3 translations per cycle when
-pages hash independently, because a head that waits for a busy bank blocks its stream. Each bank has an input buffer
-of four entries and returns a credit for each entry freed, and dispatch starts with four credits per bank.
+A header accepted at a port takes, in arrival order, its stream's next sequence number and an entry in that
+stream's order queue. Sequence numbers count from 0 to 2 x MISS_DEPTH - 1 and wrap, so the order queue holds
+2 x MISS_DEPTH entries (48) and a stream has at most that many requests outstanding. Each bank has 32 response slots
+per source in its pending SRAM.
+
+Each stream keeps its four oldest undispatched headers in a window. The entries are written straight from the pins,
+with no logic in front but the clock enable. Every cycle the stream loads one of them into its offer register
+(header, sequence number and window entry), and dispatch starts from the four offer registers. The page hash is
+formed from the offer's header in cycle 2. Each bank takes at most one of the four offers that hash to it, from
+the stream that it has served longest ago, through a four-input select, while it has an input credit. A header
+that arrives while the window holds nothing else goes straight into the offer register, so a hit loses no cycle in
+the window. The bank's slot counter for that source gives the slot. A stream's headers of one bank are dispatched in
+arrival order, so slots are taken in order for each source and bank and freed in the same order, and the merge
+counts them itself.
+
+The offer is chosen among the entries that have no older entry of the same bank in the window, oldest first. An
+entry whose bank has no credit is passed over, so a header for a full bank does not hold up the headers of other
+banks behind it. A bank that two streams offer to in one cycle is avoided in the next by the other streams, because
+the refused one offers it again. A younger header may go ahead of the oldest only by fewer than four sequence
+numbers, less the responses that the merge already holds in its reorder buffer, so that its response lands inside
+the reorder window. The next offer is prepared from registers for both outcomes of the current one, granted or
+refused, and the grant only selects between the two. A stream dispatches at most one header a cycle, so every loss
+of arbitration costs throughput when pages hash independently. Each bank has an input buffer of four entries and
+returns a credit for each entry freed, and dispatch starts with four credits per bank.
 
 A bank completes requests in any order. Every completion writes its 64-bit response into its slot in the pending
 SRAM and is also pushed to the merge. For each source the merge keeps a reorder buffer of four entries, indexed by
-sequence number, that covers the head and the three requests after it. A push inside that window is captured and
-delivered from the buffer when it becomes the head. A push that cannot be captured, because it lies beyond the
-window or the buffer's write port is taken, counts only as a notice, and its slot is pulled from the bank's pending
-SRAM later. Pulls are issued back to back into the reorder buffer, at most four outstanding per bank. A source with
-pulls outstanding takes no new header until they have returned, so it always comes back to delivery from pushes.
-Captured pushes never stop acceptance.
+sequence number, that covers the head and the three requests after it, and captures one push a cycle: the head's
+push if one came, otherwise the push of the lowest bank inside the window. The head's push is delivered at once when
+the response register is free. Every other push of that source in the same cycle, and every push beyond the window,
+counts only as a notice, and its slot is pulled from the bank's pending SRAM later. The order queue keeps only what
+cannot be derived: the bank of each request and whether its response has been noticed. A slot to pull follows from
+the number of responses of that bank already delivered and the older requests of the same bank in the window. Pulls
+are issued back to back into the reorder buffer, at most four outstanding per bank. A source with pulls outstanding
+takes no new header until they have returned, so it always comes back to delivery from pushes. Captured pushes never
+stop acceptance.
 
 The pending SRAM has one port for completions, pulls and walk completions. To avoid starving any client, one that
 has waited two cycles for the port holds the bank's input for one cycle. A stream's acceptance also stops when its
-order queue, its slots in the bank of the next header or that bank's credits are used up.
+window is full, when its order queue is full, or when the slots of any bank for that source are nearly used up,
+because the bank of the next header is not known until the cycle after its transfer.
 
 Misses
 ------
@@ -367,11 +390,10 @@ Size
 The miss queue and the order queues move the size most. MISS_DEPTH is chosen within 24 to 48 (192 to 384 misses in
 flight) as the value whose first synthesis comes nearest 208,000 cells in all.
 
-MISS_DEPTH: set after the first synthesis, see the run records.
-
-Note that the interface specification's limits (64 requests outstanding per stream and a miss queue of 32 entries)
-and the 6-bit sequence number at the bank ports hold for MISS_DEPTH 32. Another value changes them, and the
-interface specification with them.
+MISS_DEPTH is 24, set after the first synthesis (run record First synthesis and the miss-queue depth). The interface specification's
+limits follow from it: a miss queue of 24 entries in each bank and at most 48 requests outstanding per stream. The
+sequence numbers run from 0 to 47 and still take six bits at the bank ports. Another depth changes these figures,
+and the interface specification with them.
 
 Floorplan
 ---------
@@ -712,7 +734,8 @@ without drivers. The figures after placement are to be measured.
      - 39 ps on M5
 
 Every port of the west and east edges is registered in the spine at its channel, with no logic between the port
-register and the pin other than the page hash of cycle 1 and the port buffers.
+register and the pin other than the port buffers. The request header meets only a clock gate's enable on its way to
+the window entries and a two-input select on its way to the offer register. The page hash is formed after them.
 
 Egress bus stages
 ~~~~~~~~~~~~~~~~~

@@ -6,53 +6,57 @@ module atu_ingress (
   input  logic         req_valid,
   output logic         req_ready,
   input  logic [95:0]  req_hdr,
-  output logic [3:0]   entry_request,
-  output logic [7:0]   bank_request,
-  output logic [31:0]  entry_bank,
-  output logic [23:0]  entry_seq,
-  output logic [19:0]  entry_slot,
-  output logic [383:0] entry_hdr,
-  input  logic [3:0]   entry_grant,
+  output logic         offer_valid,
+  output logic [2:0]   offer_bank,
+  output logic [5:0]   offer_seq,
+  output logic [95:0]  offer_hdr,
+  input  logic         offer_taken,
+  input  logic [7:0]   bank_open,
+  input  logic [7:0]   bank_crowded,
   output logic         commit_valid,
   output logic [2:0]   commit_bank,
   input  logic         release_valid,
   input  logic [2:0]   release_bank,
-  input  logic         pull_stop
+  input  logic         pull_stop,
+  input  logic [2:0]   backlog
 );
 
   logic [3:0]  entry_valid;
   logic [3:0]  entry_new;
   logic [3:0]  entry_clk;
   logic [95:0] header [4];
-  logic [2:0]  bank [4];
-  logic [7:0]  bank_select [4];
   logic [5:0]  seq [4];
-  logic [4:0]  stored_slot [4];
-  logic [3:0]  blocker [4];
-  logic [2:0]  arrival_bank;
-  logic [3:0]  same_bank;
+  logic [2:0]  bank [4];
+  logic [3:0]  older [4];
+  logic [5:0]  ticket [4];
+  logic [5:0]  next_ticket;
+  logic [3:0]  offered;
+  logic [1:0]  granted_entry;
+  logic [1:0]  refused_entry;
+  logic        granted_bypass;
+  logic        refused_bypass;
+  logic [1:0]  offer_entry;
   logic [3:0]  capture;
   logic        accept;
   logic [3:0]  arrived;
-  logic [3:0]  valid_next;
+  logic [3:0]  taken;
   logic [3:0]  kept;
-  logic [3:0]  blocker_next [4];
-  logic [3:0]  request_next;
-  logic [7:0]  select_next [4];
-  logic [7:0]  bank_request_next;
+  logic        bypass;
   logic [5:0]  next_seq;
-  logic [4:0]  next_slot [8];
   logic [5:0]  bank_count [8];
   logic [7:0]  bank_commit;
   logic [7:0]  bank_release;
   logic [6:0]  outstanding;
   logic        kept_three;
-  logic        arrival_here;
   logic        window_ok;
   logic        outstanding_ok;
   logic [7:0]  bank_ok;
 
-  // the lowest free entry is the port register of the next transfer
+  function automatic logic [2:0] page_bank(input logic [95:0] hdr);
+    return hdr[14:12] ^ hdr[25:23] ^ hdr[50:48];
+  endfunction
+
+  // the lowest free entry takes the next transfer straight from the pins
   assign capture[0] = ~entry_valid[0];
   assign capture[1] = entry_valid[0] & ~entry_valid[1];
   assign capture[2] = &entry_valid[1:0] & ~entry_valid[2];
@@ -65,7 +69,7 @@ module atu_ingress (
 
     atu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (arrived[i]),
+      .enable      (capture[i] & req_valid),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -75,29 +79,78 @@ module atu_ingress (
     end
 
     assign header[i] = stored_header;
+    assign bank[i] = page_bank(stored_header);
   end
 
-  // page hash at the port, bank bits only; the bank forms the set itself
-  assign arrival_bank = req_hdr[14:12] ^ req_hdr[25:23] ^ req_hdr[50:48];
-
-  // an entry asks for its bank once no older entry of the same bank waits. The older ones are noted as
-  // it arrives, and the request is registered from the next state, so dispatch starts from flops.
-  always_comb begin
-    kept = entry_valid & ~entry_grant;
-    valid_next = kept | arrived;
-    for (int j = 0; j < 4; j++) begin
-      same_bank[j] = entry_valid[j] && bank[j] == arrival_bank;
-    end
-    bank_request_next = '0;
+  // Offer for the next cycle. The oldest entry of each bank may go, and among those the oldest whose bank
+  // has a credit and is not crowded. Both outcomes of this cycle's offer are planned from registers, so the
+  // grant only selects between them: after a grant the offered entry is gone and a crowded bank will see a
+  // refused stream again, after a refusal the same bank is tried again unless it had no credit.
+  function automatic logic [3:0] plan(input logic [3:0] present, input logic [7:0] avoid);
+    logic [3:0] oldest;
+    logic [5:0] oldest_ticket;
+    logic [5:0] distance;
+    logic [3:0] eligible;
+    logic [3:0] preferred;
+    logic [3:0] clear;
+    logic [3:0] candidate;
+    oldest_ticket = '0;
     for (int i = 0; i < 4; i++) begin
-      blocker_next[i] = arrived[i] ? same_bank : blocker[i] & ~arrived;
-      request_next[i] = valid_next[i] && (blocker_next[i] & valid_next) == 4'd0;
-      select_next[i] = arrived[i] ? 8'd1 << arrival_bank : bank_select[i];
-      bank_request_next = bank_request_next | (select_next[i] & {8{request_next[i]}});
+      oldest[i] = present[i] && (present & older[i]) == 4'd0;
+      oldest_ticket = oldest_ticket | (ticket[i] & {6{oldest[i]}});
+    end
+    for (int i = 0; i < 4; i++) begin
+      distance = ticket[i] - oldest_ticket;
+      eligible[i] = present[i] && (oldest[i] || (distance[5:2] == 4'd0 && 3'(distance[1:0]) + backlog < 3'd4));
+      for (int j = 0; j < 4; j++) begin
+        if (present[j] && older[i][j] && bank[j] == bank[i]) begin
+          eligible[i] = 1'b0;
+        end
+      end
+      preferred[i] = eligible[i] && bank_open[bank[i]];
+      clear[i] = preferred[i] && !avoid[bank[i]];
+    end
+    candidate = clear != 4'd0 ? clear : preferred != 4'd0 ? preferred : eligible;
+    for (int i = 0; i < 4; i++) begin
+      plan[i] = candidate[i] && (candidate & older[i]) == 4'd0;
+    end
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [3:0] onehot);
+    return {onehot[2] | onehot[3], onehot[1] | onehot[3]};
+  endfunction
+
+  always_comb begin
+    offered = {3'd0, offer_valid} << offer_entry;
+    taken = offered & {4{offer_taken}};
+    kept = entry_valid & ~taken;
+    granted_entry = encode(plan(entry_valid & ~offered, bank_crowded));
+    refused_entry = encode(plan(entry_valid, bank_crowded & ~(8'd1 << offer_bank)));
+    granted_bypass = (entry_valid & ~offered) == 4'd0;
+    refused_bypass = entry_valid == 4'd0;
+    bypass = offer_taken ? granted_bypass : refused_bypass;
+  end
+
+  // a new header goes straight to the offer when nothing older waits, so a hit loses no cycle here
+  always_ff @(posedge clk) begin
+    if (bypass) begin
+      offer_hdr <= req_hdr;
+      offer_seq <= next_seq;
+      offer_entry <= encode(capture);
+    end else if (offer_taken) begin
+      offer_hdr <= header[granted_entry];
+      offer_seq <= seq[granted_entry];
+      offer_entry <= granted_entry;
+    end else begin
+      offer_hdr <= header[refused_entry];
+      offer_seq <= seq[refused_entry];
+      offer_entry <= refused_entry;
     end
   end
 
-  // sequence number and slot of the entry accepted at the last edge
+  assign offer_bank = page_bank(offer_hdr);
+
+  // sequence number and bank of the entry accepted at the last edge, in arrival order
   always_comb begin
     commit_valid = |entry_new;
     commit_bank = '0;
@@ -112,15 +165,6 @@ module atu_ingress (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      entry_bank[8*i +: 8] = bank_select[i];
-      entry_seq[6*i +: 6] = seq[i];
-      entry_slot[5*i +: 5] = entry_new[i] ? next_slot[bank[i]] : stored_slot[i];
-      entry_hdr[96*i +: 96] = header[i];
-    end
-  end
-
   // ready for the next cycle: the transfer of this cycle is counted, and the next one is assumed to
   // come and to go to any bank
   always_comb begin
@@ -128,59 +172,54 @@ module atu_ingress (
     window_ok = !kept_three || (kept != 4'b1111 && !accept);
     outstanding_ok = outstanding < 7'd47 || (outstanding == 7'd47 && !accept);
     for (int b = 0; b < 8; b++) begin
-      arrival_here = accept && arrival_bank == 3'(b);
       bank_ok[b] = bank_count[b] < 6'd30
-                   || (bank_count[b] == 6'd30 && !(bank_commit[b] && arrival_here))
-                   || (bank_count[b] == 6'd31 && !bank_commit[b] && !arrival_here);
+                   || (bank_count[b] == 6'd30 && !(bank_commit[b] && accept))
+                   || (bank_count[b] == 6'd31 && !bank_commit[b] && !accept);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_ready <= 1'b0;
-      entry_request <= '0;
-      bank_request <= '0;
+      offer_valid <= 1'b0;
       entry_valid <= '0;
       entry_new <= '0;
       next_seq <= '0;
+      next_ticket <= '0;
       outstanding <= '0;
       for (int b = 0; b < 8; b++) begin
-        next_slot[b] <= '0;
         bank_count[b] <= '0;
       end
     end else begin
       req_ready <= all_swept & ~pull_stop & window_ok & outstanding_ok & (&bank_ok);
-      entry_request <= request_next;
-      bank_request <= bank_request_next;
-      entry_valid <= valid_next;
+      offer_valid <= !bypass || accept;
+      entry_valid <= kept | arrived;
       entry_new <= arrived;
-      next_seq <= next_seq + 6'(accept);
+      next_ticket <= next_ticket + 6'(accept);
+      if (accept) begin
+        next_seq <= next_seq == 6'd47 ? 6'd0 : next_seq + 6'd1;
+      end
       outstanding <= outstanding + 7'(accept) - 7'(release_valid);
       for (int b = 0; b < 8; b++) begin
-        next_slot[b] <= next_slot[b] + 5'(bank_commit[b]);
         bank_count[b] <= bank_count[b] + 6'(bank_commit[b]) - 6'(bank_release[b]);
       end
     end
   end
 
-  // none of these needs a reset, because each is written as its entry fills
+  // age order: a new entry is younger than every entry that stays
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      blocker[i] <= blocker_next[i];
-      bank_select[i] <= select_next[i];
+      older[i] <= arrived[i] ? kept : older[i] & ~arrived;
       if (arrived[i]) begin
-        bank[i] <= arrival_bank;
         seq[i] <= next_seq;
-      end
-      if (entry_new[i]) begin
-        stored_slot[i] <= next_slot[bank[i]];
+        ticket[i] <= next_ticket;
       end
     end
   end
 
   // invariants
   assert property (@(posedge clk) rst || !accept || capture != 4'b0000);
-  assert property (@(posedge clk) rst || (entry_grant & ~entry_request) == 4'b0000);
+  assert property (@(posedge clk) rst || !offer_taken || (offer_valid && entry_valid[offer_entry]));
   assert property (@(posedge clk) rst || outstanding <= 7'd48);
 
 endmodule

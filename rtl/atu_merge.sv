@@ -8,6 +8,7 @@ module atu_merge (
   output logic [3:0]   release_valid,
   output logic [11:0]  release_bank,
   output logic [3:0]   pull_stop,
+  output logic [11:0]  backlog,
   input  logic [7:0]   cpl_valid,
   input  logic [15:0]  cpl_source,
   input  logic [47:0]  cpl_seq,
@@ -36,7 +37,7 @@ module atu_merge (
   logic [47:0]  held_seq;
   logic [511:0] held_data;
   logic [7:0]   held_clk;
-  logic [511:0] push_decode;
+  logic [383:0] push_decode;
   logic [7:0]   pull_busy;
   logic [3:0]   beats [8][4];
   logic [3:0]   bank_request [8];
@@ -105,8 +106,8 @@ module atu_merge (
   // seq of each push, decoded once for the notices of all sources
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      for (int e = 0; e < 64; e++) begin
-        push_decode[64*b+e] = push_seq[6*b +: 6] == 6'(e);
+      for (int e = 0; e < 48; e++) begin
+        push_decode[48*b+e] = push_seq[6*b +: 6] == 6'(e);
       end
     end
   end
@@ -148,6 +149,7 @@ module atu_merge (
       .release_valid  (release_valid[s]),
       .release_bank   (release_bank[3*s +: 3]),
       .pull_stop      (pull_stop[s]),
+      .backlog        (backlog[3*s +: 3]),
       .drain_snapshot (drain_wait[1]),
       .drain_clear    (drain_clear[s])
     );

@@ -8,7 +8,7 @@ module atu_merge_source (
   input  logic [7:0]   push_valid,
   input  logic [47:0]  push_seq,
   input  logic [511:0] push_word,
-  input  logic [511:0] push_decode,
+  input  logic [383:0] push_decode,
   input  logic [7:0]   held_valid,
   input  logic [47:0]  held_seq,
   input  logic [511:0] held_word,
@@ -24,50 +24,59 @@ module atu_merge_source (
   output logic         release_valid,
   output logic [2:0]   release_bank,
   output logic         pull_stop,
+  output logic [2:0]   backlog,
   input  logic         drain_snapshot,
   output logic         drain_clear
 );
 
-  logic [6:0]  committed;
-  logic [6:0]  answered;
-  logic [5:0]  head;
+  localparam int DEPTH = 48;
+  localparam logic [3:0] LAST_ROW = 4'(DEPTH / 4 - 1);
+
+  logic [3:0]  head_row;
   logic [3:0]  head_row_next;
   logic [1:0]  head_index;
-  logic [2:0]  order_bank [64];
-  logic [63:0] notice;
-  logic [63:0] notice_set;
-  logic [63:0] notice_clear;
+  logic [3:0]  commit_row;
+  logic [1:0]  commit_index;
+  logic [5:0]  pending;
+  logic [2:0]  order_bank [DEPTH];
+  logic [DEPTH-1:0] notice;
+  logic [DEPTH-1:0] notice_set;
+  logic [DEPTH-1:0] notice_clear;
   logic [3:0]  buffer_valid;
   logic [3:0]  buffer_pulling;
   logic [3:0]  buffer_clk;
   logic [63:0] buffer_data [4];
   logic [2:0]  buffer_bank [4];
-  logic [2:0]  arrive_bank [4];
-  logic [2:0]  pulled_bank;
-  logic [2:0]  delivered_bank;
   logic [4:0]  delivered_slot [8];
   logic [2:0]  rsp_bank;
   logic        rsp_clk;
-  logic [6:0]  drain_remaining;
+  logic [5:0]  drain_remaining;
 
   logic [5:0]  window_seq [4];
   logic [2:0]  window_bank [4];
   logic [3:0]  window_notice;
+  logic [3:0]  late_notice;
   logic [3:0]  entering;
   logic [3:0]  row_after [4];
   logic [3:0]  committed_here;
   logic [7:0]  row_head;
   logic [7:0]  row_next;
-  logic [7:0]  arrive_select [4];
-  logic [3:0]  arrive;
-  logic [63:0] arrive_data [4];
+  logic [7:0]  at_head;
   logic [7:0]  in_window;
+  logic [7:0]  select;
+  logic        capture_valid;
+  logic [1:0]  capture_index;
+  logic [2:0]  capture_bank;
+  logic [63:0] capture_data;
+  logic        head_captured;
   logic        from_buffer;
+  logic [2:0]  delivered_bank;
   logic        deliver;
   logic        direct;
   logic        transfer;
   logic        pulled_write;
   logic [1:0]  pulled_index;
+  logic [2:0]  pulled_bank;
   logic [63:0] pulled_data;
   logic [3:0]  buffer_write;
   logic [1:0]  pull_index;
@@ -82,41 +91,45 @@ module atu_merge_source (
   logic [2:0]  earlier;
 
   // window of the four oldest responses; buffer entry i holds the one whose seq ends in i
-  assign head_index = head[1:0];
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      window_seq[i] = {2'(i) < head_index ? head_row_next : head[5:2], 2'(i)};
+      window_seq[i] = {2'(i) < head_index ? head_row_next : head_row, 2'(i)};
     end
   end
 
-  // each buffer entry takes the push of its own seq; the head's push also goes straight out
+  // One push a cycle is captured, the head's if it came, else the lowest bank's in the window.
+  // The rest become notices and are pulled from the bank.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      row_head[b] = push_seq[6*b+2 +: 4] == head[5:2];
+      row_head[b] = push_seq[6*b+2 +: 4] == head_row;
       row_next[b] = push_seq[6*b+2 +: 4] == head_row_next;
+      in_window[b] = push_valid[b] && (push_seq[6*b +: 2] < head_index ? row_next[b] : row_head[b]);
+      at_head[b] = push_valid[b] && push_seq[6*b +: 2] == head_index && row_head[b];
     end
-    for (int i = 0; i < 4; i++) begin
-      arrive_data[i] = '0;
-      for (int b = 0; b < 8; b++) begin
-        arrive_select[i][b] = push_valid[b] && push_seq[6*b +: 2] == 2'(i) && (2'(i) < head_index ? row_next[b] : row_head[b]);
-        arrive_data[i] = arrive_data[i] | (push_word[64*b +: 64] & {64{arrive_select[i][b]}});
+    select = at_head != 8'd0 ? at_head : in_window & ~(in_window - 8'd1);
+    capture_valid = select != 8'd0;
+    head_captured = at_head != 8'd0;
+    capture_index = '0;
+    capture_bank = '0;
+    capture_data = '0;
+    late_notice = '0;
+    for (int b = 0; b < 8; b++) begin
+      capture_index = capture_index | (push_seq[6*b +: 2] & {2{select[b]}});
+      if (select[b]) begin
+        capture_bank = capture_bank | 3'(b);
       end
-      arrive[i] = |arrive_select[i];
-      arrive_bank[i] = '0;
-      for (int b = 0; b < 8; b++) begin
-        if (arrive_select[i][b]) begin
-          arrive_bank[i] = arrive_bank[i] | 3'(b);
-        end
+      capture_data = capture_data | (push_word[64*b +: 64] & {64{select[b]}});
+      if (in_window[b] && !select[b]) begin
+        late_notice[push_seq[6*b +: 2]] = 1'b1;
       end
     end
-    in_window = arrive_select[0] | arrive_select[1] | arrive_select[2] | arrive_select[3];
   end
 
   assign from_buffer = buffer_valid[head_index];
-  assign deliver = (~rsp_valid | rsp_ready) & (from_buffer | arrive[head_index]);
+  assign deliver = (~rsp_valid | rsp_ready) & (from_buffer | head_captured);
   assign direct = deliver & ~from_buffer;
   assign transfer = rsp_valid & rsp_ready;
-  assign delivered_bank = from_buffer ? buffer_bank[head_index] : arrive_bank[head_index];
+  assign delivered_bank = from_buffer ? buffer_bank[head_index] : capture_bank;
 
   // responses fetched back from the banks, one a cycle
   always_comb begin
@@ -133,13 +146,16 @@ module atu_merge_source (
       pulled_data = pulled_data | (held_word[64*b +: 64] & {64{held_taken[b]}});
     end
     for (int i = 0; i < 4; i++) begin
-      buffer_write[i] = (arrive[i] && !(direct && head_index == 2'(i))) || (pulled_write && pulled_index == 2'(i));
+      buffer_write[i] = (capture_valid && capture_index == 2'(i) && !(direct && head_index == 2'(i)))
+                        || (pulled_write && pulled_index == 2'(i));
     end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_buffer
     logic [63:0] stored_word;
     logic [2:0]  stored_bank;
+    logic        capture_here;
+    logic        pulled_here;
 
     atu_clock_gate u_gate (
       .clk         (clk),
@@ -149,9 +165,12 @@ module atu_merge_source (
     );
 
     // a push and a pulled response never meet in one entry, so the two are simply ORed
+    assign capture_here = capture_valid && capture_index == 2'(i);
+    assign pulled_here = pulled_write && pulled_index == 2'(i);
+
     always_ff @(posedge buffer_clk[i]) begin
-      stored_word <= arrive_data[i] | (pulled_data & {64{pulled_index == 2'(i)}});
-      stored_bank <= arrive_bank[i] | (pulled_bank & {3{pulled_index == 2'(i)}});
+      stored_word <= (capture_data & {64{capture_here}}) | (pulled_data & {64{pulled_here}});
+      stored_bank <= (capture_bank & {3{capture_here}}) | (pulled_bank & {3{pulled_here}});
     end
 
     assign buffer_data[i] = stored_word;
@@ -160,10 +179,10 @@ module atu_merge_source (
 
   // pushes outside the window are noticed, and pulled once they reach it
   always_comb begin
-    for (int e = 0; e < 64; e++) begin
+    for (int e = 0; e < DEPTH; e++) begin
       notice_set[e] = 1'b0;
       for (int b = 0; b < 8; b++) begin
-        notice_set[e] = notice_set[e] | (push_decode[64*b+e] & push_valid[b] & ~in_window[b]);
+        notice_set[e] = notice_set[e] | (push_decode[DEPTH*b+e] & push_valid[b] & ~in_window[b]);
       end
       notice_clear[e] = pull_grant && pull_seq == 6'(e);
     end
@@ -222,39 +241,50 @@ module atu_merge_source (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      committed <= '0;
-      answered <= '0;
-      head <= '0;
+      head_row <= '0;
+      head_index <= '0;
       head_row_next <= 4'd1;
+      commit_row <= '0;
+      commit_index <= '0;
+      pending <= '0;
       notice <= '0;
       buffer_valid <= '0;
       buffer_pulling <= '0;
       release_valid <= 1'b0;
       pull_stop <= 1'b0;
+      backlog <= '0;
       drain_remaining <= '0;
       for (int b = 0; b < 8; b++) begin
         delivered_slot[b] <= '0;
       end
     end else begin
-      committed <= committed + 7'(commit_valid);
-      answered <= answered + 7'(transfer);
+      pending <= pending + 6'(commit_valid) - 6'(transfer);
       release_valid <= transfer;
       notice <= (notice & ~notice_clear) | notice_set;
       buffer_valid <= (buffer_valid | buffer_write) & ~({3'd0, deliver} << head_index);
       buffer_pulling <= (buffer_pulling & ~({3'd0, pulled_write} << pulled_index)) | ({3'd0, pull_grant} << pull_index);
+      if (commit_valid) begin
+        commit_index <= commit_index + 2'd1;
+        if (commit_index == 2'd3) begin
+          commit_row <= commit_row == LAST_ROW ? 4'd0 : commit_row + 4'd1;
+        end
+      end
       if (deliver) begin
-        head <= head + 6'd1;
+        head_index <= head_index + 2'd1;
         delivered_slot[delivered_bank] <= delivered_slot[delivered_bank] + 5'd1;
       end
       if (deliver && head_index == 2'd3) begin
-        head_row_next <= head_row_next + 4'd1;
+        head_row <= head_row_next;
+        head_row_next <= head_row_next == LAST_ROW ? 4'd0 : head_row_next + 4'd1;
       end
       // with responses to fetch back and the oldest one ready, new headers would only add to the backlog
-      pull_stop <= ((|notice) | (|buffer_pulling)) & (buffer_valid[head_index] | window_notice[head_index] | buffer_pulling[head_index]);
+      pull_stop <= ((|notice) | (|window_notice) | (|buffer_pulling))
+                   & (buffer_valid[head_index] | window_notice[head_index] | buffer_pulling[head_index]);
+      backlog <= 3'(buffer_valid[0]) + 3'(buffer_valid[1]) + 3'(buffer_valid[2]) + 3'(buffer_valid[3]);
       if (drain_snapshot) begin
-        drain_remaining <= committed - answered - 7'(transfer);
-      end else if (transfer && drain_remaining != 7'd0) begin
-        drain_remaining <= drain_remaining - 7'd1;
+        drain_remaining <= pending - 6'(transfer);
+      end else if (transfer && drain_remaining != 6'd0) begin
+        drain_remaining <= drain_remaining - 6'd1;
       end
     end
   end
@@ -278,13 +308,13 @@ module atu_merge_source (
   );
 
   always_ff @(posedge rsp_clk) begin
-    rsp_hdr <= from_buffer ? buffer_data[head_index] : arrive_data[head_index];
+    rsp_hdr <= from_buffer ? buffer_data[head_index] : capture_data;
     rsp_bank <= delivered_bank;
   end
 
   always_ff @(posedge clk) begin
     if (commit_valid) begin
-      order_bank[committed[5:0]] <= commit_bank;
+      order_bank[{commit_row, commit_index}] <= commit_bank;
     end
     if (transfer) begin
       release_bank <= rsp_bank;
@@ -296,8 +326,8 @@ module atu_merge_source (
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       entering[i] = deliver && head_index == 2'(i);
-      row_after[i] = (2'(i) < head_index || entering[i]) ? head_row_next : head[5:2];
-      committed_here[i] = commit_valid && committed[1:0] == 2'(i) && committed[5:2] == row_after[i];
+      row_after[i] = (2'(i) < head_index || entering[i]) ? head_row_next : head_row;
+      committed_here[i] = commit_valid && commit_index == 2'(i) && commit_row == row_after[i];
     end
   end
 
@@ -318,6 +348,8 @@ module atu_merge_source (
       for (int i = 0; i < 4; i++) begin
         if (entering[i]) begin
           window_notice[i] <= notice[{head_row_next, 2'(i)}] | notice_set[{head_row_next, 2'(i)}];
+        end else if (late_notice[i]) begin
+          window_notice[i] <= 1'b1;
         end else if (pull_grant && pull_index == 2'(i)) begin
           window_notice[i] <= 1'b0;
         end
@@ -325,13 +357,14 @@ module atu_merge_source (
     end
   end
 
-  assign drain_clear = drain_remaining == 7'd0;
+  assign drain_clear = drain_remaining == 6'd0;
 
   // invariants
-  assert property (@(posedge clk) rst || committed - answered <= 7'd48);
-  assert property (@(posedge clk) rst || (arrive & (buffer_valid | buffer_pulling)) == 4'd0);
+  assert property (@(posedge clk) rst || pending <= 6'd48);
+  assert property (@(posedge clk) rst || (buffer_write & buffer_valid) == 4'd0);
   assert property (@(posedge clk) rst || !pulled_write || (buffer_pulling[pulled_index] && !buffer_valid[pulled_index]));
-  assert property (@(posedge clk) rst || (notice & notice_set) == 64'd0);
+  assert property (@(posedge clk) rst || (notice & notice_set) == 48'd0);
+  assert property (@(posedge clk) rst || (late_notice & (window_notice | buffer_valid | buffer_pulling)) == 4'd0);
   for (genvar b = 0; b < 8; b++) begin : g_pulled_check
     assert property (@(posedge clk) rst || !held_taken[b] || held_seq[6*b +: 6] == window_seq[held_seq[6*b +: 2]]);
   end

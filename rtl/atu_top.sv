@@ -44,18 +44,19 @@ module atu_top (
   logic         bus_rst;
 
   // ingress, dispatch and merge
-  logic [15:0]   entry_request;
-  logic [31:0]   bank_request;
-  logic [127:0]  entry_bank;
-  logic [95:0]   entry_seq;
-  logic [79:0]   entry_slot;
-  logic [1535:0] entry_hdr;
-  logic [15:0]   entry_grant;
+  logic [3:0]    offer_valid;
+  logic [11:0]   offer_bank;
+  logic [23:0]   offer_seq;
+  logic [383:0]  offer_hdr;
+  logic [3:0]    offer_taken;
+  logic [7:0]    bank_open;
+  logic [7:0]    bank_crowded;
   logic [3:0]    commit_valid;
   logic [11:0]   commit_bank;
   logic [3:0]    release_valid;
   logic [11:0]   release_bank;
   logic [3:0]    pull_stop;
+  logic [11:0]   backlog;
   logic          all_swept;
 
   // bank requests
@@ -188,31 +189,32 @@ module atu_top (
       .req_valid     (req_valid[s]),
       .req_ready     (req_ready[s]),
       .req_hdr       (req_hdr[96*s +: 96]),
-      .entry_request (entry_request[4*s +: 4]),
-      .bank_request  (bank_request[8*s +: 8]),
-      .entry_bank    (entry_bank[32*s +: 32]),
-      .entry_seq     (entry_seq[24*s +: 24]),
-      .entry_slot    (entry_slot[20*s +: 20]),
-      .entry_hdr     (entry_hdr[384*s +: 384]),
-      .entry_grant   (entry_grant[4*s +: 4]),
+      .offer_valid   (offer_valid[s]),
+      .offer_bank    (offer_bank[3*s +: 3]),
+      .offer_seq     (offer_seq[6*s +: 6]),
+      .offer_hdr     (offer_hdr[96*s +: 96]),
+      .offer_taken   (offer_taken[s]),
+      .bank_open     (bank_open),
+      .bank_crowded  (bank_crowded),
       .commit_valid  (commit_valid[s]),
       .commit_bank   (commit_bank[3*s +: 3]),
       .release_valid (release_valid[s]),
       .release_bank  (release_bank[3*s +: 3]),
-      .pull_stop     (pull_stop[s])
+      .pull_stop     (pull_stop[s]),
+      .backlog       (backlog[3*s +: 3])
     );
   end
 
   atu_dispatch u_dispatch (
     .clk             (core_clk),
     .rst             (rst),
-    .entry_request   (entry_request),
-    .bank_request    (bank_request),
-    .entry_bank      (entry_bank),
-    .entry_seq       (entry_seq),
-    .entry_slot      (entry_slot),
-    .entry_hdr       (entry_hdr),
-    .entry_grant     (entry_grant),
+    .offer_valid     (offer_valid),
+    .offer_bank      (offer_bank),
+    .offer_seq       (offer_seq),
+    .offer_hdr       (offer_hdr),
+    .offer_taken     (offer_taken),
+    .bank_open       (bank_open),
+    .bank_crowded    (bank_crowded),
     .bank_req_valid  (bank_req_valid),
     .bank_req_source (bank_req_source),
     .bank_req_seq    (bank_req_seq),
@@ -237,6 +239,7 @@ module atu_top (
     .release_valid (release_valid),
     .release_bank  (release_bank),
     .pull_stop     (pull_stop),
+    .backlog       (backlog),
     .cpl_valid     (cpl_valid),
     .cpl_source    (cpl_source),
     .cpl_seq       (cpl_seq),
