@@ -34,7 +34,7 @@
     "seconds": 20,
     "instance": "dut.u_bank_0",
     "plusargs": ["+test=workload", "+test=hashed", "+test=latency", "+test=misses", "+test=invalidate", "+test=faults",
-                 "+test=backpressure", "+test=config", "+test=core_reset", "+test=bus_reset"]
+                 "+test=backpressure", "+test=config", "+test=core_reset", "+test=bus_reset", "+test=races"]
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -79,7 +79,8 @@
       "+test=config",
       "+test=core_reset",
       "+test=bus_reset",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=races"
     ]
   },
   "spec": "doc/interface.rst",

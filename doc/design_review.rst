@@ -8,7 +8,7 @@ its sections on ordering, fences and invalidations and the egress bus.
 
 Tests are named as runs of the top-level testbench (``test=NAME``), as the two Murphi models (the messages model
 and the bank pipeline model, see Aldabra-ATU model checking), as the project's scripts, or as a stage of the flow.
-Every bench run named here passes on the RTL of 2026-12-20, and both models run without error. Checks that need a
+Every bench run named here passes on the RTL of 2026-12-21, and both models run without error. Checks that need a
 routed layout have not run yet, and their rows say so.
 
 .. list-table::
@@ -68,7 +68,8 @@ routed layout have not run yet, and their rows say so.
      - serious
      - A fence inside a held fence of the same kind and context takes no entry. With the table full, a failed walk
        answers its requests and sets no fence, and an invalidation holds each bank's input until its scan ends.
-     - ``test=faults``: eight failing walks, then INVALIDATE and CLEAR_FENCE, and the messages model
+     - ``test=faults``: eight failing walks, then INVALIDATE and CLEAR_FENCE, ``test=races``: an invalidation with
+       the table full against a request to its page in every cycle, and the messages model
      - passes
    * - DR7
      - A walk marked by an invalidation still took new requests for its page, which then got the removed
@@ -76,7 +77,8 @@ routed layout have not run yet, and their rows say so.
      - serious
      - A marked walk takes no new requests, the range is compared with lookups in cycles 3 to 6 and with every
        miss entry, and a new miss on the page starts a new walk.
-     - ``test=invalidate``: invalidations against walks and lookups in flight, and the bank pipeline model
+     - ``test=invalidate``: invalidations against walks and lookups in flight, ``test=races``: an invalidation
+       against a walk request that waits for a walker slot, and the bank pipeline model
      - passes
    * - DR8
      - The race check gated only the tag write. An invalidation in the fill's write cycle left the data word
@@ -143,7 +145,8 @@ routed layout have not run yet, and their rows say so.
      - serious
      - A marked walk fills nothing, answers nothing and never asks for a fence, whether it succeeds or fails. It
        only frees its miss-queue entries.
-     - ``test=invalidate``, ``test=faults`` (a stale walk failing after an invalidation sets no fence), the messages model and the bank pipeline model
+     - ``test=invalidate``, ``test=faults`` (a stale walk failing after an invalidation sets no fence), ``test=races``
+       (an invalidation around the fence request of a failing walk), the messages model and the bank pipeline model
      - passes
    * - D4
      - An invalidation inside a held walk fence took no entry, and the release at the end of its scans could only

@@ -92,13 +92,13 @@ soon as the scans have ended and every source has delivered the requests it had 
      - 4, 8, any, 256
    * - order queue per source, requests in flight in the block
      - 2, 2
-     - 64, 256
+     - 48, 192
    * - reorder window, slots per source and bank, bank input credits
      - 1, 1, 1
      - 4, 32, 4
    * - miss-queue entries per bank, walk slots
      - 2, 1
-     - 32, 8
+     - 24, 8
    * - fence entries, invalidations in progress
      - 2, 2
      - 8, not stated
@@ -200,7 +200,7 @@ Within a cycle the model evaluates, in this order:
    * - miss-queue entries, fence entries
      - 3, 2
      - 4, 2
-     - 32, 8
+     - 24, 8
    * - pulls outstanding
      - 0
      - 2
@@ -277,10 +277,11 @@ a run of the top-level testbench, described at the ports.
        whose requests were already answered.
      - A range also marks every walk request that a bank holds for the walker. The walker ends a marked request
        at once, without a table read, and only frees its entries.
-     - ``test=walk_queue_mark``: keep all eight walk slots busy with reads held back by the memory model, send a
-       request to P so that its walk request waits, clear P's leaf entry and invalidate P, then release the reads.
-       P's request gets INVALIDATED. After cfg_ack, set P's leaf entry valid again: a new request to P gets OK with
-       the new address, never FENCED.
+     - ``test=races``, first case (passes): eight walks hold all walk slots with reads held back by the memory
+       model, and one or two requests to P on each bank in turn wait for the walker. P's leaf entry is cleared and
+       a range of 1, 2\ :sup:`9`, 2\ :sup:`18` or 2\ :sup:`36` pages around P is invalidated before the reads are
+       released. P's requests must get INVALIDATED. After cfg_ack P is mapped to a new page, and a request to P
+       must get OK with the new address, never FENCED.
    * - MC2
      - A full-table invalidation misses a header that enters cycle 3 at the end of its arrival cycle (bank model).
        P is cached, a walk fence and an invalidation fence fill the table, and an invalidation of both pages
@@ -288,27 +289,38 @@ a run of the top-level testbench, described at the ports.
        outside cycles 3 to 6 when the range is compared, no fence covers P, and in cycle 6 it returns P's old
        translation.
      - ``fence_hold`` is asserted in the cycle the range arrives, so no header enters cycle 3 at its end.
-     - ``test=full_table_race``: fill all eight fence entries with walk faults in eight other 2 MB regions, cache P,
-       change P's mapping and invalidate P while one stream sends a request to P in every cycle, with rsp_ready
-       low for some cycles around the broadcast. No response with status OK that leaves after cfg_ack carries P's
-       old address.
+     - ``test=races``, second case (passes): eight level-1 walk faults in other 2 MB regions hold every fence
+       entry. P is cached on each bank in turn, remapped, and invalidated (one page or its 2 MB region) while one
+       stream sends 40 requests to P back to back, behind 0 to 7 requests to another page, with that stream's
+       rsp_ready low for about 4 to 46 cycles after the packet. No response with status OK that leaves after cfg_ack may carry P's old
+       address, and the requests after cfg_ack must get the new one.
    * - MC3
      - A fill and a lookup use the tag and data SRAMs in one cycle (bank model). A miss on A starts a walk, the
        walk returns, and the fill reads the data word two cycles later, while a header to A is in cycle 3. The plan
        gives the fill no SRAM cycle.
      - The fill engine holds the bank input in the cycle before its read and in its read cycle, so cycle 3 is empty
        in its read and write cycles.
-     - ``test=fill_slot``: one stream sends hits to page A in every cycle while page B of the same bank misses and
-       its walk returns. Every response carries the address of its own page, and A's hits resume after the fill.
+     - ``test=races``, third case (passes): one stream sends 30 hits to page A back to back while page B of the
+       same bank, in A's set or another, misses and its held leaf read is released 2 to 9 cycles into the hits, on
+       every bank. Every response must carry the address of its own page, and A and B must hit after the fill.
    * - MC4
      - A scan and a lookup use the tag SRAMs in one cycle (bank model). An invalidation arrives, a header is taken
        in the next cycle, and the scan reads the tags while that header is in cycle 3.
      - The scan engine holds the input in the same way, for its read and its write, after any waiting fill.
-     - ``test=scan_slot``: invalidate a range while one stream sends hits to a page outside it in the same bank.
-       Every hit returns its address, and cfg_ack arrives.
+     - ``test=races``, fourth case (passes): one stream sends 60 hits back to back to page A while an invalidation
+       scans a range outside A in A's bank (another context's whole space, one page of A's set, or an aligned
+       block of 2\ :sup:`18` or 2\ :sup:`27` pages beside A's), on every bank. Every hit must return A's address,
+       and cfg_ack must arrive.
 
-The four directed tests above are not yet runs of the top-level testbench, and whether the RTL keeps each rule has
-not been checked against them. Until they are added these four cases are open.
+The four counterexamples are the first four cases of ``test=races``, and the RTL passes all of them. The run's other
+three cases add races of the same kind that the models leave out: a fill while a scan removes entries of its bank,
+an invalidation of a walk whose read waits for m_axi_arready, and an invalidation in the cycles around the fence
+request of a failing walk. The tests see only the ports, so each fails only when a broken rule changes a response,
+an acknowledgement or a read. MC1 and MC3 show up as a wrong status or address, and MC4 as a wrong address or a
+missing cfg_ack. MC2 shows up only partly. The header that the late ``fence_hold`` lets through was accepted before
+the invalidation took effect, and the interface allows such a request the old translation as long as it leaves
+before cfg_ack, which the acknowledgement rule enforces. The run therefore checks that no removed translation leaves
+after cfg_ack, but it cannot tell the late hold itself from a correct block.
 
 The models also settle two points for verification. A pull or a walk completion waits at most six cycles for the
 pending SRAM port of a bank, so the contention run of DR3 may bound the wait for the bank's port by six cycles plus

@@ -33,6 +33,11 @@ LAST_LOW = 4
 
 FENCE_ENTRIES = 8
 SET_WAYS = 4
+WALK_SLOTS = 8
+
+# miss-queue entries of a bank, and requests a stream may have outstanding
+MISS_DEPTH = 24
+STREAM_OUTSTANDING = 2 * MISS_DEPTH
 PAGE_BITS = 36
 PPN_MASK = (1 << 28) - 1
 
@@ -242,6 +247,13 @@ class Request:
     settled: bool = False
     walk: object = None
     reads: list = field(default_factory=list)
+    blocked: bool = False
+    removed: int = None
+    removed_by: int = None
+
+    @property
+    def bank(self):
+        return page_hash(self.ctx, self.vpn)[0]
 
     @property
     def va(self):
@@ -261,6 +273,7 @@ class Request:
 
 @dataclass
 class Walk:
+    """A walk that is held at one of its reads, or that waits for a free walker slot (result None)."""
     ctx: int
     vpn: int
     result: WalkResult
@@ -269,17 +282,28 @@ class Walk:
     marked: bool = False
     marked_by: object = None
 
+    @property
+    def started(self):
+        return self.result is not None
+
+    @property
+    def bank(self):
+        return page_hash(self.ctx, self.vpn)[0]
+
 
 @dataclass
 class Fence:
+    """A walk fence. One that a broadcast may have withdrawn before it was set is never certain."""
     range: PageRange
     certain: bool
+    maybe: bool = False
 
 
 @dataclass
 class Invalidation:
     range: PageRange
     entry: bool
+    packet: int = None
 
 
 @dataclass
@@ -298,6 +322,7 @@ class CacheLine:
     perm: int
     sure: bool
     stale: bool = False
+    refill: WalkResult = None
 
 
 class AtuModel:
@@ -305,6 +330,7 @@ class AtuModel:
 
     def __init__(self, tables=None):
         self.tables = tables or PageTables()
+        self.packets = 0
         self.reset()
 
     def reset(self):
@@ -319,6 +345,7 @@ class AtuModel:
         self.invalidations = []
         self.walks = []
         self.outstanding = []
+        self.blocked = []
         self.holds = set()
         self.reads_low = 0
         self.reads_high = 0
@@ -381,12 +408,15 @@ class AtuModel:
 
     def _set_fence(self, fence_range, answered):
         """A failed walk fences its range, unless a walk fence covers it or all entries are held."""
+        if any(fence_range.contains(request.ctx, request.vpn) for request in self.blocked):
+            raise ValueError("a walk fence over requests behind a full miss queue: when they are looked up is free")
         if any(fence_range.inside(fence.range) for fence in self.fences):
             return
         if self._entries_used() >= FENCE_ENTRIES:
             if len(self.fences) < FENCE_ENTRIES:
                 raise ValueError("a walk fails while entries are being released: whether it fences is free")
             return
+        self._doubt_fences(fence_range)
         self.fences.append(Fence(fence_range, False))
         for request in self.outstanding:
             if not request.settled and request not in answered and fence_range.contains(request.ctx, request.vpn):
@@ -394,6 +424,20 @@ class AtuModel:
         for other in self.walks:
             if not other.marked and fence_range.contains(other.ctx, other.vpn):
                 self._mark(other, FENCED, None)
+
+    def _doubt_fences(self, target):
+        """A broadcast withdraws the fence request of a walk in its range that is still waiting."""
+        for fence in self.fences:
+            if not fence.certain and fence.range.overlaps(target):
+                fence.maybe = True
+
+    def _maybe_fence(self, fence_range):
+        """The fence of a failed walk that a broadcast marked at about the time it returned."""
+        if any(fence_range.inside(fence.range) for fence in self.fences):
+            return
+        if self._entries_used() >= FENCE_ENTRIES:
+            raise ValueError("a fence that may or may not be set with the table full: the entries it leaves are free")
+        self.fences.append(Fence(fence_range, False, True))
 
     def _mark(self, walk_record, status, invalidation):
         walk_record.marked = True
@@ -411,6 +455,29 @@ class AtuModel:
             raise ValueError("a request while SET_CONTEXT_BASE is carried out: the base it walks with is free")
         vpn, offset = (va >> 12) & ((1 << PAGE_BITS) - 1), va & 0xFFF
         request = Request(stream, ctx, vpn, offset, op, length, tag, Expectation(set()))
+        if self._must_wait(request):
+            request.blocked = True
+            request.reads = walk(self.tables, self.context_base, ctx, vpn).reads
+            self.blocked.append(request)
+            self.outstanding.append(request)
+            return request
+        self._look_up(request)
+        self.outstanding.append(request)
+        self._advance()
+        return request
+
+    def _entries(self, bank):
+        """Miss-queue entries of a bank that wait on held or queued walks, marked ones included."""
+        return sum(len(w.waiting) for w in self.walks if w.bank == bank)
+
+    def _must_wait(self, request):
+        """A full miss queue stops its bank's input, and a stream's later requests are looked up after it."""
+        if self._entries(request.bank) >= MISS_DEPTH:
+            return True
+        return any(other.stream == request.stream for other in self.blocked)
+
+    def _look_up(self, request):
+        ctx, vpn = request.ctx, request.vpn
         result = walk(self.tables, self.context_base, ctx, vpn)
         fence = self._walk_fence(ctx, vpn)
         clearing = any(fence_range.contains(ctx, vpn) for fence_range in self.clearing)
@@ -425,11 +492,19 @@ class AtuModel:
                 raise ValueError("a failing walk during an invalidation of its page: whether it fences is free")
             request.expect = Expectation({INVALIDATED})
             line = self.cache.get((ctx, vpn))
+            fresh = request.outcome(result.status, result.ppn, result.perm)
             if line is not None:
-                request.expect.add(request.outcome(OK, line.ppn, line.perm))
-            request.expect.add(request.outcome(result.status, result.ppn, result.perm))
+                old = request.outcome(OK, line.ppn, line.perm)
+                request.expect.add(old)
+                if old.addresses - fresh.addresses:
+                    request.removed = min(old.addresses)
+                    request.removed_by = min(inval.packet for inval in invalidations)
+            request.expect.add(fresh)
             self.reads_high += len(result.reads)
-            if result.status == OK:
+            if line is not None and line.stale:
+                # the removed line stays until the acknowledgement, and the new one may replace it then
+                line.refill = result
+            else:
                 self._fill(ctx, vpn, result, sure=False)
         else:
             racing = fence is not None or clearing
@@ -441,8 +516,6 @@ class AtuModel:
             self.reads_high += high
         if invalidations:
             request.expect.statuses.add(INVALIDATED)
-        self.outstanding.append(request)
-        return request
 
     def _lookup(self, request, result, racing):
         """Join, hit or walk; returns bounds on the reads it causes."""
@@ -451,8 +524,11 @@ class AtuModel:
         if joined is not None:
             joined.waiting.append(request)
             request.walk = joined
-            request.reads = joined.result.reads[joined.held_level + 1:]
-            request.expect = request.outcome(joined.result.status, joined.result.ppn, joined.result.perm)
+            if joined.started:
+                request.reads = joined.result.reads[joined.held_level + 1:]
+                request.expect = request.outcome(joined.result.status, joined.result.ppn, joined.result.perm)
+            else:
+                request.reads = []
             return 0, 0
         line = self._cached(ctx, vpn)
         if line is not None:
@@ -464,6 +540,12 @@ class AtuModel:
             if result.status == OK:
                 self._fill(ctx, vpn, result, sure=False)
             return 0, len(result.reads)
+        if sum(w.started for w in self.walks) >= WALK_SLOTS:
+            walk_record = Walk(ctx, vpn, None, None, [request])
+            request.walk = walk_record
+            request.reads = []
+            self.walks.append(walk_record)
+            return 0, 0
         request.expect = request.outcome(result.status, result.ppn, result.perm)
         held = next((level for level, beat in enumerate(result.reads) if beat in self.holds), None)
         if held is not None:
@@ -479,10 +561,64 @@ class AtuModel:
             self._set_fence(result.fence(ctx, vpn), [request])
         return len(result.reads), len(result.reads)
 
+    def _start(self, walk_record):
+        """A queued walk takes a free walker slot."""
+        if walk_record.marked:
+            # a marked walk ends without a fill, an answer or a fence, and frees its entries
+            self.walks.remove(walk_record)
+            self.reads_high += READS_PER_WALK
+            return
+        result = walk(self.tables, self.context_base, walk_record.ctx, walk_record.vpn)
+        walk_record.result = result
+        for request in walk_record.waiting:
+            request.expect = request.outcome(result.status, result.ppn, result.perm)
+        held = next((level for level, beat in enumerate(result.reads) if beat in self.holds), None)
+        if held is not None:
+            self.holds.discard(result.reads[held])
+            walk_record.held_level = held
+            for request in walk_record.waiting:
+                request.reads = result.reads[held + 1:]
+            self.reads_low += held + 1
+            self.reads_high += len(result.reads)
+            return
+        self.walks.remove(walk_record)
+        self.reads_low += len(result.reads)
+        self.reads_high += len(result.reads)
+        self._complete(walk_record, result)
+
+    def _complete(self, walk_record, result):
+        for request in walk_record.waiting:
+            request.walk = None
+        if result.status == OK:
+            racing = bool(self._open_invalidations(walk_record.ctx, walk_record.vpn))
+            self._fill(walk_record.ctx, walk_record.vpn, result, sure=not racing)
+        else:
+            self._set_fence(result.fence(walk_record.ctx, walk_record.vpn), walk_record.waiting)
+
+    def _advance(self):
+        """Start queued walks on free slots and look up requests whose bank has room again."""
+        progress = True
+        while progress:
+            progress = False
+            busy = sum(w.started for w in self.walks)
+            queued = next((w for w in self.walks if not w.started), None)
+            if queued is not None and busy < WALK_SLOTS:
+                self._start(queued)
+                progress = True
+                continue
+            waiting, self.blocked = self.blocked, []
+            for request in waiting:
+                if self._must_wait(request):
+                    self.blocked.append(request)
+                else:
+                    request.blocked = False
+                    self._look_up(request)
+                    progress = True
+
     def release(self, beat):
         """The held read of beat returns."""
         beat &= ~0xF
-        walk_record = next((w for w in self.walks if w.result.reads[w.held_level] == beat), None)
+        walk_record = next((w for w in self.walks if w.started and w.result.reads[w.held_level] == beat), None)
         if walk_record is None:
             self.holds.discard(beat)
             return
@@ -495,40 +631,43 @@ class AtuModel:
                     request.expect.add(request.outcome(result.status, result.ppn, result.perm))
                 if result.status == OK:
                     self._fill(walk_record.ctx, walk_record.vpn, result, sure=False, stale=True)
-            return
-        self.reads_low += len(result.reads) - walk_record.held_level - 1
-        for request in walk_record.waiting:
-            request.walk = None
-        if result.status == OK:
-            racing = bool(self._open_invalidations(walk_record.ctx, walk_record.vpn))
-            self._fill(walk_record.ctx, walk_record.vpn, result, sure=not racing)
+                else:
+                    self._maybe_fence(result.fence(walk_record.ctx, walk_record.vpn))
         else:
-            self._set_fence(result.fence(walk_record.ctx, walk_record.vpn), walk_record.waiting)
+            self.reads_low += len(result.reads) - walk_record.held_level - 1
+            self._complete(walk_record, result)
+        self._advance()
 
     # synchronisation points
 
     def settle(self):
-        """Every request that waits on no held walk has completed inside the block."""
+        """Every request that waits on no held walk and no full miss queue has completed inside the block."""
         for request in self.outstanding:
-            if request.walk is None:
+            if request.walk is None and not request.blocked:
                 request.settled = True
         for fence in self.fences:
-            fence.certain = True
+            fence.certain = not fence.maybe
 
     def wait_responses(self):
         """Every accepted request has had its response."""
         if any(not w.marked for w in self.walks):
             raise ValueError("waiting for responses while a walk with waiting requests is held")
+        if self.blocked:
+            raise ValueError("waiting for responses while requests wait behind a full miss queue")
         self.settle()
         self.outstanding = []
 
     def wait_acks(self):
         """Every packet has been acknowledged."""
+        if self.invalidations and (self.blocked or any(not w.marked for w in self.walks)):
+            raise ValueError("an invalidation's acknowledgement waits for requests that a held walk keeps")
         for inval in self.invalidations:
             for key in [key for key, line in self.cache.items() if line.stale and inval.range.contains(*key)]:
-                del self.cache[key]
+                line = self.cache.pop(key)
                 where = page_hash(*key)
                 self.present[where].discard(key)
+                if line.refill is not None and line.refill.status == OK:
+                    self._fill(*key, line.refill, sure=False)
                 if not self.present[where]:
                     self.filled[where] = []
         self.invalidations = []
@@ -554,17 +693,23 @@ class AtuModel:
 
     def configure(self, beats):
         """A packet of one or more beats; returns the expected acknowledgement."""
+        if self.blocked:
+            raise ValueError("a packet while requests wait behind a full miss queue: when they are looked up is free")
+        packet = self.packets
+        self.packets += 1
         first = beats[0]
         kind, ident, payload = first >> 60, (first >> 52) & 0xFF, first & ((1 << 52) - 1)
         if len(beats) != 1 or not self.well_formed(kind, payload):
             return AckExpectation(ack_data(ident, kind, ACK_MALFORMED), {ACK_MALFORMED})
         if kind == SET_CONTEXT_BASE:
+            if any(not w.started for w in self.walks):
+                raise ValueError("SET_CONTEXT_BASE while a walk waits for a slot: the base it starts with is free")
             # walks in flight keep the base they started with, as their results already do here
             self.next_base = payload & PPN_MASK
             return AckExpectation(ack_data(ident, kind, ACK_DONE), {ACK_DONE})
         target = PageRange((payload >> 44) & 0xFF, (payload >> 38) & 0x3F, payload & ((1 << 36) - 1))
         if kind == INVALIDATE:
-            self._invalidate(target)
+            self._invalidate(target, packet)
             return AckExpectation(ack_data(ident, kind, ACK_DONE), {ACK_DONE})
         return self._clear_fence(target, ident)
 
@@ -578,11 +723,12 @@ class AtuModel:
         reserved = (payload >> 36) & 3
         return not reserved and size <= 36 and base & ((1 << size) - 1) == 0
 
-    def _invalidate(self, target):
+    def _invalidate(self, target, packet):
         nested = any(target.inside(inval.range) for inval in self.invalidations)
         entry = not nested and self._entries_used() < FENCE_ENTRIES
-        inval = Invalidation(target, entry)
+        inval = Invalidation(target, entry, packet)
         self.invalidations.append(inval)
+        self._doubt_fences(target)
         for request in self.outstanding:
             if not request.settled and target.contains(request.ctx, request.vpn):
                 request.expect.statuses.add(INVALIDATED)
@@ -595,9 +741,14 @@ class AtuModel:
 
     def _clear_fence(self, target, ident):
         inside = [fence for fence in self.fences if fence.range.inside(target)]
-        if any(not fence.certain for fence in inside):
+        if any(not fence.certain and not fence.maybe for fence in inside):
             raise ValueError("CLEAR_FENCE of a fence that may not be in place yet")
         self.fences = [fence for fence in self.fences if fence not in inside]
         self.clearing += [fence.range for fence in inside]
-        status = ACK_DONE if inside else ACK_NOT_FOUND
-        return AckExpectation(ack_data(ident, CLEAR_FENCE, status), {status})
+        if any(fence.certain for fence in inside):
+            statuses = {ACK_DONE}
+        elif inside:
+            statuses = {ACK_DONE, ACK_NOT_FOUND}
+        else:
+            statuses = {ACK_NOT_FOUND}
+        return AckExpectation(ack_data(ident, CLEAR_FENCE, min(statuses)), statuses)

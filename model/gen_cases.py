@@ -91,7 +91,13 @@ class Script:
             expect = request.expect
             if not expect.statuses:
                 raise ValueError(f"{self.name}: a request with no allowed outcome")
-            return f"{word(OP_REQUEST, [(request.stream, 247, 8), (request.header, 239, 96), (expect.mask, 143, 8), (expect.pa, 135, 40), (expect.alternative, 95, 40), (bound, 55, 16), (kind, 39, 8), (gap, 31, 16)]):064x}"
+            pa, alternative, removed_by = expect.pa, expect.alternative, 0
+            # a translation that an invalidation removes goes second, tagged with that packet
+            if request.removed is not None:
+                alternative = request.removed
+                pa = next((address for address in expect.addresses if address != alternative), alternative)
+                removed_by = request.removed_by + 1
+            return f"{word(OP_REQUEST, [(request.stream, 247, 8), (request.header, 239, 96), (expect.mask, 143, 8), (pa, 135, 40), (alternative, 95, 40), (bound, 55, 16), (kind, 39, 8), (gap, 31, 16), (removed_by, 15, 16)]):064x}"
         return f"{item:064x}"
 
     def write(self, folder):
@@ -306,7 +312,7 @@ def misses(script):
                 s.request(s.random.randrange(4), 1, vpn, offset, op, length)
             for leaf in leaves:
                 s.wait_read(leaf)
-            for _ in range(24):
+            for _ in range(m.MISS_DEPTH - len(perms)):
                 page = s.random.randrange(len(pages))
                 op, (offset, length) = access(perms[page])
                 s.request(s.random.randrange(4), 1, pages[page], offset, op, length)
@@ -386,7 +392,7 @@ def misses(script):
             s.request(index % 4, 3, vpn)
         s.sync()
 
-    s.note("a stream's limit of 64 requests behind a held miss")
+    s.note(f"a stream's limit of {m.STREAM_OUTSTANDING} requests behind a held miss")
     s.latency(2, 6, 100)
     for stream in (0, 3):
         head = s.pages(6, 1, bank=stream)[0]
@@ -953,7 +959,8 @@ def faults(script):
         s.hold(leaf)
         s.request(0, ctx, target)
         s.wait_read(leaf)
-        for index in range(29):
+        # two entries stay free for the probes of this bank
+        for index in range(m.MISS_DEPTH - 3):
             s.request(index % 2, ctx, target)
         s.wait_issued()
         s.wait(LOOKUP_CYCLES)
@@ -978,7 +985,7 @@ def faults(script):
             s.hold(leaf)
             s.request(0, victim_ctx, victim)
             s.wait_read(leaf)
-            for index in range(31):
+            for index in range(m.MISS_DEPTH - 1):
                 s.request(index % 2, victim_ctx, victim)
             s.wait_issued()
             s.wait(LOOKUP_CYCLES)
@@ -1244,12 +1251,207 @@ def configuration(script):
     s.sync()
 
 
+def races(script):
+    s = script
+    s.latency(2, 6, 100)
+
+    s.note("a walk request waiting for the walker against an invalidation of its page")
+    for case in range(8):
+        busy = []
+        for bank in range(8):
+            vpn = s.pages(0x50, 1, bank=bank)[0]
+            s.map(0x50, vpn)
+            busy.append(s.entry(0x50, vpn, 4))
+            s.hold(busy[-1])
+            s.request(bank % 3, 0x50, vpn)
+        for leaf in busy:
+            s.wait_read(leaf)
+        target = s.pages(0x51, 1, bank=case)[0]
+        s.map(0x51, target)
+        s.request(3, 0x51, target)
+        if case % 2:
+            s.request(3, 0x51, target)
+        s.wait_issued()
+        s.wait(LOOKUP_CYCLES)
+
+        # the leaf fails now, so a walk that still ran would fence the page
+        s.set_entry(s.entry(0x51, target, 4), 0)
+        size = (0, 9, 18, 36)[case % 4]
+        s.invalidate(0x51, size, target >> size << size)
+        s.wait(60)
+        for leaf in busy:
+            s.release(leaf, racing=True)
+        s.wait_acks()
+        s.sync()
+        s.map(0x51, target)
+        s.request(case % 4, 0x51, target)
+        s.sync()
+
+    s.note("a full-table invalidation against a request to its page in every cycle")
+    s.latency(2, 6, 100)
+    ctx = 0x58
+    for index in range(8):
+        bad = s.pages(ctx, 1)[0]
+        while any(fence.range.contains(ctx, bad) for fence in s.model.fences):
+            bad = s.pages(ctx, 1)[0]
+        level_failure(s, ctx, bad, 3)
+        s.request(index % 4, ctx, bad)
+        s.sync()
+    assert len(s.model.fences) == m.FENCE_ENTRIES
+
+    def unfenced(bank):
+        while True:
+            vpn = s.pages(ctx, 1, bank=bank)[0]
+            if not any(fence.range.contains(ctx, vpn) for fence in s.model.fences):
+                return vpn
+
+    for case in range(8):
+        target = unfenced(case)
+        other = unfenced((case + 3) % 8)
+        s.map(ctx, target)
+        s.map(ctx, other)
+        s.warm(ctx, [target, other])
+        s.map(ctx, target)
+        s.response_ready(READY_LOW, 1 << (case % 4))
+        size = 9 * (case % 2)
+        s.invalidate(ctx, size, target >> size << size)
+        for _ in range(case):
+            s.request(case % 4, ctx, other)
+        for _ in range(40):
+            s.request(case % 4, ctx, target)
+        s.wait(4 + 6 * case)
+        s.response_ready(READY_HIGH)
+        s.wait_acks()
+        for _ in range(6):
+            s.request(case % 4, ctx, target)
+        s.sync()
+    s.clear_fence(ctx, 36, 0)
+    s.wait_acks()
+
+    s.note("a fill against hits to another page of its bank in every cycle")
+    s.latency(3, 3, 100)
+    for case in range(16):
+        bank = case % 8
+        sets = s.fresh_sets(bank, 2, lowest=64)
+        hot = m.page_for(0x5C, bank, sets[0], s.random.randrange(1, 1 << 14))
+        cold = m.page_for(0x5C, bank, sets[0] if case < 8 else sets[1], s.random.randrange(1, 1 << 14))
+        s.map(0x5C, hot)
+        s.map(0x5C, cold)
+        s.warm(0x5C, [hot])
+        leaf = s.entry(0x5C, cold, 4)
+        s.hold(leaf)
+        s.request(1, 0x5C, cold)
+        s.wait_read(leaf)
+        for _ in range(30):
+            s.request(0, 0x5C, hot)
+        s.wait(2 + case % 8)
+        s.release(leaf, racing=True)
+        s.wait_responses()
+        for _ in range(6):
+            s.request(0, 0x5C, hot)
+            s.request(2, 0x5C, cold)
+        s.sync()
+
+    s.note("an invalidation scan against hits to a page outside its range")
+    s.latency(2, 6, 100)
+    for case in range(12):
+        bank = case % 8
+        set_index = s.fresh_sets(bank, 1, lowest=64)[0]
+        hot = m.page_for(0x5D, bank, set_index, s.random.randrange(1, 1 << 13))
+        neighbour = m.page_for(0x5D, bank, set_index, s.random.randrange(1 << 13, 1 << 14))
+        for vpn in (hot, neighbour):
+            s.map(0x5D, vpn)
+        s.warm(0x5D, [hot, neighbour])
+        variant = case % 4
+        if variant == 0:
+            target = (0x5E, 36, 0)
+        elif variant == 1:
+            target = (0x5D, 0, neighbour)
+        else:
+            size = 9 * variant
+            target = (0x5D, size, (hot >> size ^ 1) << size)
+        for _ in range(case % 5):
+            s.request(0, 0x5D, hot)
+        s.invalidate(*target)
+        for _ in range(60):
+            s.request(0, 0x5D, hot)
+        s.wait_acks()
+        s.request(1, 0x5D, neighbour)
+        s.sync()
+
+    s.note("a fill while an invalidation scan removes entries of its bank")
+    for case in range(6):
+        bank = (3 * case) % 8
+        ctx = 0x60 + case
+        removed = [m.page_for(ctx, bank, set_index, 1 + case) for set_index in range(48)]
+        for vpn in removed:
+            s.map(ctx, vpn)
+        s.warm(ctx, removed)
+        late = m.page_for(0x5F, bank, s.fresh_sets(bank, 1, lowest=200)[0], 1 + case)
+        s.map(0x5F, late)
+        leaf = s.entry(0x5F, late, 4)
+        s.hold(leaf)
+        s.request(2, 0x5F, late)
+        s.wait_read(leaf)
+        s.invalidate(ctx, 36, 0)
+        s.wait(6 + 5 * case)
+        s.release(leaf, racing=True)
+        s.wait_acks()
+        for stream in range(4):
+            s.request(stream, 0x5F, late)
+            s.request(stream, ctx, removed[stream * 11])
+        s.sync()
+
+    s.note("an invalidation against a walk whose read waits for m_axi_arready")
+    for case in range(4):
+        first, second = s.pages(0x66, 2)
+        for vpn in (first, second):
+            s.map(0x66, vpn)
+        s.latency(2, 6, 0)
+        s.request(case, 0x66, first)
+        s.request((case + 1) % 4, 0x66, second)
+        s.wait(20)
+        s.invalidate(0x66, 0, second)
+        s.wait(20 + 10 * case)
+        s.latency(2, 6, 100)
+        s.wait_acks()
+        # the model counts the marked walk's reads, which the block may skip
+        s.sync(check_reads=False)
+        s.request(case, 0x66, second)
+        s.sync()
+
+    s.note("an invalidation against the fence request of a failing walk")
+    s.latency(2, 2, 100)
+    for delay in range(-6, 7):
+        bad = s.pages(0x67, 1, bank=delay % 8)[0]
+        leaf = level_failure(s, 0x67, bad, 4)
+        s.hold(leaf)
+        s.request(0, 0x67, bad)
+        s.request(1, 0x67, bad)
+        s.wait_read(leaf)
+        if delay < 0:
+            s.release(leaf, racing=True)
+            s.wait(-delay)
+            s.invalidate(0x67, 0, bad)
+        else:
+            s.invalidate(0x67, 0, bad)
+            s.wait(delay)
+            s.release(leaf, racing=True)
+        s.wait_acks()
+        s.sync()
+        s.request(2, 0x67, bad)
+        s.sync()
+        s.clear_fence(0x67, 0, bad)
+        s.wait_acks()
+
+
 CASES = {
     "misses": misses,
     "invalidate": invalidations,
     "faults": faults,
     "backpressure": backpressure,
     "config": configuration,
+    "races": races,
 }
 
 

@@ -362,3 +362,146 @@ def test_walk_in_flight_keeps_its_context_base():
     model.release(leaf)
     assert held.expect.addresses == {0x100 << 12}
     assert model.request(2, 0x10 << 12, 1).expect.addresses == {0x100 << 12}
+
+
+def hold_every_slot(model, builder, ctx=9):
+    leaves = []
+    for index in range(m.WALK_SLOTS):
+        vpn = m.page_for(ctx, index, 1, index + 1)
+        leaves.append(builder.map(ctx, vpn, 0x40 + index))
+        model.hold(leaves[-1])
+        model.request(index % 4, vpn << 12, ctx)
+    return leaves
+
+
+def test_a_walk_waits_for_a_free_slot():
+    model, builder = built()
+    leaves = hold_every_slot(model, builder)
+    builder.map(1, 0x77, 0x123)
+    queued = model.request(0, 0x77 << 12, 1)
+    joined = model.request(1, 0x77 << 12, 1)
+    assert not queued.walk.started and joined.walk is queued.walk
+    model.write_entry(builder.entry_address(1, 0x77, 4), m.table_entry(0x456, 0xF))
+    model.take_reads()
+    model.release(leaves[0])
+    assert queued.expect.addresses == {0x456 << 12} and joined.expect.addresses == {0x456 << 12}
+    assert model.take_reads() == (5, 5)
+    for leaf in leaves[1:]:
+        model.release(leaf)
+    model.sync()
+
+
+def test_an_invalidation_marks_a_walk_that_waits_for_a_slot():
+    model, builder = built()
+    leaves = hold_every_slot(model, builder)
+    leaf = builder.map(1, 0x77, 0x123)
+    queued = model.request(0, 0x77 << 12, 1)
+    model.write_entry(leaf, 0)
+    model.configure([m.config_beat(m.INVALIDATE, 5, m.range_payload(1, 0, 0x77))])
+    assert queued.expect.statuses == {m.INVALIDATED}
+    with pytest.raises(ValueError):
+        model.wait_acks()
+    model.take_reads()
+    for held in leaves:
+        model.release(held)
+    assert model.take_reads() == (0, 5)
+    model.wait_acks()
+    model.sync()
+    assert not model.fences
+    model.write_entry(leaf, m.table_entry(0x999, 0xF))
+    assert model.request(0, 0x77 << 12, 1).expect.addresses == {0x999 << 12}
+
+
+def test_a_full_miss_queue_holds_its_bank_and_the_stream_behind_it():
+    model, builder = built()
+    target = m.page_for(1, 2, 5, 1)
+    leaf = builder.map(1, target, 0x10)
+    hot = m.page_for(1, 2, 6, 1)
+    builder.map(1, hot, 0x20)
+    other = m.page_for(1, 3, 6, 1)
+    builder.map(1, other, 0x30)
+    model.request(3, hot << 12, 1)
+    model.request(3, other << 12, 1)
+    model.sync()
+    model.hold(leaf)
+    queue = [model.request(index % 2, target << 12, 1) for index in range(m.MISS_DEPTH)]
+    assert all(request.walk is queue[0].walk for request in queue)
+    waiting = model.request(2, hot << 12, 1)
+    behind = model.request(2, other << 12, 1)
+    elsewhere = model.request(3, other << 12, 1)
+    assert waiting.blocked and behind.blocked and not elsewhere.blocked
+    assert elsewhere.expect.addresses == {0x30 << 12}
+    with pytest.raises(ValueError):
+        model.wait_responses()
+    with pytest.raises(ValueError):
+        model.configure([m.config_beat(m.CLEAR_FENCE, 1, m.range_payload(1, 0, hot))])
+    model.release(leaf)
+    assert not waiting.blocked and waiting.expect.addresses == {0x20 << 12}
+    assert behind.expect.addresses == {0x30 << 12}
+    model.sync()
+
+
+def test_a_response_during_an_invalidation_names_what_it_removes():
+    model, builder = built()
+    builder.map(1, 0x10, 0x500)
+    model.request(0, 0x10 << 12, 1)
+    model.sync()
+    builder.map(1, 0x10, 0x600)
+    model.configure([m.config_beat(m.SET_CONTEXT_BASE, 1, 0)])
+    model.wait_acks()
+    model.configure([m.config_beat(m.INVALIDATE, 2, m.range_payload(1, 0, 0x10))])
+    racing = [model.request(0, 0x10 << 12, 1) for _ in range(3)]
+    for request in racing:
+        assert request.expect.statuses == {m.OK, m.INVALIDATED}
+        assert request.expect.addresses == {0x500 << 12, 0x600 << 12}
+        assert request.removed == 0x500 << 12 and request.removed_by == 1
+    model.wait_acks()
+    after = model.request(0, 0x10 << 12, 1)
+    assert after.expect.addresses == {0x600 << 12} and after.removed is None
+
+
+def test_an_acknowledgement_waits_for_requests_on_a_held_walk():
+    model, builder = built()
+    leaf = builder.map(1, 0x30, 0x700)
+    model.hold(leaf)
+    model.request(0, 0x30 << 12, 1)
+    model.configure([m.config_beat(m.INVALIDATE, 2, m.range_payload(1, 0, 0x10))])
+    with pytest.raises(ValueError):
+        model.wait_acks()
+    model.release(leaf)
+    model.wait_acks()
+
+
+def test_a_fence_request_that_an_invalidation_may_withdraw():
+    model, builder = built()
+    vpn = 0x5000
+    builder.map(1, vpn ^ 1, 1)
+    leaf = builder.entry_address(1, vpn, 4)
+    model.write_entry(leaf, 0)
+    model.hold(leaf)
+    waiting = model.request(0, vpn << 12, 1)
+    model.configure([m.config_beat(m.INVALIDATE, 1, m.range_payload(1, 0, vpn))])
+    model.release(leaf)
+    assert waiting.expect.statuses == {m.INVALIDATED, m.PAGE_FAULT}
+    model.wait_acks()
+    model.sync()
+    assert model.request(0, vpn << 12, 1).expect.statuses == {m.FENCED, m.PAGE_FAULT}
+    model.sync()
+    clear = model.configure([m.config_beat(m.CLEAR_FENCE, 2, m.range_payload(1, 0, vpn))])
+    assert clear.statuses == {m.ACK_DONE, m.ACK_NOT_FOUND}
+    model.wait_acks()
+    assert model.request(0, vpn << 12, 1).expect.statuses == {m.PAGE_FAULT}
+
+
+def test_an_invalidation_makes_a_fence_not_yet_in_place_doubtful():
+    model, builder = built()
+    vpn = 0x6000
+    builder.map(1, vpn ^ 1, 1)
+    model.write_entry(builder.entry_address(1, vpn, 4), 0)
+    failed = model.request(0, vpn << 12, 1)
+    model.configure([m.config_beat(m.INVALIDATE, 1, m.range_payload(1, 0, vpn))])
+    assert failed.expect.statuses == {m.PAGE_FAULT, m.INVALIDATED}
+    model.wait_acks()
+    model.sync()
+    assert not model.fences[0].certain
+    assert model.request(0, vpn << 12, 1).expect.statuses == {m.FENCED, m.PAGE_FAULT}

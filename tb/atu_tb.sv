@@ -3,6 +3,8 @@ module atu_tb;
 
   localparam int STREAMS = 4;
   localparam int BANKS = 8;
+  localparam int STREAM_OUTSTANDING = 48;
+  localparam int BANK_SLOTS = 32;
   localparam longint RUN_LIMIT_CYCLES = 200000;
   localparam int WAIT_LIMIT_CYCLES = 10000;
   localparam int SCRIPT_DEPTH = 16384;
@@ -184,6 +186,8 @@ module atu_tb;
   logic [15:0] ack_seen;
   int ack_mode;
   longint last_config_accept;
+  int packets_loaded;
+  longint acknowledged_at [int];
 
   // generated traffic
   int traffic_mode;
@@ -324,6 +328,7 @@ module atu_tb;
     request.bound = 0;
     request.bound_kind = BOUND_NONE;
     request.gap = 0;
+    request.removed_by = 0;
     request.line = -1;
     request.accepted = 0;
     request.bank = bank_of(ctx, vpn);
@@ -372,6 +377,13 @@ module atu_tb;
     end
     if (status != STATUS_OK && pa != 0) begin
       report_error($sformatf("%s: status %s with pa %0h", where, status_name(status), pa));
+      return;
+    end
+    // a translation that an acknowledged INVALIDATE removed
+    if (status == STATUS_OK && request.removed_by > 0 && pa == request.pa_alt && acknowledged_at.exists(request.removed_by - 1)
+        && acknowledged_at[request.removed_by - 1] < cycle) begin
+      report_error($sformatf("%s: pa %0h, which the INVALIDATE acknowledged at cycle %0d removed", where, pa,
+                             acknowledged_at[request.removed_by - 1]));
       return;
     end
     last_latency = int'(cycle - request.accepted);
@@ -456,10 +468,10 @@ module atu_tb;
         if (bank_outstanding[s][request.bank] > most_in_bank[s]) begin
           most_in_bank[s] = bank_outstanding[s][request.bank];
         end
-        if (outstanding[s].size() > 64) begin
+        if (outstanding[s].size() > STREAM_OUTSTANDING) begin
           report_error($sformatf("stream %0d has %0d requests outstanding", s, outstanding[s].size()));
         end
-        if (bank_outstanding[s][request.bank] > 32) begin
+        if (bank_outstanding[s][request.bank] > BANK_SLOTS) begin
           report_error($sformatf("stream %0d has %0d requests outstanding in bank %0d", s,
                                  bank_outstanding[s][request.bank], request.bank));
         end
@@ -589,6 +601,9 @@ module atu_tb;
       end else begin
         packet_t packet;
         packet = acks_expected.pop_front();
+        if (packet.index >= 0) begin
+          acknowledged_at[packet.index] = cycle;
+        end
         if (cfg_ack_data[15:4] != packet.ack[15:4] || !packet.ack_allowed[cfg_ack_data[3:0]]) begin
           report_error($sformatf("acknowledgement %h, expected %h with status mask %b (packet of case command %0d)",
                                  cfg_ack_data, packet.ack, packet.ack_allowed, packet.line));
@@ -856,6 +871,7 @@ module atu_tb;
     packet.gap = 0;
     packet.line = -1;
     packet.accepted = 0;
+    packet.index = -1;
     config_queue.push_back(packet);
   endfunction
 
@@ -926,6 +942,7 @@ module atu_tb;
           request.bound = int'(command[55:40]);
           request.bound_kind = int'(command[39:32]);
           request.gap = int'(command[31:16]);
+          request.removed_by = int'(command[15:0]);
           request.line = pc;
           request.accepted = 0;
           request.bank = bank_of(request.header[55:48], request.header[47:12]);
@@ -940,6 +957,8 @@ module atu_tb;
           packet.gap = int'(command[151:136]);
           packet.line = pc;
           packet.accepted = 0;
+          packet.index = packet.last ? packets_loaded : -1;
+          packets_loaded += packet.last;
           config_queue.push_back(packet);
         end
         OP_MEMORY: begin
@@ -1410,6 +1429,7 @@ module atu_tb;
     ack_seen = '0;
     ack_mode = READY_HIGH;
     last_config_accept = 0;
+    packets_loaded = 0;
     traffic_mode = TRAFFIC_NONE;
     traffic_percent = 0;
     pool_warm = 0;
@@ -1462,7 +1482,7 @@ module atu_tb;
       "core_reset": test_core_reset();
       "bus_reset": test_bus_reset();
       "sweep": test_sweep();
-      "misses", "invalidate", "faults", "backpressure", "config": run_script(test_name);
+      "misses", "invalidate", "faults", "backpressure", "config", "races": run_script(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

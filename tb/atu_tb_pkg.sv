@@ -63,6 +63,7 @@ package atu_tb_pkg;
     int bound;
     int bound_kind;
     int gap;
+    int removed_by;
     int line;
     longint accepted;
     int bank;
@@ -75,6 +76,7 @@ package atu_tb_pkg;
     logic [7:0] ack_allowed;
     int gap;
     int line;
+    int index;
     longint accepted;
   } packet_t;
 
