@@ -1,16 +1,25 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
--include flow/top.mk
+include flow/top.mk
+include flow/checks.mk
 -include model/murphi/model.mk
 
 .PHONY: help
 help:
 	@echo "bank-synth bank-floorplan bank-place   ORFS stages of atu_bank, each saved in build/atu_bank"
-	@echo "bank-timing                            placed timing report at the slow corner"
-	@echo "bank-image                             picture of the placed bank"
-	@echo "bank-early                             signoff --early on the placed bank"
+	@echo "bank-cts bank-route bank-final         clock tree, routing, GDS of atu_bank"
+	@echo "bank-views                             the bank's LEF and one timing model a corner"
+	@echo "bank-timing bank-image bank-early      placed timing, picture and signoff --early of the bank"
 	@echo "check-floorplan test-floorplan         floorplan and scan targets, and the check's failing case"
+	@echo "top-synth ... top-final                the same stages of atu_top, on the bank's views"
+	@echo "top-timing top-early                   placed timing and signoff --early of the top"
+	@echo "flat-timing                            the whole block flat in sta, both modes and corners"
+	@echo "scan-shift-bank scan-shift-top         shift through every chain of a level's final netlist"
+	@echo "check-targets-bank check-targets-top   own targets: utilization, channels, SLVT share, pins, latency"
+	@echo "test-scan-shift test-targets           the failing cases of those checks"
+	@echo "reset-xcheck test-reset-xcheck         four-state reset simulation and its failing case"
+	@echo "model model-faults                     Murphi models and their seeded faults"
 
 # four-state reset check, and its failing case
 .PHONY: reset-xcheck test-reset-xcheck

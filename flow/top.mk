@@ -79,3 +79,14 @@ top-timing: top-place
 
 top-early: top-synth
 	signoff run signoff/atu_top.toml --early $(BUILD)/atu_top/1_2_yosys.v --out $(BUILD)/signoff/atu_top.early
+
+# flat timing of the whole block, one corner and mode a session
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	@for mode in func shift ; do for corner in slow fast ; do \
+	  CORNER=$$corner MODE=$$mode BUILD=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  REPORT=$(BUILD)/flat/$$mode.$$corner.txt timeout 1800 sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
+	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/flat/$$mode.$$corner.log ; exit 1 ; } ; \
+	  grep '^== ' $(BUILD)/flat/$$mode.$$corner.txt | sed "s/^/$$mode $$corner: /" ; \
+	done ; done
