@@ -316,11 +316,14 @@ The four counterexamples are the first four cases of ``test=races``, and the RTL
 three cases add races of the same kind that the models leave out: a fill while a scan removes entries of its bank,
 an invalidation of a walk whose read waits for m_axi_arready, and an invalidation in the cycles around the fence
 request of a failing walk. The tests see only the ports, so each fails only when a broken rule changes a response,
-an acknowledgement or a read. MC1 and MC3 show up as a wrong status or address, and MC4 as a wrong address or a
-missing cfg_ack. MC2 shows up only partly. The header that the late ``fence_hold`` lets through was accepted before
-the invalidation took effect, and the interface allows such a request the old translation as long as it leaves
-before cfg_ack, which the acknowledgement rule enforces. The run therefore checks that no removed translation leaves
-after cfg_ack, but it cannot tell the late hold itself from a correct block.
+an acknowledgement or a read. MC1 shows up as a wrong status, and MC3 and MC4 as a wrong address or as table reads
+that hits should have saved. MC2 shows up only partly. The header that the late ``fence_hold`` lets through was
+accepted before the invalidation took effect, and the interface allows such a request the old translation as long as
+it leaves before cfg_ack, which the acknowledgement rule enforces. The run therefore checks that no removed
+translation leaves after cfg_ack, but it cannot tell the late hold itself from a correct block. Copies of the RTL
+with a rule removed fail their case. Without the bank withdrawing a walk request that a range covers and without the
+walker marking it, a request after cfg_ack gets FENCED (MC1). With the SRAM port granting a lookup beside a fill or
+beside a scan read, the extra reads appear (MC3, MC4).
 
 The models also settle two points for verification. A pull or a walk completion waits at most six cycles for the
 pending SRAM port of a bank, so the contention run of DR3 may bound the wait for the bank's port by six cycles plus

@@ -955,6 +955,16 @@ def faults(script):
         for vpn in near:
             s.map(ctx, vpn)
             s.set_entry(s.entry(ctx, vpn, 4), 0)
+
+        # Fences that leave the queued page out by one page bit above 8, or by one context bit, come from
+        # walks on other banks, because the two free entries of this bank would take too long to serve them.
+        def elsewhere(probe_ctx, vpn):
+            return next(vpn ^ step for step in (1, 2, 4) if m.page_hash(probe_ctx, vpn ^ step)[0] != bank)
+
+        blocks = [elsewhere(ctx, target ^ 1 << bit) for bit in range(9, 36)]
+        contexts = [(ctx ^ 1 << bit, elsewhere(ctx ^ 1 << bit, target)) for bit in range(8)]
+        for vpn in blocks:
+            s.map(ctx, vpn)
         leaf = s.entry(ctx, target, 4)
         s.hold(leaf)
         s.request(0, ctx, target)
@@ -964,13 +974,35 @@ def faults(script):
             s.request(index % 2, ctx, target)
         s.wait_issued()
         s.wait(LOOKUP_CYCLES)
-        # fences one page bit away from the queued page must leave its entries alone
+
+        # fences one page or context bit away from the queued page must leave its entries alone
         for group in (near[:5], near[5:]):
             for vpn in group:
                 s.request(2, ctx, vpn)
             s.settle(200)
             s.clear_fence(ctx, 9, target >> 9 << 9)
             s.wait_acks()
+        for first in range(0, len(blocks), m.FENCE_ENTRIES):
+            saved = []
+            for vpn in blocks[first:first + m.FENCE_ENTRIES]:
+                shared = s.entry(ctx, vpn, 3)
+                saved.append((shared, s.model.tables.read(shared)))
+                s.set_entry(shared, 0)
+                s.request(2 + len(saved) % 2, ctx, vpn)
+            s.settle(120)
+            s.clear_fence(ctx, 36, 0)
+            s.wait_acks()
+            for shared, value in saved:
+                s.set_entry(shared, value)
+        for probe_ctx, vpn in contexts:
+            level_failure(s, probe_ctx, vpn, 0)
+            s.request(3, probe_ctx, vpn)
+        s.settle(120)
+        for probe_ctx, vpn in contexts:
+            s.clear_fence(probe_ctx, 36, 0)
+        s.wait_acks()
+        for probe_ctx, vpn in contexts:
+            s.map(probe_ctx, vpn)
         s.release(leaf)
         s.sync()
 
