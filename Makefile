@@ -20,6 +20,7 @@ help:
 	@echo "test-scan-shift test-targets           the failing cases of those checks"
 	@echo "reset-xcheck test-reset-xcheck         four-state reset simulation and its failing case"
 	@echo "model model-faults                     Murphi models and their seeded faults"
+	@echo "signoff                                every level to GDS, the sign-off command and the own checks"
 
 # four-state reset check, and its failing case
 .PHONY: reset-xcheck test-reset-xcheck
@@ -30,3 +31,18 @@ test-reset-xcheck:
 	@if scripts/reset_xcheck.sh tests/cases/xcheck_bus_stage_no_reset.sv > build/xcheck_bad.log 2>&1 ; then \
 	  echo "xcheck_bus_stage_no_reset: passed, but it must fail" ; exit 1 ; \
 	else echo "xcheck_bus_stage_no_reset: failed as it must" ; fi
+
+# every level to GDS, the sign-off command on each, and the project's own checks; every step runs
+# and the target fails if any of them failed
+.PHONY: signoff
+signoff:
+	@status=0 ; \
+	$(MAKE) --no-print-directory bank-views NUM_CORES=$(NUM_CORES) || status=1 ; \
+	$(MAKE) --no-print-directory top-final NUM_CORES=$(NUM_CORES) || status=1 ; \
+	signoff run signoff/atu_bank.toml -j $(NUM_CORES) --out $(BUILD)/signoff/atu_bank || status=1 ; \
+	signoff run signoff/atu_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/atu_top || status=1 ; \
+	for check in flat-timing scan-shift-bank scan-shift-top check-targets-bank reset-xcheck ; do \
+	  $(MAKE) --no-print-directory $$check NUM_CORES=$(NUM_CORES) || status=1 ; \
+	done ; \
+	$(MAKE) --no-print-directory check-targets-top TARGETS_BENCH_LOG='$(BUILD)/signoff/atu_top/bench/run.test=latency.log' || status=1 ; \
+	exit $$status

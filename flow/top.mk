@@ -90,3 +90,10 @@ flat-timing:
 	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/flat/$$mode.$$corner.log ; exit 1 ; } ; \
 	  grep '^== ' $(BUILD)/flat/$$mode.$$corner.txt | sed "s/^/$$mode $$corner: /" ; \
 	done ; done
+
+# TOP_IMAGE=6_final draws the routed top
+TOP_IMAGE ?= 3_place
+.PHONY: top-image
+top-image:
+	DB=$(BUILD)/atu_top/$(TOP_IMAGE).odb SHAPES=$(BUILD)/atu_top/$(TOP_IMAGE).shapes $(OPENROAD) -exit -no_splash flow/layout_shapes.tcl
+	$(KLAYOUT_PYTHON) flow/layout_image.py $(BUILD)/atu_top/$(TOP_IMAGE).shapes $(BUILD)/atu_top/$(TOP_IMAGE).png 700
