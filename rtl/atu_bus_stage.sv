@@ -3,11 +3,14 @@ module atu_bus_stage #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data
 );
+
+  logic data_clk;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -17,9 +20,15 @@ module atu_bus_stage #(
   end
 
   // data keeps the last beat while valid is low
-  always_ff @(posedge clk) begin
-    if (in_valid)
-      out_data <= in_data;
+  atu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
   end
 
 endmodule

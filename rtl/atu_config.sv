@@ -25,6 +25,10 @@ module atu_config (
   output logic        fence_hold,
   output logic        fence_release_valid,
   output logic [2:0]  fence_release_index,
+  output logic        range_valid,
+  output logic [7:0]  range_ctx,
+  output logic [35:0] range_page,
+  output logic [35:0] range_keep,
   input  logic [7:0]  scan_done,
   output logic        drain_start,
   input  logic        drain_done
@@ -328,11 +332,13 @@ module atu_config (
   always_ff @(posedge clk) begin
     if (rst) begin
       broadcast_valid <= 1'b0;
+      range_valid <= 1'b0;
       walk_ready <= 1'b0;
       drain_start <= 1'b0;
       release_valid <= 1'b0;
     end else begin
       broadcast_valid <= (walk_accept && (walk_contained || table_free)) || invalidate_go;
+      range_valid <= (walk_accept && (walk_contained || table_free)) || invalidate_go;
       walk_ready <= walk_accept;
       drain_start <= invalidate_go;
       release_valid <= release_go;
@@ -359,6 +365,26 @@ module atu_config (
     end
     if (release_go)
       fence_release_index <= release_index;
+  end
+
+  // The walker compares the broadcast against its own copy, with the size already a mask, so the banks'
+  // fence pins are not loaded by sixteen compares.
+  function automatic logic [35:0] size_keep(input logic [5:0] size);
+    for (int i = 0; i < 36; i++) begin
+      size_keep[i] = 6'(i) >= size;
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (walk_accept) begin
+      range_ctx <= walk_fence_ctx;
+      range_page <= walk_fence_page;
+      range_keep <= size_keep(walk_fence_size);
+    end else if (invalidate_go) begin
+      range_ctx <= packet_ctx;
+      range_page <= packet_base;
+      range_keep <= size_keep(packet_size);
+    end
   end
 
   assign fence_valid = broadcast_valid;

@@ -27,15 +27,15 @@ module atu_ingress (
   logic [95:0] header [4];
   logic [5:0]  seq [4];
   logic [2:0]  bank [4];
+  logic [2:0]  gap [4][4];
   logic [3:0]  older [4];
-  logic [5:0]  ticket [4];
-  logic [5:0]  next_ticket;
   logic [3:0]  offered;
   logic [1:0]  granted_entry;
   logic [1:0]  refused_entry;
   logic        granted_bypass;
   logic        refused_bypass;
   logic [1:0]  offer_entry;
+  logic [7:0]  offer_crowded;
   logic [3:0]  capture;
   logic        accept;
   logic [3:0]  arrived;
@@ -56,6 +56,16 @@ module atu_ingress (
     return hdr[14:12] ^ hdr[25:23] ^ hdr[50:48];
   endfunction
 
+  // sequence numbers from an older to a newer entry, three and more all read as three plus the far bit
+  function automatic logic [2:0] seq_gap(input logic [5:0] newer, input logic [5:0] elder);
+    logic [5:0] distance;
+    distance = newer - elder;
+    if (newer < elder) begin
+      distance = distance - 6'd16;
+    end
+    return {distance[5:2] != 4'd0, distance[1:0]};
+  endfunction
+
   // the lowest free entry takes the next transfer straight from the pins
   assign capture[0] = ~entry_valid[0];
   assign capture[1] = entry_valid[0] & ~entry_valid[1];
@@ -64,8 +74,11 @@ module atu_ingress (
   assign accept = req_valid & req_ready;
   assign arrived = capture & {4{accept}};
 
+  // an entry is written in place, together with its bank, seq and distance to the entries before it
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic [95:0] stored_header;
+    logic [2:0]  stored_bank;
+    logic [5:0]  stored_seq;
 
     atu_clock_gate u_gate (
       .clk         (clk),
@@ -76,10 +89,27 @@ module atu_ingress (
 
     always_ff @(posedge entry_clk[i]) begin
       stored_header <= req_hdr;
+      stored_bank <= page_bank(req_hdr);
+      stored_seq <= next_seq;
+    end
+
+    for (genvar j = 0; j < 4; j++) begin : g_gap
+      if (j != i) begin : g_other
+        logic [2:0] stored_gap;
+
+        always_ff @(posedge entry_clk[i]) begin
+          stored_gap <= seq_gap(next_seq, seq[j]);
+        end
+
+        assign gap[i][j] = stored_gap;
+      end else begin : g_self
+        assign gap[i][j] = '0;
+      end
     end
 
     assign header[i] = stored_header;
-    assign bank[i] = page_bank(stored_header);
+    assign bank[i] = stored_bank;
+    assign seq[i] = stored_seq;
   end
 
   // Offer for the next cycle. The oldest entry of each bank may go, and among those the oldest whose bank
@@ -88,20 +118,20 @@ module atu_ingress (
   // refused stream again, after a refusal the same bank is tried again unless it had no credit.
   function automatic logic [3:0] plan(input logic [3:0] present, input logic [7:0] avoid);
     logic [3:0] oldest;
-    logic [5:0] oldest_ticket;
-    logic [5:0] distance;
+    logic [2:0] distance;
     logic [3:0] eligible;
     logic [3:0] preferred;
     logic [3:0] clear;
     logic [3:0] candidate;
-    oldest_ticket = '0;
     for (int i = 0; i < 4; i++) begin
       oldest[i] = present[i] && (present & older[i]) == 4'd0;
-      oldest_ticket = oldest_ticket | (ticket[i] & {6{oldest[i]}});
     end
     for (int i = 0; i < 4; i++) begin
-      distance = ticket[i] - oldest_ticket;
-      eligible[i] = present[i] && (oldest[i] || (distance[5:2] == 4'd0 && 3'(distance[1:0]) + backlog < 3'd4));
+      distance = '0;
+      for (int j = 0; j < 4; j++) begin
+        distance = distance | (gap[i][j] & {3{oldest[j]}});
+      end
+      eligible[i] = present[i] && (oldest[i] || (!distance[2] && 3'(distance[1:0]) + backlog < 3'd4));
       for (int j = 0; j < 4; j++) begin
         if (present[j] && older[i][j] && bank[j] == bank[i]) begin
           eligible[i] = 1'b0;
@@ -124,31 +154,29 @@ module atu_ingress (
     offered = {3'd0, offer_valid} << offer_entry;
     taken = offered & {4{offer_taken}};
     kept = entry_valid & ~taken;
+    offer_crowded = bank_crowded & ~(8'd1 << offer_bank);
     granted_entry = encode(plan(entry_valid & ~offered, bank_crowded));
-    refused_entry = encode(plan(entry_valid, bank_crowded & ~(8'd1 << offer_bank)));
+    refused_entry = encode(plan(entry_valid, offer_crowded));
     granted_bypass = (entry_valid & ~offered) == 4'd0;
     refused_bypass = entry_valid == 4'd0;
     bypass = offer_taken ? granted_bypass : refused_bypass;
   end
 
-  // a new header goes straight to the offer when nothing older waits, so a hit loses no cycle here
+  // a new header is offered from its entry in the cycle after it arrives when nothing older waits, so a hit
+  // loses no cycle here
   always_ff @(posedge clk) begin
     if (bypass) begin
-      offer_hdr <= req_hdr;
-      offer_seq <= next_seq;
       offer_entry <= encode(capture);
     end else if (offer_taken) begin
-      offer_hdr <= header[granted_entry];
-      offer_seq <= seq[granted_entry];
       offer_entry <= granted_entry;
     end else begin
-      offer_hdr <= header[refused_entry];
-      offer_seq <= seq[refused_entry];
       offer_entry <= refused_entry;
     end
   end
 
-  assign offer_bank = page_bank(offer_hdr);
+  assign offer_hdr = header[offer_entry];
+  assign offer_seq = seq[offer_entry];
+  assign offer_bank = bank[offer_entry];
 
   // sequence number and bank of the entry accepted at the last edge, in arrival order
   always_comb begin
@@ -185,7 +213,6 @@ module atu_ingress (
       entry_valid <= '0;
       entry_new <= '0;
       next_seq <= '0;
-      next_ticket <= '0;
       outstanding <= '0;
       for (int b = 0; b < 8; b++) begin
         bank_count[b] <= '0;
@@ -195,7 +222,6 @@ module atu_ingress (
       offer_valid <= !bypass || accept;
       entry_valid <= kept | arrived;
       entry_new <= arrived;
-      next_ticket <= next_ticket + 6'(accept);
       if (accept) begin
         next_seq <= next_seq == 6'd47 ? 6'd0 : next_seq + 6'd1;
       end
@@ -210,10 +236,6 @@ module atu_ingress (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       older[i] <= arrived[i] ? kept : older[i] & ~arrived;
-      if (arrived[i]) begin
-        seq[i] <= next_seq;
-        ticket[i] <= next_ticket;
-      end
     end
   end
 

@@ -116,6 +116,10 @@ module atu_top (
   logic         fence_hold;
   logic         fence_release_valid;
   logic [2:0]   fence_release_index;
+  logic         range_valid;
+  logic [7:0]   range_ctx;
+  logic [35:0]  range_page;
+  logic [35:0]  range_keep;
   logic [7:0]   scan_done;
   logic [7:0]   sweep_done;
   logic         drain_start;
@@ -155,6 +159,7 @@ module atu_top (
   atu_bus_stage #(.WIDTH(512)) u_bus_stage_1 (
     .clk       (bus_clk),
     .rst       (bus_rst),
+    .scan_en   (scan_en),
     .in_valid  (bus_in_valid),
     .in_data   (bus_in_data),
     .out_valid (bus_stage_valid),
@@ -164,6 +169,7 @@ module atu_top (
   atu_bus_stage #(.WIDTH(512)) u_bus_stage_2 (
     .clk       (bus_clk),
     .rst       (bus_rst),
+    .scan_en   (scan_en),
     .in_valid  (bus_stage_valid),
     .in_data   (bus_stage_data),
     .out_valid (bus_out_valid),
@@ -279,10 +285,10 @@ module atu_top (
     .walk_fence_ctx   (walk_fence_ctx),
     .walk_fence_page  (walk_fence_page),
     .walk_fence_size  (walk_fence_size),
-    .fence_valid      (fence_valid),
-    .fence_ctx        (fence_ctx),
-    .fence_page       (fence_page),
-    .fence_size       (fence_size),
+    .fence_valid      (range_valid),
+    .fence_ctx        (range_ctx),
+    .fence_page       (range_page),
+    .fence_keep       (range_keep),
     .m_axi_arvalid    (m_axi_arvalid),
     .m_axi_arready    (m_axi_arready),
     .m_axi_araddr     (m_axi_araddr),
@@ -322,6 +328,10 @@ module atu_top (
     .fence_hold          (fence_hold),
     .fence_release_valid (fence_release_valid),
     .fence_release_index (fence_release_index),
+    .range_valid         (range_valid),
+    .range_ctx           (range_ctx),
+    .range_page          (range_page),
+    .range_keep          (range_keep),
     .scan_done           (scan_done),
     .drain_start         (drain_start),
     .drain_done          (drain_done)

@@ -21,7 +21,7 @@ module atu_walker (
   input  logic            fence_valid,
   input  logic [7:0]      fence_ctx,
   input  logic [35:0]     fence_page,
-  input  logic [5:0]      fence_size,
+  input  logic [35:0]     fence_keep,
   output logic            m_axi_arvalid,
   input  logic            m_axi_arready,
   output logic [39:0]     m_axi_araddr,
@@ -162,14 +162,8 @@ module atu_walker (
   end
 
   // broadcast range compare
-  logic [35:0] fence_keep;
   logic [7:0]  request_hit;
   logic [7:0]  slot_hit;
-
-  always_comb begin
-    for (int i = 0; i < 36; i++)
-      fence_keep[i] = 6'(i) >= fence_size;
-  end
 
   // the walk whose own fence is on the broadcast is not marked by it
   always_comb begin
