@@ -27,8 +27,8 @@ The top instantiates the banks as ``u_bank_0`` to ``u_bank_7``. Every other unit
    * - ingress
      - atu_ingress
      - 4
-     - window of the four oldest headers, written straight from the pins, sequence number at acceptance, page
-       hash, offer register
+     - window of the four oldest headers, written straight from the pins, page hash and sequence number at
+       acceptance, offer index
    * - dispatch
      - atu_dispatch
      - 1
@@ -49,7 +49,7 @@ The top instantiates the banks as ``u_bank_0`` to ``u_bank_7``. Every other unit
    * - bus stage
      - atu_bus_stage
      - 2
-     - one 513-bit register stage on bus_clk
+     - one 513-bit register stage on bus_clk, data behind a clock gate
    * - reset synchronizer
      - atu_reset_sync
      - 2
@@ -176,11 +176,11 @@ request transfer, one fewer than the nine that the specification allows.
      - register at its end
    * - 1
      - spine
-     - header at the pins, sequence number
-     - window entry and offer register
+     - header at the pins, page hash, sequence number
+     - window entry and offer index
    * - 2
      - spine
-     - page hash, dispatch arbitration, slot
+     - offer select, dispatch arbitration, slot
      - bank input register
    * - 3
      - bank
@@ -218,15 +218,15 @@ stream's order queue. Sequence numbers count from 0 to 2 x MISS_DEPTH - 1 and wr
 2 x MISS_DEPTH entries (48) and a stream has at most that many requests outstanding. Each bank has 32 response slots
 per source in its pending SRAM.
 
-Each stream keeps its four oldest undispatched headers in a window. The entries are written straight from the pins,
-with no logic in front but the clock enable. Every cycle the stream loads one of them into its offer register
-(header, sequence number and window entry), and dispatch starts from the four offer registers. The page hash is
-formed from the offer's header in cycle 2. Each bank takes at most one of the four offers that hash to it, from
-the stream that it has served longest ago, through a four-input select, while it has an input credit. A header
-that arrives while the window holds nothing else goes straight into the offer register, so a hit loses no cycle in
-the window. The bank's slot counter for that source gives the slot. A stream's headers of one bank are dispatched in
-arrival order, so slots are taken in order for each source and bank and freed in the same order, and the merge
-counts them itself.
+Each stream keeps its four oldest undispatched headers in a window. The entries are written in place straight from
+the pins, with no logic in front but the clock enable, and the page hash, the sequence number and the distance in
+sequence numbers to every older entry are registered beside the header. Every cycle the stream sets a two-bit offer
+index, and its offer in the next cycle is the indexed entry, read through a four-input select. Each bank takes at
+most one of the four offers that hash to it, from the stream that it has served longest ago, through a four-input
+select, while it has an input credit. A header that arrives while the window holds nothing else is indexed in the
+cycle it is written, so a hit loses no cycle in the window. The bank's slot counter for that source gives the slot.
+A stream's headers of one bank are dispatched in arrival order, so slots are taken in order for each source and
+bank and freed in the same order, and the merge counts them itself.
 
 The offer is chosen among the entries that have no older entry of the same bank in the window, oldest first. An
 entry whose bank has no credit is passed over, so a header for a full bank does not hold up the headers of other
@@ -735,7 +735,7 @@ without drivers. The figures after placement are to be measured.
 
 Every port of the west and east edges is registered in the spine at its channel, with no logic between the port
 register and the pin other than the port buffers. The request header meets only a clock gate's enable on its way to
-the window entries and a two-input select on its way to the offer register. The page hash is formed after them.
+the window entries, and its page hash, two levels of XOR, is registered beside it.
 
 Egress bus stages
 ~~~~~~~~~~~~~~~~~
@@ -745,6 +745,10 @@ are wire-dominated. Their lengths are made proportional to the time each has (40
 three segments the same slack per micron. Stage 1 therefore sits 614 x 408 / 1624 = 154 um from the south edge, and
 stage 2 as far from the north edge. The flow places each stage in a fenced band 10.8 um tall at 150 um from its
 edge.
+
+Each stage's 512 data bits are loaded through a clock gate enabled by the valid bit, so the data registers need no
+hold multiplexer. Stage 2 holds the data inverted. The library's flops have only an inverting output, so the two
+stages and the north pins then connect without an inverter on every bit.
 
 Physical design
 ---------------

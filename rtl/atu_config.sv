@@ -1,6 +1,7 @@
 module atu_config (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        all_swept,
   input  logic        cfg_in_valid,
   output logic        cfg_in_ready,
@@ -25,9 +26,9 @@ module atu_config (
   output logic        fence_hold,
   output logic        fence_release_valid,
   output logic [2:0]  fence_release_index,
-  output logic        range_valid,
-  output logic [7:0]  range_ctx,
-  output logic [35:0] range_page,
+  output logic        range_valid_inverted,
+  output logic [7:0]  range_ctx_inverted,
+  output logic [35:0] range_page_inverted,
   output logic [35:0] range_keep,
   input  logic [7:0]  scan_done,
   output logic        drain_start,
@@ -332,13 +333,13 @@ module atu_config (
   always_ff @(posedge clk) begin
     if (rst) begin
       broadcast_valid <= 1'b0;
-      range_valid <= 1'b0;
+      range_valid_inverted <= 1'b1;
       walk_ready <= 1'b0;
       drain_start <= 1'b0;
       release_valid <= 1'b0;
     end else begin
       broadcast_valid <= (walk_accept && (walk_contained || table_free)) || invalidate_go;
-      range_valid <= (walk_accept && (walk_contained || table_free)) || invalidate_go;
+      range_valid_inverted <= !((walk_accept && (walk_contained || table_free)) || invalidate_go);
       walk_ready <= walk_accept;
       drain_start <= invalidate_go;
       release_valid <= release_go;
@@ -368,7 +369,8 @@ module atu_config (
   end
 
   // The walker compares the broadcast against its own copy, with the size already a mask, so the banks'
-  // fence pins are not loaded by sixteen compares.
+  // fence pins are not loaded by sixteen compares. The copy is held inverted, because synthesis would
+  // otherwise merge it with the banks' registers.
   function automatic logic [35:0] size_keep(input logic [5:0] size);
     for (int i = 0; i < 36; i++) begin
       size_keep[i] = 6'(i) >= size;
@@ -377,12 +379,12 @@ module atu_config (
 
   always_ff @(posedge clk) begin
     if (walk_accept) begin
-      range_ctx <= walk_fence_ctx;
-      range_page <= walk_fence_page;
+      range_ctx_inverted <= ~walk_fence_ctx;
+      range_page_inverted <= ~walk_fence_page;
       range_keep <= size_keep(walk_fence_size);
     end else if (invalidate_go) begin
-      range_ctx <= packet_ctx;
-      range_page <= packet_base;
+      range_ctx_inverted <= ~packet_ctx;
+      range_page_inverted <= ~packet_base;
       range_keep <= size_keep(packet_size);
     end
   end
@@ -403,13 +405,35 @@ module atu_config (
     end
   end
 
+  // a walk fence's range is loaded behind a clock gate per entry
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic        load_clk;
+    logic [7:0]  stored_ctx;
+    logic [35:0] stored_base;
+    logic [3:0]  stored_groups;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (walk_alloc && table_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      stored_ctx <= walk_fence_ctx;
+      stored_base <= walk_fence_page;
+      stored_groups <= walk_groups;
+    end
+
+    assign entry_ctx[i] = stored_ctx;
+    assign entry_base[i] = stored_base;
+    assign entry_groups[i] = stored_groups;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (walk_alloc && table_index == 3'(i)) begin
         entry_walk[i] <= 1'b1;
-        entry_ctx[i] <= walk_fence_ctx;
-        entry_base[i] <= walk_fence_page;
-        entry_groups[i] <= walk_groups;
       end else if (invalidate_go && table_free && table_index == 3'(i)) begin
         entry_walk[i] <= 1'b0;
       end

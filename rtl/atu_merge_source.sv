@@ -50,6 +50,7 @@ module atu_merge_source (
   logic [4:0]  delivered_slot [8];
   logic [2:0]  rsp_bank;
   logic        rsp_clk;
+  logic [63:0] rsp_inverted;
   logic [5:0]  drain_remaining;
 
   logic [5:0]  window_seq [4];
@@ -307,15 +308,33 @@ module atu_merge_source (
     .gated_clk   (rsp_clk)
   );
 
+  // The response register holds its word inverted, so that the flops' inverting outputs drive the pins
+  // without an inverter on each bit.
   always_ff @(posedge rsp_clk) begin
-    rsp_hdr <= from_buffer ? buffer_data[head_index] : capture_data;
+    rsp_inverted <= ~(from_buffer ? buffer_data[head_index] : capture_data);
     rsp_bank <= delivered_bank;
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_valid) begin
-      order_bank[{commit_row, commit_index}] <= commit_bank;
+  // order queue, one clock gate per entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_order
+    logic       order_clk;
+    logic [2:0] stored_bank;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit_valid && {commit_row, commit_index} == 6'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk) begin
+      stored_bank <= commit_bank;
     end
+
+    assign order_bank[e] = stored_bank;
+  end
+
+  always_ff @(posedge clk) begin
     if (transfer) begin
       release_bank <= rsp_bank;
     end
@@ -358,6 +377,7 @@ module atu_merge_source (
   end
 
   assign drain_clear = drain_remaining == 6'd0;
+  assign rsp_hdr = ~rsp_inverted;
 
   // invariants
   assert property (@(posedge clk) rst || pending <= 6'd48);

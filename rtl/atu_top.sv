@@ -116,9 +116,9 @@ module atu_top (
   logic         fence_hold;
   logic         fence_release_valid;
   logic [2:0]   fence_release_index;
-  logic         range_valid;
-  logic [7:0]   range_ctx;
-  logic [35:0]  range_page;
+  logic         range_valid_inverted;
+  logic [7:0]   range_ctx_inverted;
+  logic [35:0]  range_page_inverted;
   logic [35:0]  range_keep;
   logic [7:0]   scan_done;
   logic [7:0]   sweep_done;
@@ -128,6 +128,7 @@ module atu_top (
   // egress bus and scan
   logic         bus_stage_valid;
   logic [511:0] bus_stage_data;
+  logic [511:0] bus_out_inverted;
   logic [15:0]  bank_scan_out;
 
   // core reset
@@ -166,15 +167,19 @@ module atu_top (
     .out_data  (bus_stage_data)
   );
 
+  // Stage 2 holds the bus inverted. The library's flops have only an inverting output, so the stages and
+  // the north pins then connect without an inverter on each of the 1,024 bits.
   atu_bus_stage #(.WIDTH(512)) u_bus_stage_2 (
     .clk       (bus_clk),
     .rst       (bus_rst),
     .scan_en   (scan_en),
     .in_valid  (bus_stage_valid),
-    .in_data   (bus_stage_data),
+    .in_data   (~bus_stage_data),
     .out_valid (bus_out_valid),
-    .out_data  (bus_out_data)
+    .out_data  (bus_out_inverted)
   );
+
+  assign bus_out_data = ~bus_out_inverted;
 
   // requests stay blocked until every bank has swept its tags
   always_ff @(posedge core_clk) begin
@@ -268,6 +273,7 @@ module atu_top (
   atu_walker u_walker (
     .clk              (core_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .walk_req_valid   (walk_req_valid),
     .walk_req_ready   (walk_req_ready),
     .walk_req_ctx     (walk_req_ctx),
@@ -285,9 +291,9 @@ module atu_top (
     .walk_fence_ctx   (walk_fence_ctx),
     .walk_fence_page  (walk_fence_page),
     .walk_fence_size  (walk_fence_size),
-    .fence_valid      (range_valid),
-    .fence_ctx        (range_ctx),
-    .fence_page       (range_page),
+    .fence_valid      (~range_valid_inverted),
+    .fence_ctx        (~range_ctx_inverted),
+    .fence_page       (~range_page_inverted),
     .fence_keep       (range_keep),
     .m_axi_arvalid    (m_axi_arvalid),
     .m_axi_arready    (m_axi_arready),
@@ -302,39 +308,40 @@ module atu_top (
   );
 
   atu_config u_config (
-    .clk                 (core_clk),
-    .rst                 (rst),
-    .all_swept           (all_swept),
-    .cfg_in_valid        (cfg_in_valid),
-    .cfg_in_ready        (cfg_in_ready),
-    .cfg_in_data         (cfg_in_data),
-    .cfg_in_last         (cfg_in_last),
-    .cfg_ack_valid       (cfg_ack_valid),
-    .cfg_ack_ready       (cfg_ack_ready),
-    .cfg_ack_data        (cfg_ack_data),
-    .context_base        (context_base),
-    .walk_fence_valid    (walk_fence_valid),
-    .walk_fence_ready    (walk_fence_ready),
-    .walk_fence_ctx      (walk_fence_ctx),
-    .walk_fence_page     (walk_fence_page),
-    .walk_fence_size     (walk_fence_size),
-    .fence_valid         (fence_valid),
-    .fence_kind          (fence_kind),
-    .fence_ctx           (fence_ctx),
-    .fence_page          (fence_page),
-    .fence_size          (fence_size),
-    .fence_alloc         (fence_alloc),
-    .fence_index         (fence_index),
-    .fence_hold          (fence_hold),
-    .fence_release_valid (fence_release_valid),
-    .fence_release_index (fence_release_index),
-    .range_valid         (range_valid),
-    .range_ctx           (range_ctx),
-    .range_page          (range_page),
-    .range_keep          (range_keep),
-    .scan_done           (scan_done),
-    .drain_start         (drain_start),
-    .drain_done          (drain_done)
+    .clk                  (core_clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .all_swept            (all_swept),
+    .cfg_in_valid         (cfg_in_valid),
+    .cfg_in_ready         (cfg_in_ready),
+    .cfg_in_data          (cfg_in_data),
+    .cfg_in_last          (cfg_in_last),
+    .cfg_ack_valid        (cfg_ack_valid),
+    .cfg_ack_ready        (cfg_ack_ready),
+    .cfg_ack_data         (cfg_ack_data),
+    .context_base         (context_base),
+    .walk_fence_valid     (walk_fence_valid),
+    .walk_fence_ready     (walk_fence_ready),
+    .walk_fence_ctx       (walk_fence_ctx),
+    .walk_fence_page      (walk_fence_page),
+    .walk_fence_size      (walk_fence_size),
+    .fence_valid          (fence_valid),
+    .fence_kind           (fence_kind),
+    .fence_ctx            (fence_ctx),
+    .fence_page           (fence_page),
+    .fence_size           (fence_size),
+    .fence_alloc          (fence_alloc),
+    .fence_index          (fence_index),
+    .fence_hold           (fence_hold),
+    .fence_release_valid  (fence_release_valid),
+    .fence_release_index  (fence_release_index),
+    .range_valid_inverted (range_valid_inverted),
+    .range_ctx_inverted   (range_ctx_inverted),
+    .range_page_inverted  (range_page_inverted),
+    .range_keep           (range_keep),
+    .scan_done            (scan_done),
+    .drain_start          (drain_start),
+    .drain_done           (drain_done)
   );
 
   // banks; chain 0 of bank b starts at scan_in[b] and feeds its chain 1, the flow adds the top flops and scan_out

@@ -1,6 +1,7 @@
 module atu_walker (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
   input  logic [7:0]      walk_req_valid,
   output logic [7:0]      walk_req_ready,
   input  logic [8*8-1:0]  walk_req_ctx,
@@ -560,24 +561,66 @@ module atu_walker (
     end
   end
 
-  // slot contents
+  // slot contents; what a request brings and each table address are loaded behind clock gates per slot
+  logic [7:0] slot_load;
+  logic [7:0] slot_step;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic        load_clk;
+    logic        step_clk;
+    logic [2:0]  stored_bank;
+    logic [5:0]  stored_id;
+    logic [7:0]  stored_ctx;
+    logic [35:0] stored_page;
+    logic [27:0] stored_ppn;
+
+    assign slot_load[s] = request_take && request_slot == 3'(s) && slot_free[s];
+    assign slot_step[s] = beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT && beat_status == STATUS_GOOD;
+
+    atu_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (slot_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      stored_bank <= request_bank;
+      stored_id <= take_id;
+      stored_ctx <= take_ctx;
+      stored_page <= take_page;
+    end
+
+    assign slot_bank[s] = stored_bank;
+    assign slot_id[s] = stored_id;
+    assign slot_ctx[s] = stored_ctx;
+    assign slot_page[s] = stored_page;
+
+    atu_clock_gate u_step_gate (
+      .clk         (clk),
+      .enable      (slot_load[s] | slot_step[s]),
+      .test_enable (scan_en),
+      .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      stored_ppn <= slot_load[s] ? context_base : beat_entry[39:12];
+    end
+
+    assign slot_ppn[s] = stored_ppn;
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (request_take && request_slot == 3'(s) && slot_free[s]) begin
+      if (slot_load[s]) begin
         slot_marked[s] <= take_marked;
         slot_level[s] <= LEVEL_CONTEXT;
-        slot_bank[s] <= request_bank;
-        slot_id[s] <= take_id;
-        slot_ctx[s] <= take_ctx;
-        slot_page[s] <= take_page;
-        slot_ppn[s] <= context_base;
       end else begin
         if (slot_hit[s])
           slot_marked[s] <= 1'b1;
         if (beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT) begin
           slot_status[s] <= beat_status;
           if (beat_status == STATUS_GOOD) begin
-            slot_ppn[s] <= beat_entry[39:12];
             slot_perm[s] <= beat_entry[4:1];
             if (!beat_leaf)
               slot_level[s] <= beat_level - 3'd1;
