@@ -1,8 +1,7 @@
 module atu_dispatch (
   input  logic          clk,
   input  logic          rst,
-  input  logic [3:0]    offer_valid,
-  input  logic [11:0]   offer_bank,
+  input  logic [31:0]   offer_target,
   input  logic [23:0]   offer_seq,
   input  logic [383:0]  offer_hdr,
   output logic [3:0]    offer_taken,
@@ -57,7 +56,7 @@ module atu_dispatch (
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int s = 0; s < 4; s++) begin
-        offered[b][s] = offer_valid[s] && offer_bank[3*s +: 3] == 3'(b);
+        offered[b][s] = offer_target[8*s+b];
       end
       bank_crowded[b] = (offered[b] & (offered[b] - 4'd1)) != 4'd0;
     end

@@ -6,8 +6,7 @@ module atu_ingress (
   input  logic         req_valid,
   output logic         req_ready,
   input  logic [95:0]  req_hdr,
-  output logic         offer_valid,
-  output logic [2:0]   offer_bank,
+  output logic [7:0]   offer_target,
   output logic [5:0]   offer_seq,
   output logic [95:0]  offer_hdr,
   input  logic         offer_taken,
@@ -21,6 +20,7 @@ module atu_ingress (
   input  logic [2:0]   backlog
 );
 
+  logic        offer_valid;
   logic [3:0]  entry_valid;
   logic [3:0]  entry_new;
   logic [3:0]  entry_clk;
@@ -30,8 +30,12 @@ module atu_ingress (
   logic [2:0]  gap [4][4];
   logic [3:0]  older [4];
   logic [3:0]  offered;
+  logic [3:0]  granted_pick;
+  logic [3:0]  refused_pick;
   logic [1:0]  granted_entry;
   logic [1:0]  refused_entry;
+  logic [7:0]  granted_target;
+  logic [7:0]  refused_target;
   logic        granted_bypass;
   logic        refused_bypass;
   logic [1:0]  offer_entry;
@@ -154,9 +158,21 @@ module atu_ingress (
     offered = {3'd0, offer_valid} << offer_entry;
     taken = offered & {4{offer_taken}};
     kept = entry_valid & ~taken;
-    offer_crowded = bank_crowded & ~(8'd1 << offer_bank);
-    granted_entry = encode(plan(entry_valid & ~offered, bank_crowded));
-    refused_entry = encode(plan(entry_valid, offer_crowded));
+    offer_crowded = bank_crowded & ~offer_target;
+    granted_pick = plan(entry_valid & ~offered, bank_crowded);
+    refused_pick = plan(entry_valid, offer_crowded);
+    granted_entry = encode(granted_pick);
+    refused_entry = encode(refused_pick);
+    granted_target = '0;
+    refused_target = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (granted_pick[i]) begin
+        granted_target = granted_target | (8'd1 << bank[i]);
+      end
+      if (refused_pick[i]) begin
+        refused_target = refused_target | (8'd1 << bank[i]);
+      end
+    end
     granted_bypass = (entry_valid & ~offered) == 4'd0;
     refused_bypass = entry_valid == 4'd0;
     bypass = offer_taken ? granted_bypass : refused_bypass;
@@ -174,9 +190,21 @@ module atu_ingress (
     end
   end
 
+  // the offer's bank, one-hot and zero without an offer, so that dispatch starts from a register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_target <= '0;
+    end else if (bypass) begin
+      offer_target <= accept ? 8'd1 << page_bank(req_hdr) : 8'd0;
+    end else if (offer_taken) begin
+      offer_target <= granted_target;
+    end else begin
+      offer_target <= refused_target;
+    end
+  end
+
   assign offer_hdr = header[offer_entry];
   assign offer_seq = seq[offer_entry];
-  assign offer_bank = bank[offer_entry];
 
   // sequence number and bank of the entry accepted at the last edge, in arrival order
   always_comb begin
@@ -242,6 +270,7 @@ module atu_ingress (
   // invariants
   assert property (@(posedge clk) rst || !accept || capture != 4'b0000);
   assert property (@(posedge clk) rst || !offer_taken || (offer_valid && entry_valid[offer_entry]));
+  assert property (@(posedge clk) rst || offer_target == (offer_valid ? 8'd1 << bank[offer_entry] : 8'd0));
   assert property (@(posedge clk) rst || outstanding <= 7'd48);
 
 endmodule

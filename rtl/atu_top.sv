@@ -44,8 +44,7 @@ module atu_top (
   logic         bus_rst;
 
   // ingress, dispatch and merge
-  logic [3:0]    offer_valid;
-  logic [11:0]   offer_bank;
+  logic [31:0]   offer_target;
   logic [23:0]   offer_seq;
   logic [383:0]  offer_hdr;
   logic [3:0]    offer_taken;
@@ -200,8 +199,7 @@ module atu_top (
       .req_valid     (req_valid[s]),
       .req_ready     (req_ready[s]),
       .req_hdr       (req_hdr[96*s +: 96]),
-      .offer_valid   (offer_valid[s]),
-      .offer_bank    (offer_bank[3*s +: 3]),
+      .offer_target  (offer_target[8*s +: 8]),
       .offer_seq     (offer_seq[6*s +: 6]),
       .offer_hdr     (offer_hdr[96*s +: 96]),
       .offer_taken   (offer_taken[s]),
@@ -219,8 +217,7 @@ module atu_top (
   atu_dispatch u_dispatch (
     .clk             (core_clk),
     .rst             (rst),
-    .offer_valid     (offer_valid),
-    .offer_bank      (offer_bank),
+    .offer_target    (offer_target),
     .offer_seq       (offer_seq),
     .offer_hdr       (offer_hdr),
     .offer_taken     (offer_taken),
