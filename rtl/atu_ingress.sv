@@ -166,12 +166,8 @@ module atu_ingress (
     granted_target = '0;
     refused_target = '0;
     for (int i = 0; i < 4; i++) begin
-      if (granted_pick[i]) begin
-        granted_target = granted_target | (8'd1 << bank[i]);
-      end
-      if (refused_pick[i]) begin
-        refused_target = refused_target | (8'd1 << bank[i]);
-      end
+      granted_target = granted_target | ({8{granted_pick[i]}} & (8'd1 << bank[i]));
+      refused_target = refused_target | ({8{refused_pick[i]}} & (8'd1 << bank[i]));
     end
     granted_bypass = (entry_valid & ~offered) == 4'd0;
     refused_bypass = entry_valid == 4'd0;
@@ -195,7 +191,7 @@ module atu_ingress (
     if (rst) begin
       offer_target <= '0;
     end else if (bypass) begin
-      offer_target <= accept ? 8'd1 << page_bank(req_hdr) : 8'd0;
+      offer_target <= {8{accept}} & (8'd1 << page_bank(req_hdr));
     end else if (offer_taken) begin
       offer_target <= granted_target;
     end else begin

@@ -315,7 +315,7 @@ module atu_merge_source (
     rsp_bank <= delivered_bank;
   end
 
-  // order queue, one clock gate per entry, banks held inverted like the response register
+  // order queue, one clock gate per entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_order
     logic       order_clk;
     logic [2:0] stored_bank;
@@ -328,10 +328,10 @@ module atu_merge_source (
     );
 
     always_ff @(posedge order_clk) begin
-      stored_bank <= ~commit_bank;
+      stored_bank <= commit_bank;
     end
 
-    assign order_bank[e] = ~stored_bank;
+    assign order_bank[e] = stored_bank;
   end
 
   always_ff @(posedge clk) begin
