@@ -148,8 +148,8 @@ an 864 um\ :sup:`2` bus band) and then diverges, so the gaps and channels are op
 are fenced.
 
 The top's own logic came out at about 47,000 cells and 6,600 um\ :sup:`2` in synthesis, three times the planned
-16,000 cells and under the sign-off limit of 48,000, and it fills only 10% of the 68,500 um\ :sup:`2` of rows
-outside the banks at the start of placement. Area is not what limits the spine.
+16,000 cells, but it fills only 10% of the 68,500 um\ :sup:`2` of rows outside the banks at the start of
+placement. Area is not what limits the spine.
 
 Channels and pin mouths
 -----------------------
