@@ -511,10 +511,10 @@ start of placement, from the scan-inserted netlist at the chosen MISS_DEPTH. Sca
 The standard-cell budget of 3,454 um\ :sup:`2` gives a mean of 0.144 um\ :sup:`2` for 24,000 cells. When the first
 scan-inserted netlist is measured, the height of 140 um is kept and the width is set again from the cell area.
 
-The first scan-inserted netlist at MISS_DEPTH 32 holds 26,764 cells and 6,856 flops in 4,795 um\ :sup:`2`, against the
-3,100 flops that the estimate above assumed. At 50% the bank is therefore 122.3 by 140.4 um, and the die grows to
-352.5 by 616.4 um (runs of 2026-12-20, bank and top through placement). The chapters on the physical design of the
-partition and of the top use the measured outline.
+The scan-inserted netlist at MISS_DEPTH 24 holds 22,870 cells and 5,679 flops in 4,020 um\ :sup:`2`, against the
+3,100 flops that the estimate above assumed. At 50% the bank is therefore 109.3 by 140.4 um, and the die grows to
+326.6 by 616.4 um (run record Bank to GDS at MISS_DEPTH 24). The chapters on the physical design of the partition and
+of the top use the measured outline.
 
 Spine width
 ~~~~~~~~~~~

@@ -69,25 +69,25 @@ the top's tracks, and the die height carries 0.6 um for that rounding.
      - 8
      - 0
    * - west column (banks 0 to 3, R0)
-     - 120.528
+     - 109.296
      - 8
    * - pin-access gap
      - 6
-     - 128.528
+     - 117.296
    * - spine
      - 80
-     - 134.528
+     - 123.296
    * - pin-access gap
      - 6
-     - 214.528
+     - 203.296
    * - east column (banks 4 to 7, MY)
-     - 120.528
-     - 220.528
+     - 109.296
+     - 209.296
    * - east port strip
      - 8
-     - 341.056
+     - 318.592
    * - die
-     - 349.056
+     - 326.592
      -
 
 .. list-table:: Heights, south to north (um)
@@ -127,8 +127,8 @@ the top's tracks, and the die height carries 0.6 um for that rounding.
      - 616.41
      -
 
-The bank came out at 120.528 by 140.4 um, against the 96 by 140 um that the first plan assumed, so the die is 349
-by 616 um rather than 300 by 614 um. The bank's width has moved with each of its runs (109.3, 122.3 and 120.5 um so
+The bank came out at 109.296 by 140.4 um at MISS_DEPTH 24, against the 96 by 140 um that the first plan assumed, so the die is
+327 by 616 um rather than 300 by 614 um. The bank's width has moved with each of its runs (109.3, 122.3, 120.5 and 109.3 um so
 far), and the die follows it without a change to the scripts. The spine, gaps, strips and channels keep their
 planned sizes, and every channel stays within the specification's 12 um. A bank script finds the eight instances by their master, reads the index from
 the end of the instance name, and takes the bank's pin side from its abstract, so the orientations follow the
