@@ -1,0 +1,118 @@
+Top through placement after the ordering rework, 2026-12-21
+===========================================================
+
+Two runs took the top through global and detailed placement with ``make top-place`` (NUM_CORES=4) at MISS_DEPTH 24,
+with the placed bank's views (109.296 x 140.4 um), so the die is 326.592 x 616.41 um. Timing is read at SS alone with
+the sign-off constraints of the functional mode, ideal clocks and placement parasitics (``make top-timing``). Every
+figure through a bank rests on the placed bank's timing model and is an estimate. A trial of the clock tree stage
+followed run 5 and was stopped.
+
+.. image:: 2026-12-21-top-place.png
+   :alt: placed top, run 6: eight banks in grey, spine logic between the middle rows, the bus stage bands 150 um from each edge
+
+The picture is run 6: banks in grey, flops in green, gates in blue, buffers in purple, clock gates in orange.
+
+Run 5
+-----
+
+The dispatch now takes one header a cycle from each stream through a per-stream offer register and a four-input
+select at each bank, the merge captures one push per source and cycle, and the order queues hold 48 entries of bank
+and notice. Synthesis gave 57,197 cells (67,591 before). For the first time the flow stitched the top's chains after
+global placement (``flow/atu_top/scan_stitch.tcl``)::
+
+   [INFO FLW-0931] scan chain 0: both chains of u_bank_0 and 1032 top flops
+   [INFO FLW-0932] scan chain 8: 1028 bus flops
+   wns max -115.50
+   tns max -73490.04
+
+Every worst path ran inside stream 1's ingress, from ``offer_valid`` through 27 cells of offer selection to the
+96-bit offer register (974 ps of arrival against 858 ps required). The wires were short: the logic itself was too
+deep.
+
+Clock tree trial
+~~~~~~~~~~~~~~~~
+
+``make top-cts`` on run 5's placement built the tree, and the repair after it stayed at -971 ps on 5,654 endpoints
+for 20 minutes, so it was stopped::
+
+      1300* |  10 |  384 |  48 |  20 |  112 | +0.0% | -971.295 | -328985.5 | -2417246.2 | 5654 | u_merge.g_source\[0\].u_source.delivered_slot\[0\]\[1\]$_SDFFCE
+
+The worst endpoints were merge registers fed by the banks' completion outputs. The placed bank's timing model gives
+its clock pin a ``max_clock_tree_path`` of 627 ps, because the placed bank's clock net drives all 5,679 flops without
+a tree, and the top's tree cannot clock the banks 627 ps ahead of its own flops. The tree stage waits for the routed
+bank's views, whose clock reaches its flops in about 280 ps.
+
+Run 6
+-----
+
+The offer became a 2-bit index into the window with the offer's bank registered one-hot beside it, the bus stages'
+data registers and the order queue entries got clock gates in place of enable multiplexers, and the walker got its own
+registered copy of the fence range. Synthesis gave 47,324 cells, under the 48,000 at which sign-off's size check
+fails (1.5 times the specification's 32,000).
+
+::
+
+   [INFO RSZ-0094] Found 3424 endpoints with setup violations.
+       final |  104 | 2583 |  152 |  26 |  91 | +0.0% | -100.861 | -5464.2 | -33072.8 | 1015 | u_merge.g_source\[0\].u_source.window_bank\[3\]\[1\]$_DFFE_PP_/D
+   wns max -100.51
+   tns max -21505.32
+   worst slack min 11.31
+
+The worst paths now start at ``rsp_ready``. The pin's 360 ps input budget leaves 520 ps, and the signal crosses
+about 120 um from its channel mouth to the merge in the spine (the buffer ``place36869`` alone takes 121 ps) before
+eleven cells decide the next head of the stream's window. The walker's ``m_axi_araddr`` register follows at -90 ps.
+Ingress, dispatch, the bank request pins and the fence pins no longer appear among the worst paths.
+
+Next
+----
+
+- ``rsp_ready`` must end in a register at the port: a two-entry response buffer at each stream's mouth, so that the
+  merge decides from a registered credit and the pin drives only the buffer's select. The hit latency is kept if
+  the buffer is passed straight through when empty.
+- The walker's address register needs its page arithmetic split from the selection of the walk slot.
+- The clock tree of the top is built on the routed bank's views.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4 (2026-12-20)
+     - run 5
+     - run 6
+   * - top's own cells after synthesis (LVT only)
+     - 67,298
+     - 57,197
+     - 47,324
+   * - cells after placement, taps included
+     - 79,739
+     - 67,601
+     - 57,229
+   * - SLVT share of the top's own cells after placement
+     - 2.9%
+     - 4.3%
+     - 3.2%
+   * - WNS at SS (ps)
+     - -257.6
+     - -115.5
+     - -100.5
+   * - TNS at SS (ps)
+     - -95,963
+     - -73,490
+     - -21,505
+   * - violating endpoints after setup repair
+     - 1,530
+     - 1,884
+     - 1,015
+   * - worst hold at SS, ideal clocks (ps)
+     - +11.3
+     - +11.3
+     - +11.3
+   * - channels between banks (um), ``check_targets.py top``
+     - 10.704 to 10.896
+     - 10.704 to 10.896
+     - 10.704 to 10.896
+
+Not checked: routing, hold at FF, clock skew and drop. Placed timing misses the placement bound of -45 ps (5% of the period) by 55 ps.
