@@ -51,17 +51,48 @@ proc behind_input {name} {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  return $net
+  return [port_buffer $name]
 }
 
+# a port without a buffer of its own gets one beside its pin, and the chain end takes the port's side
+# of it: the buffer's output net for an input, its input pin for an output
+proc port_buffer {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master scan_port_[string map {[ _ ] ""} $name]]
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "[$buffer getName]_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set outer [$bterm getNet]
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+    return $inner
+  }
+  $bterm disconnect
+  $bterm connect $inner
+  [$buffer findITerm Y] connect $inner
+  return [$buffer findITerm A]
+}
+
+# A buffer that also drives functional loads is no port buffer: repair may have put the last flop's
+# long wire to the port and to its own loads behind one buffer, and moving that buffer's input to the
+# new chain end would take those loads along.
 proc ahead_of_output {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] && [$net getITermCount] == 1} {
       return [[$iterm getInst] findITerm A]
     }
   }
-  return $bterm
+  return [port_buffer $name]
 }
 
 set heads {}

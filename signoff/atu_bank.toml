@@ -30,6 +30,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after synthesis and the chains stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["walk_req_id[5]"]
+reason = "the walk request carries a miss-queue index wide enough for the largest MISS_DEPTH of 48, so with 24 entries its top bit is always 0; the top holds the walker's copy of that bit by case analysis"
+
 [[crossing]]
 scheme = "static"
 from = ["scan_en"]
