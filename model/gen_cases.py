@@ -1142,6 +1142,55 @@ def backpressure(script):
         s.release(leaf, racing=True)
         s.sync()
 
+    # Each round holds every stream's oldest request on its walk and sends 44 hits behind it, so all but the
+    # first three complete beyond the reorder window. Rounds go on until every stream has had such a
+    # completion from every bank at every count of its requests modulo its limit of 48.
+    s.note("completions beyond the reorder window from every bank at every order position")
+    s.latency(2, 4, 100)
+    ahead = 44
+    near = []
+    for bank in range(8):
+        set_index = s.fresh_sets(bank, 1)[0]
+        near.append(m.page_for(4, bank, set_index, s.random.randrange(1, 1 << 14)))
+        s.map(4, near[-1])
+    s.warm(4, near)
+    taken = {m.page_hash(4, vpn) for vpn in near}
+    covered = [set() for _ in range(4)]
+    rounds = 0
+    while any(len(pairs) < 8 * m.STREAM_OUTSTANDING for pairs in covered):
+        rounds += 1
+        assert rounds <= 24, "order positions left uncovered"
+        leaves = []
+        for stream in range(4):
+            if len(covered[stream]) == 8 * m.STREAM_OUTSTANDING:
+                continue
+            while True:
+                head = m.page_for(4, s.random.randrange(8), s.random.randrange(256), s.random.randrange(1, 1 << 14))
+                if m.page_hash(4, head) not in taken:
+                    break
+            taken.add(m.page_hash(4, head))
+            s.map(4, head)
+            leaf = s.entry(4, head, 4)
+            assert leaf & ~0xF not in {held & ~0xF for held in leaves}
+            leaves.append(leaf)
+            s.hold(leaf)
+            first = s.tags[stream]
+            s.request(stream, 4, head)
+            for k in range(1, ahead + 1):
+                position = (first + k) % m.STREAM_OUTSTANDING
+                missing = [bank for bank in range(8) if (bank, position) not in covered[stream]]
+                preferred = (position + rounds) % 8
+                if k < 4 or not missing:
+                    bank = preferred
+                else:
+                    bank = min(missing, key=lambda b: (b - preferred) % 8)
+                    covered[stream].add((bank, position))
+                s.request(stream, 4, near[bank])
+        s.release(leaves[0])
+        for leaf in leaves[1:]:
+            s.release(leaf, racing=True)
+        s.sync()
+
     s.note("acknowledgement back-pressure")
     s.ack_ready(READY_RANDOM)
     for index in range(12):
