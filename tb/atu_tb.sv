@@ -1373,7 +1373,10 @@ module atu_tb;
 
   // the run
 
+  // The design's assertions hold from the first reset on. Before it, a gate-level netlist starts with
+  // arbitrary register contents, so they are switched off until the reset has passed the synchronizers.
   initial begin
+    $assertoff;
     core_rst_n = 1'b0;
     bus_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1466,6 +1469,7 @@ module atu_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     bus_seed = 32'hC0DE_0000 ^ seed;
     wait_cycles(6);
+    $asserton;
     $display("run test=%s seed=%0d core period %0.4f ns, bus period %0.4f ns", test_name, seed, core_period_ns, bus_period_ns);
     #(core_period_ns * 0.31);
     bus_rst_n = 1'b1;
