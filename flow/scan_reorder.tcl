@@ -75,9 +75,20 @@ proc port_buffer {name} {
     [$buffer findITerm Y] connect $inner
     return $inner
   }
-  $bterm disconnect
-  $bterm connect $inner
-  [$buffer findITerm Y] connect $inner
+  # The port keeps its own net, which netlists write under the port's name, and any logic on that
+  # net moves to a net of its own. Left on a net of the port's name, that logic would be shorted to
+  # the port in every netlist written from the database.
+  set outer [$bterm getNet]
+  if {$outer eq "NULL"} {
+    $bterm connect $inner
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm Y] connect $outer
+  }
   return [$buffer findITerm A]
 }
 
