@@ -242,14 +242,20 @@ returns a credit for each entry freed, and dispatch starts with four credits per
 A bank completes requests in any order. Every completion writes its 64-bit response into its slot in the pending
 SRAM and is also pushed to the merge. For each source the merge keeps a reorder buffer of four entries, indexed by
 sequence number, that covers the head and the three requests after it, and captures one push a cycle: the head's
-push if one came, otherwise the push of the lowest bank inside the window. The head's push is delivered at once when
-the response register is free. Every other push of that source in the same cycle, and every push beyond the window,
+push if one came, otherwise the push of the lowest bank inside the window. The head's push is delivered at once while
+the stream's skid entry is empty. Every other push of that source in the same cycle, and every push beyond the window,
 counts only as a notice, and its slot is pulled from the bank's pending SRAM later. The order queue keeps only what
 cannot be derived: the bank of each request and whether its response has been noticed. A slot to pull follows from
 the number of responses of that bank already delivered and the older requests of the same bank in the window. Pulls
 are issued back to back into the reorder buffer, at most four outstanding per bank. A source with pulls outstanding
 takes no new header until they have returned, so it always comes back to delivery from pushes. Captured pushes never
 stop acceptance.
+
+Each stream's response leaves from an output register that is backed by one skid entry. The merge decides from the
+skid entry's valid flop alone, so ``rsp_ready`` only loads the output register and clears the skid entry, and never
+reaches the window. A delivery goes into the output register when that is empty or transferring in the same cycle,
+so a hit loses no cycle, and into the skid entry otherwise. A stream's slot release and its count of outstanding
+requests follow the response transfer by one cycle.
 
 The pending SRAM has one port for completions, pulls and walk completions. To avoid starving any client, one that
 has waited two cycles for the port holds the bank's input for one cycle. A stream's acceptance also stops when its
@@ -315,7 +321,9 @@ map 4 KB pages. A walk reads one 16-byte beat per level, the context entry first
 previous beat has returned, with its walk slot (0 to 7) as the AXI ID. Up to eight walks are in flight. A read
 response other than OKAY, a beat with RLAST low, or an entry with V clear or a reserved bit set fails the walk. The
 walker takes requests from the eight banks through ready signals that are flop outputs, and returns results one bank
-at a time on a shared bus with a valid per bank.
+at a time on a shared bus with a valid per bank. The read address leaves from a register that is backed by one skid
+entry, as the responses do. A read is taken from its walk slot while the skid entry is empty, so ``m_axi_arready``
+only loads the address register and never reaches the selection of the walk slot.
 
 Model checking
 --------------

@@ -51,6 +51,13 @@ module atu_merge_source (
   logic [2:0]  rsp_bank;
   logic        rsp_clk;
   logic [63:0] rsp_inverted;
+  logic        rsp_load;
+  logic [63:0] delivered_word;
+  logic [63:0] rsp_word;
+  logic        skid_valid;
+  logic        skid_clk;
+  logic [63:0] skid_word;
+  logic [2:0]  skid_bank;
   logic [5:0]  drain_remaining;
 
   logic [5:0]  window_seq [4];
@@ -127,7 +134,7 @@ module atu_merge_source (
   end
 
   assign from_buffer = buffer_valid[head_index];
-  assign deliver = (~rsp_valid | rsp_ready) & (from_buffer | head_captured);
+  assign deliver = ~skid_valid & (from_buffer | head_captured);
   assign direct = deliver & ~from_buffer;
   assign transfer = rsp_valid & rsp_ready;
   assign delivered_bank = from_buffer ? buffer_bank[head_index] : capture_bank;
@@ -259,7 +266,7 @@ module atu_merge_source (
         delivered_slot[b] <= '0;
       end
     end else begin
-      pending <= pending + 6'(commit_valid) - 6'(transfer);
+      pending <= pending + 6'(commit_valid) - 6'(release_valid);
       release_valid <= transfer;
       notice <= (notice & ~notice_clear) | notice_set;
       buffer_valid <= (buffer_valid | buffer_write) & ~({3'd0, deliver} << head_index);
@@ -283,36 +290,70 @@ module atu_merge_source (
                    & (buffer_valid[head_index] | window_notice[head_index] | buffer_pulling[head_index]);
       backlog <= 3'(buffer_valid[0]) + 3'(buffer_valid[1]) + 3'(buffer_valid[2]) + 3'(buffer_valid[3]);
       if (drain_snapshot) begin
-        drain_remaining <= pending - 6'(transfer);
-      end else if (transfer && drain_remaining != 6'd0) begin
+        drain_remaining <= pending - 6'(release_valid);
+      end else if (release_valid && drain_remaining != 6'd0) begin
         drain_remaining <= drain_remaining - 6'd1;
       end
     end
   end
 
+  // Output register and skid entry. The merge delivers while the skid entry is empty, so rsp_ready only
+  // loads the output register and moves the skid entry, and a delivery with the register free goes straight
+  // through without a cycle in the skid entry.
+  assign rsp_load = (~rsp_valid | rsp_ready) & (skid_valid | deliver);
+
   // a core reset clears the response valid two cycles ahead of the spine
   always_ff @(posedge clk) begin
     if (rst || rsp_clear) begin
       rsp_valid <= 1'b0;
-    end else if (deliver) begin
-      rsp_valid <= 1'b1;
-    end else if (rsp_ready) begin
-      rsp_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (~rsp_valid | rsp_ready) begin
+        rsp_valid <= skid_valid | deliver;
+      end
+      skid_valid <= rsp_valid & ~rsp_ready & (skid_valid | deliver);
+    end
+  end
+
+  atu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (deliver),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_comb begin
+    delivered_word = capture_data & {64{~from_buffer}};
+    for (int i = 0; i < 4; i++) begin
+      delivered_word = delivered_word | (buffer_data[i] & {64{from_buffer & head_index == 2'(i)}});
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= delivered_word;
+    skid_bank <= delivered_bank;
+  end
+
+  // output select, one-hot from registers and the head's capture
+  always_comb begin
+    rsp_word = (skid_word & {64{skid_valid}}) | (capture_data & {64{~skid_valid & ~from_buffer}});
+    for (int i = 0; i < 4; i++) begin
+      rsp_word = rsp_word | (buffer_data[i] & {64{~skid_valid & from_buffer & head_index == 2'(i)}});
     end
   end
 
   atu_clock_gate u_rsp_gate (
     .clk         (clk),
-    .enable      (deliver),
+    .enable      (rsp_load),
     .test_enable (scan_en),
     .gated_clk   (rsp_clk)
   );
 
-  // The response register holds its word inverted, so that the flops' inverting outputs drive the pins
+  // The output register holds its word inverted, so that the flops' inverting outputs drive the pins
   // without an inverter on each bit.
   always_ff @(posedge rsp_clk) begin
-    rsp_inverted <= ~(from_buffer ? buffer_data[head_index] : capture_data);
-    rsp_bank <= delivered_bank;
+    rsp_inverted <= ~rsp_word;
+    rsp_bank <= skid_valid ? skid_bank : delivered_bank;
   end
 
   // order queue, one clock gate per entry
@@ -334,10 +375,9 @@ module atu_merge_source (
     assign order_bank[e] = stored_bank;
   end
 
+  // qualified by release_valid, so it loads every cycle
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      release_bank <= rsp_bank;
-    end
+    release_bank <= rsp_bank;
   end
 
   // bank and notice of each window position, kept in registers: a delivery brings in the seq four ahead,
@@ -381,6 +421,7 @@ module atu_merge_source (
 
   // invariants
   assert property (@(posedge clk) rst || pending <= 6'd48);
+  assert property (@(posedge clk) rst || !skid_valid || rsp_valid);
   assert property (@(posedge clk) rst || (buffer_write & buffer_valid) == 4'd0);
   assert property (@(posedge clk) rst || !pulled_write || (buffer_pulling[pulled_index] && !buffer_valid[pulled_index]));
   assert property (@(posedge clk) rst || (notice & notice_set) == 48'd0);

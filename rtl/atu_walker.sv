@@ -271,8 +271,13 @@ module atu_walker (
   logic [2:0]  read_last;
   logic [7:0]  read_request;
   logic [7:0]  read_pick;
-  logic        read_load;
   logic        read_take;
+  logic        read_load;
+  logic        read_clk;
+  logic        skid_valid;
+  logic        skid_clk;
+  logic [35:0] skid_line;
+  logic [2:0]  skid_id;
 
   always_comb begin
     for (int s = 0; s < 8; s++)
@@ -280,16 +285,20 @@ module atu_walker (
     read_pick = round_robin(read_request, read_last);
   end
 
-  assign read_load = !read_valid || m_axi_arready;
-  assign read_take = read_load && read_pick != 8'd0;
+  // A read is taken while the skid entry is empty, which is known from a register, so m_axi_arready
+  // from the east pins only loads the address register and moves the skid entry into it.
+  assign read_take = !skid_valid && read_pick != 8'd0;
+  assign read_load = (!read_valid || m_axi_arready) && (skid_valid || read_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
+      skid_valid <= 1'b0;
       read_last <= 3'd7;
     end else begin
-      if (read_load)
-        read_valid <= read_pick != 8'd0;
+      if (!read_valid || m_axi_arready)
+        read_valid <= skid_valid || read_take;
+      skid_valid <= read_valid && !m_axi_arready && (skid_valid || read_take);
       if (read_take)
         read_last <= encode(read_pick);
     end
@@ -305,11 +314,28 @@ module atu_walker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_take) begin
-      read_addr <= {read_line, 4'd0};
-      read_id <= encode(read_pick);
-    end
+  atu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (read_take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_line <= read_line;
+    skid_id <= encode(read_pick);
+  end
+
+  atu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_addr <= {skid_valid ? skid_line : read_line, 4'd0};
+    read_id <= skid_valid ? skid_id : encode(read_pick);
   end
 
   assign m_axi_arvalid = read_valid;
