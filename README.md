@@ -6,39 +6,40 @@ an AXI4 read master, fences the pages of failed walks and invalidations, and car
 through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened bank (`atu_bank`) placed eight times
 around a spine (`atu_top`). The narrowed revision is not built yet.
 
-![placed top, 2026-12-20 run 4](runs/2026-12-20-top-place.png)
+![placed top, 2026-12-21 run 6](runs/2026-12-21-top-place.png)
 
-The picture is the placed top (run 4 of 2026-12-20): the eight banks in grey in two columns, the spine logic
-between them, and the two fenced bus stages across the spine, each about 150 um from its edge.
+The picture is the placed top (run 6 of 2026-12-21): the eight banks in grey in two columns, the spine logic
+between the middle rows, and the two fenced bus stages across the spine, each about 150 um from its edge.
 
 ## Targets
 
-Figures come from the runs named beside them (records in `runs/`). Nothing has been routed, so timing figures are
-placement estimates with ideal clocks, and every figure through an SRAM rests on its typical-only view.
+Figures come from the runs named beside them (records in `runs/`). The bank has been routed and run through
+`signoff`; the top has only been placed, so its timing figures are placement estimates with ideal clocks on the
+bank's placed views. Every figure through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank -4.2 ps, top -225 ps (placed) | bank-place 3, top-place 2 |
-| hold at SS and FF | met | bank +24.7 ps at SS (placed, ideal clocks); FF not run | bank-place 3 |
-| bus clock, asynchronous to the core | 1.2 GHz | bus segments met, worst +36 ps (placed) | top-place 2 |
-| scan shift | 100 MHz | not run | none |
-| uncertainty | setup 3% of the period, hold 8 ps | in the constraints; early sign-off passes sdc | CI |
-| west stream ports | 360 ps outside | in the constraints; not measured | none |
-| AXI4 and configuration ports | 450 ps outside | in the constraints; not measured | none |
-| bus ports, against bus_clk | 400 ps outside | in the constraints; not measured | none |
-| partition utilization at the start | 50% | 49.60% | bank-place 3 |
-| plain channels between partitions | 12 um at most | 10.8 um | top-place 2 |
-| SLVT cells | 28% at most | bank 1.1%, top 5.5% (placed) | bank-place 3, top-place 2 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | not routed | none |
-| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | not run | none |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank -40.3 ps routed (107 endpoints), top -100.5 ps placed | bank-route 2026-12-21, top-place 6 |
+| hold at SS and FF | met | bank met at both corners, routed; top not run | bank-route 2026-12-21 |
+| bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
+| scan shift | 100 MHz | bank shift-mode timing met in sign-off; chains shift in simulation (placed bank) | bank-route 2026-12-21 |
+| uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-route 2026-12-21 |
+| west stream ports | 360 ps outside | in the constraints; top not timed with clocks | none |
+| AXI4 and configuration ports | 450 ps outside | in the constraints; top not timed with clocks | none |
+| bus ports, against bus_clk | 400 ps outside | in the constraints; met at placement | top-place 6 |
+| partition utilization at the start | 50% | 49.63% | bank-route 2026-12-21 |
+| plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
+| SLVT cells | 28% at most | bank 3.7% (routed), top 3.2% (placed) | bank-route 2026-12-21, top-place 6 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top not routed | bank-route 2026-12-21 |
+| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank VSS 1.08%, over its 1.0% share; top not run | bank-route 2026-12-21 |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
-| size | about 208,000 cells and 56 macros | 280,317 cells and 56 macros | first synthesis |
+| size | about 208,000 cells and 56 macros | 230,284 cells after synthesis (8 x 22,870 + 47,324) and 56 macros | bank-route 2026-12-21, top-place 6 |
 | narrowed revision, east strip given up | 5% of the width | not built | none |
 | narrowed revision, partition utilization | 56% at most | not built | none |
 | narrowed revision, netlist | equivalent to the frozen one | not built | none |
 | narrowed revision, west, north and south pins | unchanged | not built | none |
-| sign-off, both revisions, every level | SIGNOFF PASS | not run; early sign-off of both levels passes every check it makes | CI |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF FAIL (listed below); top: not run beyond function and early checks | bank-route 2026-12-21 |
 
 Test command: `bash .ci/run`
 
@@ -53,14 +54,21 @@ Test command: `bash .ci/run`
 
 ## Building
 
-`make bank-place` and `make top-place` take each level through global placement, saving a database after each stage
-under `build/` and restarting from the stage whose inputs changed. `make bank-route`, `make bank-final` and
-`make bank-views` continue the bank to GDS and its timing views. `make model` runs the protocol models,
-`make reset-xcheck` the four-state reset check, and `make check-floorplan` the floorplan and scan targets.
+Each level is built by make through ORFS, which saves a database after each stage under `build/` and restarts from
+the stage whose inputs changed in content. `make bank-views` takes the bank to GDS and writes its abstract and one
+timing model a corner, `make top-place` takes the top through placement on the bank's views, and `make signoff`
+rebuilds every level to GDS and runs `signoff` and the project's own checks (`make help` lists the targets). The
+own checks are the scan shift simulation (`make scan-shift-bank`, `make scan-shift-top`), the four-state reset check
+(`make reset-xcheck`), flat timing (`make flat-timing`), and the targets that `signoff` does not measure
+(`make check-floorplan`, `make check-targets-bank`, `make check-targets-top`). Each of them has a case that must fail.
+`make model` runs the protocol models.
 
 ## Not signed off
 
-The design is not signed off. No level has been routed or run through a whole `signoff run`, the top misses
-placed timing by 225 ps, the top's own cells are four times their plan, and the mutants check catches 25 of 30
-against a bar of 26 (listed in `signoff/pending`). MISS_DEPTH stays at 32 although the first synthesis puts 24
-nearest the planned size, as the run record of the first synthesis explains.
+The design is not signed off. The routed bank fails six sign-off groups (slack -40.3 ps on the fence compare, clock
+slew at TT, a scan port without a buffer, IR drop on VSS, equivalence and gate-level simulation), and its database
+was rebuilt from the clock tree on after the equivalence failure was traced to the scan chains' second threading.
+The top has not been routed; its placement misses timing by 100 ps, with the response ready inputs and the walker's
+read address as the worst paths, and its tree waits for the routed bank's views. The mutants check catches 25 of 30
+against a bar of 26 (listed in `signoff/pending` with the analysis of each survivor). `make flat-timing` and
+`make scan-shift-top` have not run, since the top has no routed netlist. RTL freeze has not been declared.
