@@ -1,7 +1,7 @@
 Top through placement after the ordering rework, 2026-12-21
 ===========================================================
 
-Two runs took the top through global and detailed placement with ``make top-place`` (NUM_CORES=4) at MISS_DEPTH 24,
+Three runs took the top through global and detailed placement with ``make top-place`` (NUM_CORES=4) at MISS_DEPTH 24,
 with the placed bank's views (109.296 x 140.4 um), so the die is 326.592 x 616.41 um. Timing is read at SS alone with
 the sign-off constraints of the functional mode, ideal clocks and placement parasitics (``make top-timing``). Every
 figure through a bank rests on the placed bank's timing model and is an estimate. A trial of the clock tree stage
@@ -63,13 +63,29 @@ about 120 um from its channel mouth to the merge in the spine (the buffer ``plac
 eleven cells decide the next head of the stream's window. The walker's ``m_axi_araddr`` register follows at -90 ps.
 Ingress, dispatch, the bank request pins and the fence pins no longer appear among the worst paths.
 
+Run 7
+-----
+
+Each response stream got an output register with a skid entry, so that ``rsp_ready`` loads only that register's
+select, and the walker's read address got the same. Synthesis gave 47,162 cells. The run was made with the same
+flow and bank views in a separate build folder; its timing was read with the timing script directly, because the
+placement stage's key was not written there and ``make top-timing`` would have placed again.
+
+::
+
+   wns -65.41
+   tns -4586.64
+
+``rsp_ready`` now keeps 140.5 ps and ``m_axi_arready`` 28.5 ps. The worst path runs from the configuration unit's
+fence broadcast register to ``u_bank_0/fence_ctx``: the bank's model asks for about 595 ps of setup on its fence
+inputs, because the range is compared with every miss entry in the cycle it arrives. 311 endpoints miss, against 542 in run 6 counted the same way.
+
 Next
 ----
 
-- ``rsp_ready`` must end in a register at the port: a two-entry response buffer at each stream's mouth, so that the
-  merge decides from a registered credit and the pin drives only the buffer's select. The hit latency is kept if
-  the buffer is passed straight through when empty.
-- The walker's address register needs its page arithmetic split from the selection of the walk slot.
+- The fence broadcast needs its own register near each bank row, which moves the broadcast by a cycle against
+  lookups and walk results. That changes the race the models check, so it goes through the models and the
+  specification first.
 - The clock tree of the top is built on the routed bank's views.
 
 Figures
@@ -82,37 +98,46 @@ Figures
      - run 4 (2026-12-20)
      - run 5
      - run 6
+     - run 7
    * - top's own cells after synthesis (LVT only)
      - 67,298
      - 57,197
      - 47,324
+     - 47,162
    * - cells after placement, taps included
      - 79,739
      - 67,601
      - 57,229
+     - not read
    * - SLVT share of the top's own cells after placement
      - 2.9%
      - 4.3%
      - 3.2%
+     - not read
    * - WNS at SS (ps)
      - -257.6
      - -115.5
      - -100.5
+     - -65.4
    * - TNS at SS (ps)
      - -95,963
      - -73,490
      - -21,505
+     - -4,587
    * - violating endpoints after setup repair
      - 1,530
      - 1,884
      - 1,015
+     - 311 (timing script's count; 542 for run 6)
    * - worst hold at SS, ideal clocks (ps)
      - +11.3
      - +11.3
      - +11.3
+     - not read
    * - channels between banks (um), ``check_targets.py top``
      - 10.704 to 10.896
      - 10.704 to 10.896
      - 10.704 to 10.896
+     - 10.704 to 10.896
 
-Not checked: routing, hold at FF, clock skew and drop. Placed timing misses the placement bound of -45 ps (5% of the period) by 55 ps.
+Not checked: routing, hold at FF, clock skew and drop. Placed timing misses the placement bound of -45 ps (5% of the period) by 20 ps in run 7.

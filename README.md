@@ -19,7 +19,7 @@ bank's placed views. Every figure through an SRAM rests on its typical-only view
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank -40.3 ps routed (107 endpoints), top -100.5 ps placed | bank-route 2026-12-21, top-place 6 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank -40.3 ps routed (107 endpoints), top -65.4 ps placed | bank-route 2026-12-21, top-place 7 |
 | hold at SS and FF | met | bank met at both corners, routed; top not run | bank-route 2026-12-21 |
 | bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
 | scan shift | 100 MHz | bank shift-mode timing met in sign-off; chains shift in simulation (placed bank) | bank-route 2026-12-21 |
@@ -65,10 +65,15 @@ own checks are the scan shift simulation (`make scan-shift-bank`, `make scan-shi
 
 ## Not signed off
 
-The design is not signed off. The routed bank fails six sign-off groups (slack -40.3 ps on the fence compare, clock
-slew at TT, a scan port without a buffer, IR drop on VSS, equivalence and gate-level simulation), and its database
-was rebuilt from the clock tree on after the equivalence failure was traced to the scan chains' second threading.
-The top has not been routed; its placement misses timing by 100 ps, with the response ready inputs and the walker's
-read address as the worst paths, and its tree waits for the routed bank's views. The mutants check catches 25 of 30
-against a bar of 26 (listed in `signoff/pending` with the analysis of each survivor). `make flat-timing` and
-`make scan-shift-top` have not run, since the top has no routed netlist. RTL freeze has not been declared.
+The design is not signed off. Its open items are listed in `signoff/pending` with their figures.
+
+- The first routed bank failed eight sign-off groups. Setup at SS misses by 40.3 ps on the fence range compare,
+  clock slew at TT reaches 88.8 ps against 60 ps, and VSS drops 1.08% against the bank's 1.0% share. The database
+  was also not equivalent to its netlist, which the gate-level `test=invalidate` run confirmed with a wrong address.
+  The cause was in the flow's second threading of the scan chains and is fixed (equivalence of the rethreaded
+  database passes), but the bank rebuilt with the fix has not been signed off yet.
+- The top has only been placed. Its placement misses timing by 65 ps, worst on the fence broadcast into the banks,
+  and its clock tree waits for the routed bank's views. `make flat-timing` and `make scan-shift-top` have not run,
+  since there is no routed top netlist.
+- The mutants check catches 25 of 30 against a bar of 26, and each survivor is analysed in `signoff/pending`.
+- RTL freeze has not been declared, and the narrowed revision has not been started.
