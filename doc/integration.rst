@@ -215,13 +215,15 @@ synchronizers, and ``scan_en`` is also the test enable of every clock gate, so g
      - contents
    * - 0 to 7
      - core_clk
-     - chain ``b`` runs through a share of the top's core_clk flops, then bank ``b``'s two chains
+     - chain ``b`` enters bank ``b``, runs through its two chains, then through a share of the top's core_clk
+       flops near that bank, and leaves at ``scan_out[b]``
    * - 8
      - bus_clk
      - every bus_clk flop
 
-Every chain inverts, because the kit's scan flop has only an inverted output, and the scan netlist gives the
-number of inversions of each chain. Chain lengths are to be measured after stitching.
+Every chain inverts at each flop, because the kit's scan flop has only an inverted output, and the scan netlist
+gives the number of inversions of each chain. In the placed top of 2026-12-21 (run 6), chains 0 to 7 held 6,711
+flops each (5,679 in the bank and 1,032 in the top; chain 4 held 1,026 of the top's) and chain 8 held 1,028.
 
 Power
 -----
