@@ -76,7 +76,8 @@ placement stage's key was not written there and ``make top-timing`` would have p
    wns -65.41
    tns -4586.64
 
-``rsp_ready`` now keeps 140.5 ps and ``m_axi_arready`` 28.5 ps. The worst path runs from the configuration unit's
+``rsp_ready`` now keeps 140.5 ps and ``m_axi_arready`` 28.5 ps. New misses inside the merge (the path into the
+response output register at -43 ps) and the walker (slot state at about -12 ps) follow. The worst path runs from the configuration unit's
 fence broadcast register to ``u_bank_0/fence_ctx``: the bank's model asks for about 595 ps of setup on its fence
 inputs, because the range is compared with every miss entry in the cycle it arrives. 311 endpoints miss, against 542 in run 6 counted the same way.
 
@@ -128,12 +129,12 @@ Figures
      - 1,530
      - 1,884
      - 1,015
-     - 311 (timing script's count; 542 for run 6)
+     - 439 (311 by the timing script's count; 542 for run 6)
    * - worst hold at SS, ideal clocks (ps)
      - +11.3
      - +11.3
      - +11.3
-     - not read
+     - +11.3
    * - channels between banks (um), ``check_targets.py top``
      - 10.704 to 10.896
      - 10.704 to 10.896
