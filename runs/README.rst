@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run of the flow on the bank or the top at full size, the top with the placed bank's views. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the
-SRAMs, setup uncertainty 27.3 ps and hold uncertainty 8 ps, with ideal clocks and placement parasitics. Overflow is
+SRAMs, setup uncertainty 27.3 ps and hold uncertainty 8 ps, with ideal clocks and placement parasitics unless the
+row says sign-off, which times the routed database with propagated clocks and extracted parasitics. Overflow is
 the global placer's share of routing tiles over capacity. Area is the die and the utilization at the start of
 placement. The record of each run is beside this table.
 
@@ -73,3 +74,43 @@ placement. The record of each run is beside this table.
      - not estimated
      - not run
      - 349.1 x 616.4 um, 72.5% with the banks
+   * - 2026-12-21 bank-route 1 (MISS_DEPTH 24)
+     - detailed routing, fill, GDS, views, full sign-off
+     - -40.3 (sign-off, SS)
+     - -873 (sign-off)
+     - met at SS and FF (sign-off)
+     - 0 (global route)
+     - 0 in detailed routing; sign-off drc passes
+     - 109.3 x 140.4 um, 49.63%
+   * - 2026-12-21 top-place 5
+     - global and detailed placement, setup and design repair
+     - -115.5
+     - -73,490
+     - +11.3
+     - not estimated
+     - not run
+     - 326.6 x 616.4 um
+   * - 2026-12-21 top-cts trial on run 5
+     - clock tree, repair stopped
+     - -971.3 (repair log)
+     - -2,417,246 (repair log)
+     - not read
+     - not run
+     - not run
+     - 326.6 x 616.4 um
+   * - 2026-12-21 top-place 6
+     - global and detailed placement, setup and design repair
+     - -100.5
+     - -21,505
+     - +11.3
+     - not estimated
+     - not run
+     - 326.6 x 616.4 um
+   * - 2026-12-21 top-place 7
+     - global and detailed placement, setup and design repair
+     - -65.4
+     - -4,587
+     - +11.3
+     - not estimated
+     - not run
+     - 326.6 x 616.4 um
