@@ -81,13 +81,38 @@ response output register at -43 ps) and the walker (slot state at about -12 ps) 
 fence broadcast register to ``u_bank_0/fence_ctx``: the bank's model asks for about 595 ps of setup on its fence
 inputs, because the range is compared with every miss entry in the cycle it arrives. 311 endpoints miss, against 542 in run 6 counted the same way.
 
+Run 8 and a second clock tree trial
+-----------------------------------
+
+The RTL of run 7 was placed again on the routed bank's views (first routed bank of 2026-12-21, clock tree path 177
+to 279 ps at SS) and taken into the clock tree stage. The placement repair ended at -199.1 ps on 401 endpoints
+(``g_stream[3].u_ingress.offer_target[4]``), against -65.2 ps on the placed bank's views: with ideal clocks at the
+top, the routed bank's outputs carry its clock insertion in their clock-to-output arcs, so every path that starts
+in a bank loses about 200 ps.
+
+The tree builder then put the eight bank clock pins and the top's 266 clock gates on one macro tree (274 sinks) and
+the 2,900 ungated flops on another, and the repair after it stayed at -628 ps on 4,253 endpoints, with 5,229 hold
+misses::
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 274 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 2900 sinks.
+       final |  1 | 302 | 17 | 12 | 33 | +0.0% | -628.571 | -44086.5 | -1022900.5 | 4240 | g_stream\[1\].u_ingress.offer_target\[0\]$_SDFF_PP0_/D
+   [INFO RSZ-0046] Found 5229 endpoints with hold violations.
+
+The run was stopped in hold repair. The stock tree does not serve the top: the planned trunk from the spine's
+centre with one tap per row, the clock gates on the register tree, and the bank clock pins clocked ahead of the
+top's flops by the bank's insertion delay are to be built by the flow's own script. The constraints of the
+placement stage also need the bank's insertion as a clock latency on the bank pins, so that placement sees the
+paths that the tree will leave.
+
 Next
 ----
 
 - The fence broadcast needs its own register near each bank row, which moves the broadcast by a cycle against
   lookups and walk results. That changes the race the models check, so it goes through the models and the
   specification first.
-- The clock tree of the top is built on the routed bank's views.
+- The top's clock tree is built by the flow's own script as the plan designs it (trunk, taps, gates on the
+  register tree, banks clocked early by their insertion delay).
 
 Figures
 -------

@@ -114,3 +114,19 @@ placement. The record of each run is beside this table.
      - not estimated
      - not run
      - 326.6 x 616.4 um
+   * - 2026-12-21 top-place 8 (routed bank's views)
+     - global and detailed placement, setup and design repair
+     - -199.1 (repair log)
+     - -5,243 (repair log)
+     - not read
+     - not estimated
+     - not run
+     - 326.6 x 616.4 um
+   * - 2026-12-21 top-cts trial on run 8
+     - clock tree, repair stopped in hold repair
+     - -628.6 (repair log)
+     - -1,022,901 (repair log)
+     - 5,229 endpoints miss
+     - not run
+     - not run
+     - 326.6 x 616.4 um

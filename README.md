@@ -72,8 +72,10 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   was also not equivalent to its netlist, which the gate-level `test=invalidate` run confirmed with a wrong address.
   The cause was in the flow's second threading of the scan chains and is fixed (equivalence of the rethreaded
   database passes), but the bank rebuilt with the fix has not been signed off yet.
-- The top has only been placed. Its placement misses timing by 65 ps, worst on the fence broadcast into the banks,
-  and its clock tree waits for the routed bank's views. `make flat-timing` and `make scan-shift-top` have not run,
+- The top has only been placed. Its placement misses timing by 65 ps on the placed bank's views, worst on the
+  fence broadcast into the banks, and by 199 ps on the routed bank's views, whose outputs carry the bank's clock
+  insertion. A trial of the stock clock tree stopped at -628 ps with 5,229 hold misses: the top's tree is to be
+  built by the flow's own script as the plan designs it. `make flat-timing` and `make scan-shift-top` have not run,
   since there is no routed top netlist.
 - The mutants check catches 25 of 30 against a bar of 26, and each survivor is analysed in `signoff/pending`.
 - RTL freeze has not been declared, and the narrowed revision has not been started.
