@@ -61,6 +61,18 @@ module atu_bank #(
   output logic        sweep_done
 );
 
+  // fence broadcast register
+  logic        broadcast_valid;
+  logic        broadcast_kind;
+  logic [7:0]  broadcast_ctx;
+  logic [35:0] broadcast_page;
+  logic [5:0]  broadcast_size;
+  logic        broadcast_alloc;
+  logic [2:0]  broadcast_index;
+  logic        broadcast_hold;
+  logic        release_valid;
+  logic [2:0]  release_index;
+
   // walk result register
   logic        rsp_valid;
   logic [5:0]  rsp_id;
@@ -186,6 +198,30 @@ module atu_bank #(
   // chains are stitched by the flow
   assign scan_out = 2'b00;
 
+  // The broadcast is registered at the pins, so that the wire from the spine has a whole cycle. Every
+  // other consumer of the broadcast in the spine takes it one cycle late as well.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      broadcast_valid <= 1'b0;
+      broadcast_hold <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      broadcast_valid <= fence_valid;
+      broadcast_hold <= fence_hold;
+      release_valid <= fence_release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    broadcast_kind <= fence_kind;
+    broadcast_ctx <= fence_ctx;
+    broadcast_page <= fence_page;
+    broadcast_size <= fence_size;
+    broadcast_alloc <= fence_alloc;
+    broadcast_index <= fence_index;
+    release_index <= fence_release_index;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       rsp_valid <= 1'b0;
@@ -238,15 +274,15 @@ module atu_bank #(
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
-    .fence_valid         (fence_valid),
-    .fence_kind          (fence_kind),
-    .fence_ctx           (fence_ctx),
-    .fence_page          (fence_page),
-    .fence_size          (fence_size),
-    .fence_alloc         (fence_alloc),
-    .fence_index         (fence_index),
-    .fence_release_valid (fence_release_valid),
-    .fence_release_index (fence_release_index),
+    .fence_valid         (broadcast_valid),
+    .fence_kind          (broadcast_kind),
+    .fence_ctx           (broadcast_ctx),
+    .fence_page          (broadcast_page),
+    .fence_size          (broadcast_size),
+    .fence_alloc         (broadcast_alloc),
+    .fence_index         (broadcast_index),
+    .fence_release_valid (release_valid),
+    .fence_release_index (release_index),
     .fence_mask          (fence_mask),
     .probe_ctx           (probe_ctx),
     .probe_page          (probe_page),
@@ -266,13 +302,13 @@ module atu_bank #(
     .clk            (clk),
     .rst            (rst),
     .bank_index     (bank_index),
-    .fence_valid    (fence_valid),
-    .fence_kind     (fence_kind),
-    .fence_ctx      (fence_ctx),
-    .fence_page     (fence_page),
-    .fence_size     (fence_size),
+    .fence_valid    (broadcast_valid),
+    .fence_kind     (broadcast_kind),
+    .fence_ctx      (broadcast_ctx),
+    .fence_page     (broadcast_page),
+    .fence_size     (broadcast_size),
     .fence_mask     (fence_mask),
-    .fence_hold     (fence_hold),
+    .fence_hold     (broadcast_hold),
     .read_request   (scan_read_request),
     .read_set       (scan_read_set),
     .read_grant     (scan_read_grant),
@@ -292,9 +328,9 @@ module atu_bank #(
   atu_bank_fill u_fill (
     .clk                (clk),
     .rst                (rst),
-    .fence_valid        (fence_valid),
-    .fence_ctx          (fence_ctx),
-    .fence_page         (fence_page),
+    .fence_valid        (broadcast_valid),
+    .fence_ctx          (broadcast_ctx),
+    .fence_page         (broadcast_page),
     .fence_mask         (fence_mask),
     .idle               (fill_idle),
     .load               (fill_load),
@@ -400,10 +436,10 @@ module atu_bank #(
     .head_length_fault (head_length_fault),
     .head_tag          (head_tag),
     .head_set          (head_set),
-    .fence_valid       (fence_valid),
-    .fence_kind        (fence_kind),
-    .fence_ctx         (fence_ctx),
-    .fence_page        (fence_page),
+    .fence_valid       (broadcast_valid),
+    .fence_kind        (broadcast_kind),
+    .fence_ctx         (broadcast_ctx),
+    .fence_page        (broadcast_page),
     .fence_mask        (fence_mask),
     .probe_valid       (probe_valid),
     .probe_ctx         (probe_ctx),
@@ -474,10 +510,10 @@ module atu_bank #(
     .alloc_length_fault (lookup_length_fault),
     .alloc_tag          (lookup_tag),
     .alloc_index        (alloc_index),
-    .fence_valid        (fence_valid),
-    .fence_kind         (fence_kind),
-    .fence_ctx          (fence_ctx),
-    .fence_page         (fence_page),
+    .fence_valid        (broadcast_valid),
+    .fence_kind         (broadcast_kind),
+    .fence_ctx          (broadcast_ctx),
+    .fence_page         (broadcast_page),
     .fence_mask         (fence_mask),
     .rsp_valid          (rsp_valid),
     .rsp_id             (rsp_id),
