@@ -15,8 +15,8 @@ TOP_FLOORPLAN_INPUTS := flow/atu_top/outline.tcl flow/atu_top/pins.tcl flow/atu_
 
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-early
 
-# Bank views come from the routed bank once its own views exist, else from the placed bank, or only
-# a LEF from its floorplan until that exists.
+# Bank views come from the routed bank once its own views exist, else from the bank with its clock
+# tree, else from the placed bank, or only a LEF from its floorplan until that exists.
 # Each timing view is written in a session of its own corner.
 top-views:
 	@mkdir -p $(TOP_VIEWS)
@@ -26,20 +26,21 @@ top-views:
 	    echo "atu_top views: routed bank views unchanged ($$key)" ; \
 	  else \
 	    rm -f $(TOP_VIEWS)/views.key $(TOP_VIEWS)/atu_bank* ; \
-	    cp $(BANK_VIEWS)/atu_bank.lef $(BANK_VIEWS)/atu_bank_*.lib $(TOP_VIEWS)/ && \
+	    cp $(BANK_VIEWS)/atu_bank.lef $(BANK_VIEWS)/atu_bank_*.lib $(BANK_VIEWS)/atu_bank_*.latency $(TOP_VIEWS)/ && \
 	    echo $$key > $(TOP_VIEWS)/views.key && echo "atu_top views: the routed bank's views" ; \
 	  fi ; \
 	  exit 0 ; \
 	fi ; \
-	source=$(BUILD)/atu_bank/3_place.odb ; \
+	source=$(BUILD)/atu_bank/4_cts.odb ; \
+	[ -f $$source ] || source=$(BUILD)/atu_bank/3_place.odb ; \
 	[ -f $$source ] || source=$(BUILD)/atu_bank/2_floorplan.odb ; \
 	if [ ! -f $$source ] ; then echo "top-views: no bank database under $(BUILD)/atu_bank" ; exit 1 ; fi ; \
 	key=$$($(call stage_key,$(TOP_VIEW_INPUTS) $$source,,atu_top,views,views)) ; \
 	if [ -f $(TOP_VIEWS)/views.key ] && [ "$$(cat $(TOP_VIEWS)/views.key)" = "$$key" ] ; then \
 	  echo "atu_top views: inputs unchanged ($$key)" ; \
 	else \
-	  rm -f $(TOP_VIEWS)/views.key $(TOP_VIEWS)/atu_bank*.lib ; \
-	  views=lef ; case $$source in *3_place.odb) views="lef slow typical fast" ;; esac ; \
+	  rm -f $(TOP_VIEWS)/views.key $(TOP_VIEWS)/atu_bank*.lib $(TOP_VIEWS)/atu_bank*.latency ; \
+	  views=lef ; case $$source in *3_place.odb|*4_cts.odb) views="lef slow typical fast" ;; esac ; \
 	  for view in $$views ; do \
 	    BANK_ODB=$$source BANK_VIEW=$$view BANK_SDC=constraints/atu_bank.func.sdc VIEWS=$(TOP_VIEWS) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -63,7 +64,7 @@ top-place: top-floorplan
 .PHONY: top-cts top-route top-final
 
 top-cts: top-place
-	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
+	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/bank_trunk.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
 
 top-route: top-cts
 	$(call run_stage,atu_top,grt,/dev/null,cts,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)

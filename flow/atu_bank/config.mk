@@ -51,10 +51,11 @@ export PLACE_REPAIR_ITERATIONS = 1000
 # cts
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/atu_bank/clock.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-# Leaves of up to 40 flops within 60 um save a level under most clock gates, whose 30 to 140 flops
-# are spread over the miss queue, and so bring the gates' clock closer to their flops'.
-export CTS_CLUSTER_SIZE = 40
-export CTS_CLUSTER_DIAMETER = 60
+# Leaves of up to 16 flops within 30 um. Leaves of 40 within 60 um saved a level under most clock
+# gates, but the routed leaf wires then gave 89 ps of clock slew at TT against the 60 ps limit,
+# 1.46 times the placement estimate, and leaves of 24 within 40 um were estimated at 42 ps.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_bank/clock_repair.tcl
 export BANK_SDC_FILE = $(FLOW_ROOT)/constraints/atu_bank.func.sdc

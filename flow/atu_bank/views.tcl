@@ -34,4 +34,8 @@ read_sdc $filtered
 
 write_timing_model -library_name atu_bank_$::env(BANK_VIEW) -cell_name atu_bank \
   $::env(VIEWS)/atu_bank_$::env(BANK_VIEW).lib
-utl::info FLW 960 "wrote the $::env(BANK_VIEW) model at $corner with clock latency [mean_clock_arrival core_clk] ps"
+set latency [mean_clock_arrival core_clk]
+set file [open $::env(VIEWS)/atu_bank_$::env(BANK_VIEW).latency w]
+puts $file $latency
+close $file
+utl::info FLW 960 "wrote the $::env(BANK_VIEW) model at $corner with clock latency $latency ps"

@@ -33,11 +33,21 @@ puts $out [join $kept "\n"]
 close $out
 
 read_db $::env(BANK_ODB)
-read_sdc $filtered
-
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[string match *4_cts.odb $::env(BANK_ODB)]} {
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+}
+read_sdc $filtered
 estimate_parasitics -placement
 write_timing_model -library_name atu_bank_$::env(BANK_VIEW) -cell_name atu_bank $::env(VIEWS)/atu_bank_$::env(BANK_VIEW).lib
+
+# the insertion delay inside the bank, which the top's tree must lead by
+set latency [mean_clock_arrival core_clk]
+set file [open $::env(VIEWS)/atu_bank_$::env(BANK_VIEW).latency w]
+puts $file $latency
+close $file
+utl::info FLW 941 "the $::env(BANK_VIEW) view's clock insertion is $latency ps"
 
 # The placed bank has no clock tree yet, and its scan enable and scan inputs are not buffered, so
 # those pins show the whole net's load (up to 8.5 pF). Their load is capped at 10 fF, the input of

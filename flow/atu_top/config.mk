@@ -10,6 +10,8 @@ BANK_VIEWS = $(FLOW_ROOT)/build/atu_top/bank
 BANK_SLOW_LIB = $(wildcard $(BANK_VIEWS)/atu_bank_slow.lib)
 BANK_FAST_LIB = $(wildcard $(BANK_VIEWS)/atu_bank_fast.lib)
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/atu_bank.lef
+# the clock insertion inside the bank at SS, which the placement constraints lead the bank pins by
+export TOP_BANK_LATENCY = $(shell cat $(BANK_VIEWS)/atu_bank_slow.latency 2>/dev/null || echo 0)
 
 # synthesis
 # The bank is a black box from its RTL ports. Its timing view is left to the later stages, because
