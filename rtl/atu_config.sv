@@ -310,7 +310,7 @@ module atu_config (
       drain_seen <= 1'b0;
     end else begin
       scan_seen <= scan_seen | scan_done;
-      drain_seen <= drain_seen || (drain_done && !drain_start);
+      drain_seen <= drain_seen || drain_done;
     end
   end
 

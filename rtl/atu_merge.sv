@@ -205,13 +205,17 @@ module atu_merge (
     end
   end
 
-  // drain: the snapshot is taken once requests accepted with the packet have been committed
+  // Drain: the snapshot is taken once requests accepted with the packet have been committed. The end is
+  // a pulse rather than a level, so the configuration unit never takes the idle level from before the
+  // start for the end of this drain.
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_active <= 1'b0;
       drain_wait <= '0;
+      drain_done <= 1'b0;
     end else begin
       drain_wait <= {drain_wait[0], drain_start};
+      drain_done <= drain_active && !drain_start && drain_wait == 2'b00 && (&drain_clear);
       if (drain_start) begin
         drain_active <= 1'b1;
       end else if (drain_wait == 2'b00 && (&drain_clear)) begin
@@ -219,8 +223,6 @@ module atu_merge (
       end
     end
   end
-
-  assign drain_done = ~drain_active;
 
   // invariants
   for (genvar b = 0; b < 8; b++) begin : g_pull_check
