@@ -69,6 +69,18 @@ module atu_bank #(
   logic [27:0] rsp_ppn;
   logic [3:0]  rsp_perm;
 
+  // fence broadcast register
+  logic        broadcast_valid;
+  logic        broadcast_kind;
+  logic [7:0]  broadcast_ctx;
+  logic [35:0] broadcast_page;
+  logic [5:0]  broadcast_size;
+  logic        broadcast_alloc;
+  logic [2:0]  broadcast_index;
+  logic        broadcast_hold;
+  logic        release_valid;
+  logic [2:0]  release_index;
+
   // input buffer
   logic        head_valid;
   logic [1:0]  head_source;
@@ -203,6 +215,31 @@ module atu_bank #(
     end
   end
 
+  // The range is compared one cycle after it reaches the pins, so the wire from the configuration unit
+  // gets a whole cycle. The spine delays the walker's copy and the merge's drain start to match.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      broadcast_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end
+    else begin
+      broadcast_valid <= fence_valid;
+      release_valid <= fence_release_valid;
+    end
+  end
+
+  // payload loads every cycle, the configuration unit holds it between broadcasts
+  always_ff @(posedge clk) begin
+    broadcast_kind <= fence_kind;
+    broadcast_ctx <= fence_ctx;
+    broadcast_page <= fence_page;
+    broadcast_size <= fence_size;
+    broadcast_alloc <= fence_alloc;
+    broadcast_index <= fence_index;
+    broadcast_hold <= fence_hold;
+    release_index <= fence_release_index;
+  end
+
   atu_bank_input u_input (
     .clk               (clk),
     .rst               (rst),
@@ -238,15 +275,15 @@ module atu_bank #(
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
-    .fence_valid         (fence_valid),
-    .fence_kind          (fence_kind),
-    .fence_ctx           (fence_ctx),
-    .fence_page          (fence_page),
-    .fence_size          (fence_size),
-    .fence_alloc         (fence_alloc),
-    .fence_index         (fence_index),
-    .fence_release_valid (fence_release_valid),
-    .fence_release_index (fence_release_index),
+    .fence_valid         (broadcast_valid),
+    .fence_kind          (broadcast_kind),
+    .fence_ctx           (broadcast_ctx),
+    .fence_page          (broadcast_page),
+    .fence_size          (broadcast_size),
+    .fence_alloc         (broadcast_alloc),
+    .fence_index         (broadcast_index),
+    .fence_release_valid (release_valid),
+    .fence_release_index (release_index),
     .fence_mask          (fence_mask),
     .probe_ctx           (probe_ctx),
     .probe_page          (probe_page),
@@ -266,13 +303,13 @@ module atu_bank #(
     .clk            (clk),
     .rst            (rst),
     .bank_index     (bank_index),
-    .fence_valid    (fence_valid),
-    .fence_kind     (fence_kind),
-    .fence_ctx      (fence_ctx),
-    .fence_page     (fence_page),
-    .fence_size     (fence_size),
+    .fence_valid    (broadcast_valid),
+    .fence_kind     (broadcast_kind),
+    .fence_ctx      (broadcast_ctx),
+    .fence_page     (broadcast_page),
+    .fence_size     (broadcast_size),
     .fence_mask     (fence_mask),
-    .fence_hold     (fence_hold),
+    .fence_hold     (broadcast_hold),
     .read_request   (scan_read_request),
     .read_set       (scan_read_set),
     .read_grant     (scan_read_grant),
@@ -292,9 +329,9 @@ module atu_bank #(
   atu_bank_fill u_fill (
     .clk                (clk),
     .rst                (rst),
-    .fence_valid        (fence_valid),
-    .fence_ctx          (fence_ctx),
-    .fence_page         (fence_page),
+    .fence_valid        (broadcast_valid),
+    .fence_ctx          (broadcast_ctx),
+    .fence_page         (broadcast_page),
     .fence_mask         (fence_mask),
     .idle               (fill_idle),
     .load               (fill_load),
@@ -400,10 +437,10 @@ module atu_bank #(
     .head_length_fault (head_length_fault),
     .head_tag          (head_tag),
     .head_set          (head_set),
-    .fence_valid       (fence_valid),
-    .fence_kind        (fence_kind),
-    .fence_ctx         (fence_ctx),
-    .fence_page        (fence_page),
+    .fence_valid       (broadcast_valid),
+    .fence_kind        (broadcast_kind),
+    .fence_ctx         (broadcast_ctx),
+    .fence_page        (broadcast_page),
     .fence_mask        (fence_mask),
     .probe_valid       (probe_valid),
     .probe_ctx         (probe_ctx),
@@ -474,10 +511,10 @@ module atu_bank #(
     .alloc_length_fault (lookup_length_fault),
     .alloc_tag          (lookup_tag),
     .alloc_index        (alloc_index),
-    .fence_valid        (fence_valid),
-    .fence_kind         (fence_kind),
-    .fence_ctx          (fence_ctx),
-    .fence_page         (fence_page),
+    .fence_valid        (broadcast_valid),
+    .fence_kind         (broadcast_kind),
+    .fence_ctx          (broadcast_ctx),
+    .fence_page         (broadcast_page),
     .fence_mask         (fence_mask),
     .rsp_valid          (rsp_valid),
     .rsp_id             (rsp_id),

@@ -26,9 +26,9 @@ module atu_config (
   output logic        fence_hold,
   output logic        fence_release_valid,
   output logic [2:0]  fence_release_index,
-  output logic        range_valid_inverted,
-  output logic [7:0]  range_ctx_inverted,
-  output logic [35:0] range_page_inverted,
+  output logic        range_valid,
+  output logic [7:0]  range_ctx,
+  output logic [35:0] range_page,
   output logic [35:0] range_keep,
   input  logic [7:0]  scan_done,
   output logic        drain_start,
@@ -119,6 +119,8 @@ module atu_config (
   end
 
   // walk fences
+  logic       broadcast_valid;
+  logic       walk_taken;
   logic       walk_ready;
   logic       walk_accept;
   logic [3:0] walk_groups;
@@ -150,21 +152,22 @@ module atu_config (
   end
 
   // The compare is registered, so a request is taken only in its second cycle, when the compare saw the
-  // same payload. A broadcast is either the request's own or an invalidation sent while no request was
-  // waiting, so a request is never taken in the cycle after a broadcast that overlapped it, and the
-  // walker can withdraw it then.
+  // same payload. The walker sees ready and every broadcast two cycles after the decision here, so its
+  // valid stays high for two cycles after a request is taken. A broadcast is either the request's own or
+  // an invalidation sent while no request was waiting, and no request is taken in the cycle after one
+  // leaves this unit, because that is the cycle in which the walker compares it and may withdraw.
   always_ff @(posedge clk) begin
     if (rst)
       walk_stable <= 1'b0;
     else
-      walk_stable <= walk_fence_valid && !walk_ready;
+      walk_stable <= walk_fence_valid && !walk_taken && !walk_ready && !broadcast_valid;
   end
 
   always_ff @(posedge clk) begin
     walk_contained <= walk_inside_any;
   end
 
-  assign walk_accept = walk_fence_valid && walk_stable && !walk_ready;
+  assign walk_accept = walk_fence_valid && walk_stable && !walk_taken;
   assign walk_alloc = walk_accept && !walk_contained && table_free;
 
   // invalidation
@@ -327,21 +330,16 @@ module atu_config (
   end
 
   // broadcast and release, walk fences first
-  logic broadcast_valid;
   logic release_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       broadcast_valid <= 1'b0;
-      range_valid_inverted <= 1'b1;
-      walk_ready <= 1'b0;
-      drain_start <= 1'b0;
+      walk_taken <= 1'b0;
       release_valid <= 1'b0;
     end else begin
       broadcast_valid <= (walk_accept && (walk_contained || table_free)) || invalidate_go;
-      range_valid_inverted <= !((walk_accept && (walk_contained || table_free)) || invalidate_go);
-      walk_ready <= walk_accept;
-      drain_start <= invalidate_go;
+      walk_taken <= walk_accept;
       release_valid <= release_go;
     end
   end
@@ -368,9 +366,23 @@ module atu_config (
       fence_release_index <= release_index;
   end
 
-  // The walker compares the broadcast against its own copy, with the size already a mask, so the banks'
-  // fence pins are not loaded by sixteen compares. The copy is held inverted, because synthesis would
-  // otherwise merge it with the banks' registers.
+  // The banks register the broadcast at their pins and compare it a cycle later. The walker's ready, the
+  // walker's copy of the range and the merge's drain start are loaded from this unit's own registers, so
+  // that the walker and the merge act in the cycle in which the banks do.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_ready <= 1'b0;
+      range_valid <= 1'b0;
+      drain_start <= 1'b0;
+    end else begin
+      walk_ready <= walk_taken;
+      range_valid <= broadcast_valid;
+      drain_start <= broadcast_valid && !fence_kind;
+    end
+  end
+
+  // The walker's copy holds the size as a mask, so the banks' fence pins are not loaded by sixteen
+  // compares. It loads every cycle, because the broadcast register holds its payload between broadcasts.
   function automatic logic [35:0] size_keep(input logic [5:0] size);
     for (int i = 0; i < 36; i++) begin
       size_keep[i] = 6'(i) >= size;
@@ -378,15 +390,9 @@ module atu_config (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (walk_accept) begin
-      range_ctx_inverted <= ~walk_fence_ctx;
-      range_page_inverted <= ~walk_fence_page;
-      range_keep <= size_keep(walk_fence_size);
-    end else if (invalidate_go) begin
-      range_ctx_inverted <= ~packet_ctx;
-      range_page_inverted <= ~packet_base;
-      range_keep <= size_keep(packet_size);
-    end
+    range_ctx <= fence_ctx;
+    range_page <= fence_page;
+    range_keep <= size_keep(fence_size);
   end
 
   assign fence_valid = broadcast_valid;

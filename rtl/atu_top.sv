@@ -115,9 +115,9 @@ module atu_top (
   logic         fence_hold;
   logic         fence_release_valid;
   logic [2:0]   fence_release_index;
-  logic         range_valid_inverted;
-  logic [7:0]   range_ctx_inverted;
-  logic [35:0]  range_page_inverted;
+  logic         range_valid;
+  logic [7:0]   range_ctx;
+  logic [35:0]  range_page;
   logic [35:0]  range_keep;
   logic [7:0]   scan_done;
   logic [7:0]   sweep_done;
@@ -288,9 +288,9 @@ module atu_top (
     .walk_fence_ctx   (walk_fence_ctx),
     .walk_fence_page  (walk_fence_page),
     .walk_fence_size  (walk_fence_size),
-    .fence_valid      (~range_valid_inverted),
-    .fence_ctx        (~range_ctx_inverted),
-    .fence_page       (~range_page_inverted),
+    .fence_valid      (range_valid),
+    .fence_ctx        (range_ctx),
+    .fence_page       (range_page),
     .fence_keep       (range_keep),
     .m_axi_arvalid    (m_axi_arvalid),
     .m_axi_arready    (m_axi_arready),
@@ -332,9 +332,9 @@ module atu_top (
     .fence_hold           (fence_hold),
     .fence_release_valid  (fence_release_valid),
     .fence_release_index  (fence_release_index),
-    .range_valid_inverted (range_valid_inverted),
-    .range_ctx_inverted   (range_ctx_inverted),
-    .range_page_inverted  (range_page_inverted),
+    .range_valid          (range_valid),
+    .range_ctx            (range_ctx),
+    .range_page           (range_page),
     .range_keep           (range_keep),
     .scan_done            (scan_done),
     .drain_start          (drain_start),
