@@ -470,16 +470,16 @@ Invalidations
 ~~~~~~~~~~~~~
 
 An INVALIDATE removes the context's cached translations in its range in every bank. While it is carried out, a
-request of that context inside the range, whether new, queued or in flight, gets INVALIDATED or a translation.
-The invalidation takes effect in every bank in one cycle, some cycles after the packet is accepted. The
-acknowledgement is sent when the removal has ended in every bank and every request accepted up to the cycle in
-which it took effect has had its response transferred. So after the acknowledgement no response with status OK
-carries a translation that the invalidation removed, and every translation returned after the acknowledgement
-was read from the tables after the invalidation took effect. Software therefore changes the tables before it
-sends the invalidation. The fence of an invalidation is released in every bank together, when the last bank has ended
-its removal. An invalidation inside a walk fence takes an entry of its own. With all eight entries held by walk
-fences, the invalidation instead holds each bank's input until that bank's removal ends, which delays but never
-refuses requests.
+request of that context inside the range, whether new, queued or in flight, gets INVALIDATED or a translation. The
+invalidation takes effect in every bank and in the walker in the same cycle, some cycles after the packet is
+accepted. The acknowledgement is sent when the removal has ended in every bank and every request accepted up to the
+cycle in which it took effect has had its response transferred. So after the acknowledgement no response with status
+OK carries a translation that the invalidation removed, and every translation returned after the acknowledgement was
+read from the tables after the invalidation took effect. Software therefore changes the tables before it sends the
+invalidation. The fence of an invalidation is released in every bank together, when the last bank has ended its
+removal. An invalidation inside a walk fence takes an entry of its own. With all eight entries held by walk fences,
+the invalidation instead holds each bank's input until that bank's removal ends, which delays but never refuses
+requests.
 
 Cases where requests meet
 -------------------------

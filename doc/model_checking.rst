@@ -138,8 +138,10 @@ The model checks the following.
 
 The writer of the model decided the following.
 
-* The configuration unit takes its snapshot in the cycle that it broadcasts, and the range reaches every bank and
-  the walker in that same cycle, as the identical fence tables of the design review's D6 require. The model
+* The merge takes its snapshot in the cycle in which every bank compares the range, and the range reaches the
+  walker in that same cycle, as the identical fence tables of the design review's D6 require. Each bank registers
+  the broadcast at its pins and compares it a cycle later, and the configuration unit delays the walker's copy and
+  the merge's drain start to match, so the model's broadcast stands for the bank's registered copy. The model
   therefore treats the snapshot, the allocation and the aborts in both banks as one step. A request accepted after
   the snapshot is looked up after the range has arrived. The bank pipeline model checks the one case where that
   ordering needed a further rule (MC2).
@@ -288,7 +290,8 @@ a run of the top-level testbench, described at the ports.
        arrives with no entry while a header to P is taken. ``fence_hold`` starts one cycle later, the header lies
        outside cycles 3 to 6 when the range is compared, no fence covers P, and in cycle 6 it returns P's old
        translation.
-     - ``fence_hold`` is asserted in the cycle the range arrives, so no header enters cycle 3 at its end.
+     - ``fence_hold`` is asserted in the cycle in which the bank compares the range, so no header enters cycle 3
+       at its end.
      - ``test=races``, second case (passes): eight level-1 walk faults in other 2 MB regions hold every fence
        entry. P is cached on each bank in turn, remapped, and invalidated (one page or its 2 MB region) while one
        stream sends 40 requests to P back to back, behind 0 to 7 requests to another page, with that stream's

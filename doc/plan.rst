@@ -207,8 +207,9 @@ request transfer, one fewer than the nine that the specification allows.
      - order check
      - response port register
 
-The bank's ``req_*`` and ``pull_*`` inputs go straight into flops, and its ``cpl_*`` and ``pulled_*`` outputs are
-flop outputs. Every path across the bank boundary is therefore a register-to-register path with only wire between.
+The bank's ``req_*``, ``pull_*``, ``walk_rsp_*`` and ``fence_*`` inputs go straight into flops, and its ``cpl_*``
+and ``pulled_*`` outputs are flop outputs. Every path across the bank boundary is therefore a register-to-register
+path with only wire between.
 
 Dispatch and ordering
 ---------------------
@@ -292,18 +293,25 @@ banks have reported their scans finished. With all eight entries held, a failed 
 sets no fence, and an invalidation takes no entry and holds each bank's input (``fence_hold``) until its scan ends,
 so the configuration stream never waits for a free entry.
 
-In each bank the range is compared, in the cycle it arrives, with all miss-queue entries and with the lookups in
-cycles 3 to 6, and a fill of a matching entry is blocked in that same cycle. The check gates the tag and data write
-enables together. Because it cannot be pipelined, the miss queue is placed between the tag and the data SRAMs, whose
-write enables it drives. Matching entries and lookups complete with INVALIDATED or FENCED, and new requests inside a
-held fence get that status at once. An invalidation then scans all 256 sets (only the page's set when its size is
-one page), clears the matching valid ways and pulses ``scan_done``. A walk fence starts no scan.
+The broadcast leaves a register in the configuration unit and is registered again at each bank's pins, so the wire
+to the farthest bank has a whole cycle. In the cycle after the range arrives at its pins, each bank compares it with
+all miss-queue entries and with the lookups in cycles 3 to 6, and blocks a fill of a matching entry in that same
+cycle. The check gates the tag and data write enables together. Because it cannot be pipelined, the miss queue is
+placed between the tag and the data SRAMs, whose write enables it drives. Matching entries and lookups complete with
+INVALIDATED or FENCED, and new requests inside a held fence get that status at once. An invalidation then scans all
+256 sets (only the page's set when its size is one page), clears the matching valid ways and pulses ``scan_done``. A
+walk fence starts no scan.
 
-In the cycle it broadcasts an invalidation, the configuration unit notes for each source the sequence number of the
-next request to be accepted. The invalidation is acknowledged on ``cfg_ack`` only when all banks have finished their
-scans and each source has delivered the responses of all requests accepted before that point. Any response that
-carries a translation removed by the invalidation has therefore left its port before the acknowledgement, and no
-later response with status OK carries one.
+The walker's copy of the range, the ready of the walker's fence request and the merge's drain start are each loaded
+from the configuration unit's own registers, one cycle after the broadcast register. The broadcast therefore reaches
+the banks' range compare, the walker and the merge in the same cycle. The walker sees the ready of a fence request
+two cycles after the configuration unit takes it, and the configuration unit takes no request in the cycle in which
+the walker compares a broadcast, so the walker can still withdraw a request that the range covers. In the cycle in
+which the banks compare an invalidation, the merge starts its drain, which notes for each source the sequence number
+of the next request to be accepted. The invalidation is acknowledged on ``cfg_ack`` only when all banks have
+finished their scans and each source has delivered the responses of all requests accepted before that point. Any
+response that carries a translation removed by the invalidation has therefore left its port before the
+acknowledgement, and no later response with status OK carries one.
 
 The walker marks each walk in flight whose page lies in a broadcast range of its context, of either kind, including
 a walk accepted in the cycle of the broadcast. The banks mark the miss entries that wait on it. A marked walk takes

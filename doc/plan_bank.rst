@@ -229,9 +229,9 @@ the margin where its side holds logic and the bank where its side holds only a r
      - 482
 
 The bank side of a registered input needs about 100 ps (port buffer, wire and setup), and of a registered output
-about 125 ps (clock to QN, port buffer and wire), so those budgets leave both sides margin. The broadcast inputs are
-the tight ones: the race check must compare a fence with all miss-queue entries and block the fill in the cycle it
-arrives, inside the 632 ps that the bank keeps.
+about 125 ps (clock to QN, port buffer and wire), so those budgets leave both sides margin. The fence inputs, like
+the walk results, are registered at the pins, and the race check that compares a fence with all miss-queue entries
+and blocks the fill starts from those flops in the next cycle.
 
 Hold budgets are 20 ps on inputs, the least clock-to-output of a spine flop at the fast corner, and 0 on outputs.
 Inputs are driven by BUFx4, a channel repeater of the spine, and outputs carry 5 fF, about 25 um of wire to the first
