@@ -81,6 +81,11 @@ now takes four cycles in the configuration unit instead of three. The other runs
 
 The bank has 862 fewer cells, 55 of them buffers, although it gained 61 flops. The cause was not analysed.
 
+Timed at synthesis, with ideal clocks, no wire and no SRAM timing views, the range compare now starts at the
+registered copy and keeps 333 ps of slack. This is an estimate only::
+
+   broadcast_ctx[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L) u_miss.answer_fenced$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  333.40
+
 Not checked
 -----------
 
