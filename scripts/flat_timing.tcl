@@ -51,7 +51,7 @@ foreach side {max min} {
       [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
   }
 }
-puts $report "== violating endpoints setup [llength [sta::endpoint_violations max]] hold [llength [sta::endpoint_violations min]]"
+puts $report "== violating endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
 close $report
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
