@@ -1525,6 +1525,47 @@ def races(script):
         s.clear_fence(0x67, 0, bad)
         s.wait_acks()
 
+    # The victim's walk passes the shared entry before it is broken, so its requests hold a good translation
+    # and leave one by one when the culprit's failure fences them. Each may be answered or fenced.
+    s.note("a walk fence while the answers of a page in its range leave the miss queue, on every bank")
+    s.latency(2, 2, 100)
+    for case in range(16):
+        ctx = 0x69
+        level = 3 - case % 2
+        size = m.LEVEL_SIZES[level]
+        victim = s.pages(ctx, 1, bank=case % 8)[0]
+        block = victim >> size << size
+        culprit = block | ((victim + 1 + s.random.randrange((1 << size) - 1)) & ((1 << size) - 1))
+        s.map(ctx, victim)
+        s.map(ctx, culprit)
+        leaf = s.entry(ctx, victim, 4)
+        s.hold(leaf)
+        s.request(0, ctx, victim)
+        s.wait_read(leaf)
+        shared = s.entry(ctx, culprit, level)
+        saved = s.model.tables.read(shared)
+        s.set_entry(shared, 0)
+        s.hold(shared)
+        s.request(1, ctx, culprit)
+        s.wait_read(shared)
+        for index in range(m.MISS_DEPTH - 4):
+            s.request((index + 2) % 4, ctx, victim)
+        s.wait_issued()
+        s.wait(LOOKUP_CYCLES)
+        s.release(leaf, racing=True)
+        s.wait(case // 8 * 4)
+        s.release(shared, racing=True)
+        s.sync()
+        s.request(case % 4, ctx, victim)
+        s.sync()
+        s.set_entry(shared, saved)
+        s.clear_fence(ctx, size, block)
+        s.wait_acks()
+        # the fence may have dropped the victim's fill, so it may walk again
+        s.request(case % 4, ctx, victim)
+        s.request((case + 1) % 4, ctx, culprit)
+        s.sync(check_reads=False)
+
 
 CASES = {
     "misses": misses,
