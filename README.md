@@ -77,5 +77,7 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   insertion. A trial of the stock clock tree stopped at -628 ps with 5,229 hold misses: the top's tree is to be
   built by the flow's own script as the plan designs it. `make flat-timing` and `make scan-shift-top` have not run,
   since there is no routed top netlist.
-- The mutants check catches 25 of 30 against a bar of 26, and each survivor is analysed in `signoff/pending`.
+- The mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
+  interface specification fixes, as `signoff/pending` explains for each, so no test
+  written from the specification can catch them.
 - RTL freeze has not been declared, and the narrowed revision has not been started.
