@@ -78,6 +78,6 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   built by the flow's own script as the plan designs it. `make flat-timing` and `make scan-shift-top` have not run,
   since there is no routed top netlist.
 - The mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
-  interface specification fixes, as `signoff/pending` explains for each, so no test
-  written from the specification can catch them.
+  interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
+  can catch them.
 - RTL freeze has not been declared, and the narrowed revision has not been started.
