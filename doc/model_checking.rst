@@ -313,10 +313,10 @@ a run of the top-level testbench, described at the ports.
        and cfg_ack must arrive.
 
 The four counterexamples are the first four cases of ``test=races``, and the RTL passes all of them. The run's other
-four cases add races of the same kind that the models leave out: a fill while a scan removes entries of its bank,
+five cases add races of the same kind that the models leave out: a fill while a scan removes entries of its bank,
 an invalidation of a walk whose read waits for m_axi_arready, an invalidation in the cycles around the fence
-request of a failing walk, and a walk fence that arrives while the answers of a page in its range leave a bank's
-miss queue one a cycle, on every bank. The tests see only the ports, so each fails only when a broken rule changes a response,
+request of a failing walk, a walk fence that arrives while the answers of a page in its range leave a bank's miss
+queue one a cycle, and fills whose write must wait while a scan reads and compares their own set. The tests see only the ports, so each fails only when a broken rule changes a response,
 an acknowledgement or a read. MC1 shows up as a wrong status, and MC3 and MC4 as a wrong address or as table reads
 that hits should have saved. MC2 shows up only partly. The header that the late ``fence_hold`` lets through was
 accepted before the invalidation took effect, and the interface allows such a request the old translation as long as

@@ -1566,6 +1566,32 @@ def races(script):
         s.request((case + 1) % 4, ctx, culprit)
         s.sync(check_reads=False)
 
+    # An invalidation of a context with nothing cached scans one set a cycle from set 0. Fills on low fresh sets
+    # of every bank, released together while the scan passes, meet its read and compare of their own set.
+    s.note("fills on every bank while an invalidation scan passes their sets")
+    s.latency(2, 2, 100)
+    for turn in range(8):
+        leaves, pages = [], []
+        for bank in range(8):
+            set_index = next(index for index in range(12, 256) if s.model.held_nothing(bank, index))
+            vpn = m.page_for(0x6F, bank, set_index, 1 + turn + 16 * bank)
+            s.map(0x6F, vpn)
+            pages.append(vpn)
+            leaves.append(s.entry(0x6F, vpn, 4))
+            s.hold(leaves[-1])
+            s.request(bank % 4, 0x6F, vpn)
+        for leaf in leaves:
+            s.wait_read(leaf)
+        s.invalidate(0x6E, 36, 0)
+        s.wait(4 + turn % 4)
+        for leaf in leaves:
+            s.release(leaf, racing=True)
+        s.wait_acks()
+        s.sync()
+        for bank, vpn in enumerate(pages):
+            s.request((bank + 1) % 4, 0x6F, vpn)
+        s.sync()
+
 
 CASES = {
     "misses": misses,
