@@ -457,7 +457,8 @@ Walk fences
 A failed walk answers the requests waiting on it with its status (PAGE_FAULT or BUS_ERROR) and fences the range
 of the table level that failed. The fence is in place before the first of those responses leaves its port.
 From then on, a request of that context inside the range gets FENCED at once, and so does every request that was
-queued or in flight inside the range. Walks in flight inside the range are abandoned. A CLEAR_FENCE whose range
+queued or in flight inside the range. A response that was already complete when the fence took effect may still
+leave with its translation, as under an invalidation. Walks in flight inside the range are abandoned. A CLEAR_FENCE whose range
 contains the fence releases it, and a request accepted after its acknowledgement walks the tables again. A fence
 inside a held walk fence of the same context takes no entry. With all eight entries held, a failed walk answers
 its own requests and sets no fence.
@@ -506,6 +507,8 @@ Cases where requests meet
      - the response leaves before the acknowledgement, with the translation it had
    * - a walk fence against a queued request or a lookup in flight in its range
      - FENCED
+   * - a walk fence against a response already complete, in the cycle it leaves the miss queue or later
+     - FENCED, or the translation it had; which one is free
    * - a request in a range whose walk has just failed, before that failure's response
      - PAGE_FAULT or BUS_ERROR from a walk of its own, FENCED, or, if the tables were repaired, the new
        translation; the order is free
