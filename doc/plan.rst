@@ -209,7 +209,8 @@ request transfer, one fewer than the nine that the specification allows.
 
 The bank's ``req_*``, ``pull_*``, ``walk_rsp_*`` and ``fence_*`` inputs go straight into flops, and its ``cpl_*``
 and ``pulled_*`` outputs are flop outputs. Every path across the bank boundary is therefore a register-to-register
-path with only wire between.
+path with only wire between, except that the merge compares the row of each completion's sequence number with the
+head rows of the four sources on its way into the merge input register.
 
 Dispatch and ordering
 ---------------------
@@ -243,14 +244,15 @@ returns a credit for each entry freed, and dispatch starts with four credits per
 A bank completes requests in any order. Every completion writes its 64-bit response into its slot in the pending
 SRAM and is also pushed to the merge. For each source the merge keeps a reorder buffer of four entries, indexed by
 sequence number, that covers the head and the three requests after it, and captures one push a cycle: the head's
-push if one came, otherwise the push of the lowest bank inside the window. The head's push is delivered at once while
-the stream's skid entry is empty. Every other push of that source in the same cycle, and every push beyond the window,
-counts only as a notice, and its slot is pulled from the bank's pending SRAM later. The order queue keeps only what
-cannot be derived: the bank of each request and whether its response has been noticed. A slot to pull follows from
-the number of responses of that bank already delivered and the older requests of the same bank in the window. Pulls
-are issued back to back into the reorder buffer, at most four outstanding per bank. A source with pulls outstanding
-takes no new header until they have returned, so it always comes back to delivery from pushes. Captured pushes never
-stop acceptance.
+push if one came, otherwise the push of the lowest bank inside the window. The head's push is delivered at once
+while the stream's skid entry is empty. Every other push of that source in the same cycle, and every push beyond the
+window, counts only as a notice, and its slot is pulled from the bank's pending SRAM later. The order queue keeps
+only what cannot be derived: the bank of each request and whether its response has been noticed. A slot to pull
+follows from the number of responses of that bank already delivered and the older requests of the same bank in the
+window. Pulls are issued back to back into the reorder buffer, at most four outstanding per bank. A source with
+pulls outstanding takes no new header until they have returned, so it always comes back to delivery from pushes.
+Captured pushes never stop acceptance. Each source compares the row of every push with its head row and the row
+after it as the push is registered, so the window check takes only the push's index from the merge input register.
 
 Each stream's response leaves from an output register that is backed by one skid entry. The merge decides from the
 skid entry's valid flop alone, so ``rsp_ready`` only loads the output register and clears the skid entry, and never

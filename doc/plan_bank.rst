@@ -217,8 +217,8 @@ the margin where its side holds logic and the bank where its side holds only a r
      - 632
    * - completions, pulled data
      - cpl_*, pulled_*
-     - wire to the merge input register, its input mux and setup
-     - 90 + 80 + 40 + 30 = 240
+     - wire to the merge input register, the row compare with each source's head, its input mux and setup
+     - 90 + 80 + 80 + 40 + 30 = 320
      - 550
      - 332
    * - walk requests, credits, status

@@ -28,8 +28,6 @@ module atu_merge (
   output logic         drain_done
 );
 
-  logic [7:0]   push_valid;
-  logic [15:0]  push_source;
   logic [47:0]  push_seq;
   logic [511:0] push_data;
   logic [7:0]   held_valid;
@@ -41,7 +39,7 @@ module atu_merge (
   logic [7:0]   pull_busy;
   logic [3:0]   beats [8][4];
   logic [3:0]   bank_request [8];
-  logic [7:0]   source_push [4];
+  logic [7:0]   source_cpl [4];
   logic [7:0]   source_held [4];
   logic [7:0]   source_taken [4];
   logic [7:0]   taken;
@@ -56,17 +54,8 @@ module atu_merge (
   logic         drain_active;
   logic [1:0]   drain_wait;
 
-  // merge input registers
+  // merge input registers; each source registers its own valid bits
   always_ff @(posedge clk) begin
-    if (rst) begin
-      push_valid <= '0;
-    end else begin
-      push_valid <= cpl_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    push_source <= cpl_source;
     push_seq <= cpl_seq;
     push_data <= cpl_data;
   end
@@ -115,7 +104,7 @@ module atu_merge (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int b = 0; b < 8; b++) begin
-        source_push[s][b] = push_valid[b] && push_source[2*b +: 2] == 2'(s);
+        source_cpl[s][b] = cpl_valid[b] && cpl_source[2*b +: 2] == 2'(s);
         source_held[s][b] = held_valid[b] && held_source[2*b +: 2] == 2'(s);
       end
     end
@@ -130,7 +119,8 @@ module atu_merge (
       .rsp_clear      (rsp_clear),
       .commit_valid   (commit_valid[s]),
       .commit_bank    (commit_bank[3*s +: 3]),
-      .push_valid     (source_push[s]),
+      .cpl_valid      (source_cpl[s]),
+      .cpl_seq        (cpl_seq),
       .push_seq       (push_seq),
       .push_word      (push_data),
       .push_decode    (push_decode),

@@ -5,7 +5,8 @@ module atu_merge_source (
   input  logic         rsp_clear,
   input  logic         commit_valid,
   input  logic [2:0]   commit_bank,
-  input  logic [7:0]   push_valid,
+  input  logic [7:0]   cpl_valid,
+  input  logic [47:0]  cpl_seq,
   input  logic [47:0]  push_seq,
   input  logic [511:0] push_word,
   input  logic [383:0] push_decode,
@@ -60,6 +61,12 @@ module atu_merge_source (
   logic [2:0]  skid_bank;
   logic [5:0]  drain_remaining;
 
+  logic [7:0]  push_valid;
+  logic [7:0]  head_row_match;
+  logic [7:0]  next_row_match;
+  logic        row_turn;
+  logic [7:0]  row_head;
+  logic [7:0]  row_next;
   logic [5:0]  window_seq [4];
   logic [2:0]  window_bank [4];
   logic [3:0]  window_notice;
@@ -67,14 +74,13 @@ module atu_merge_source (
   logic [3:0]  entering;
   logic [3:0]  row_after [4];
   logic [3:0]  committed_here;
-  logic [7:0]  row_head;
-  logic [7:0]  row_next;
   logic [7:0]  at_head;
   logic [7:0]  in_window;
   logic [7:0]  select;
   logic        capture_valid;
   logic [1:0]  capture_index;
   logic [2:0]  capture_bank;
+  logic [2:0]  head_bank;
   logic [63:0] capture_data;
   logic        head_captured;
   logic        from_buffer;
@@ -105,12 +111,33 @@ module atu_merge_source (
     end
   end
 
+  // Each completion's row is compared with the head rows as it is registered. When the head moves on
+  // to the next row in that cycle, the match with the old next row is the match with the new head row.
+  // The new next row is then never compared, because the head index is zero and no position lies
+  // before it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_valid <= '0;
+      row_turn <= 1'b0;
+    end else begin
+      push_valid <= cpl_valid;
+      row_turn <= deliver && head_index == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      head_row_match[b] <= cpl_seq[6*b+2 +: 4] == head_row;
+      next_row_match[b] <= cpl_seq[6*b+2 +: 4] == head_row_next;
+    end
+  end
+
   // One push a cycle is captured, the head's if it came, else the lowest bank's in the window.
   // The rest become notices and are pulled from the bank.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      row_head[b] = push_seq[6*b+2 +: 4] == head_row;
-      row_next[b] = push_seq[6*b+2 +: 4] == head_row_next;
+      row_head[b] = row_turn ? next_row_match[b] : head_row_match[b];
+      row_next[b] = next_row_match[b];
       in_window[b] = push_valid[b] && (push_seq[6*b +: 2] < head_index ? row_next[b] : row_head[b]);
       at_head[b] = push_valid[b] && push_seq[6*b +: 2] == head_index && row_head[b];
     end
@@ -119,12 +146,16 @@ module atu_merge_source (
     head_captured = at_head != 8'd0;
     capture_index = '0;
     capture_bank = '0;
+    head_bank = '0;
     capture_data = '0;
     late_notice = '0;
     for (int b = 0; b < 8; b++) begin
       capture_index = capture_index | (push_seq[6*b +: 2] & {2{select[b]}});
       if (select[b]) begin
         capture_bank = capture_bank | 3'(b);
+      end
+      if (at_head[b]) begin
+        head_bank = head_bank | 3'(b);
       end
       capture_data = capture_data | (push_word[64*b +: 64] & {64{select[b]}});
       if (in_window[b] && !select[b]) begin
@@ -137,7 +168,8 @@ module atu_merge_source (
   assign deliver = ~skid_valid & (from_buffer | head_captured);
   assign direct = deliver & ~from_buffer;
   assign transfer = rsp_valid & rsp_ready;
-  assign delivered_bank = from_buffer ? buffer_bank[head_index] : capture_bank;
+  // a delivery that is not from the buffer is the head's capture, so its bank skips the window priority
+  assign delivered_bank = from_buffer ? buffer_bank[head_index] : head_bank;
 
   // responses fetched back from the banks, one a cycle
   always_comb begin
@@ -422,12 +454,18 @@ module atu_merge_source (
   // invariants
   assert property (@(posedge clk) rst || pending <= 6'd48);
   assert property (@(posedge clk) rst || !skid_valid || rsp_valid);
+  assert property (@(posedge clk) rst || !direct || head_bank == capture_bank);
   assert property (@(posedge clk) rst || (buffer_write & buffer_valid) == 4'd0);
   assert property (@(posedge clk) rst || !pulled_write || (buffer_pulling[pulled_index] && !buffer_valid[pulled_index]));
   assert property (@(posedge clk) rst || (notice & notice_set) == 48'd0);
   assert property (@(posedge clk) rst || (late_notice & (window_notice | buffer_valid | buffer_pulling)) == 4'd0);
   for (genvar b = 0; b < 8; b++) begin : g_pulled_check
     assert property (@(posedge clk) rst || !held_taken[b] || held_seq[6*b +: 6] == window_seq[held_seq[6*b +: 2]]);
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_match_check
+    assert property (@(posedge clk) rst || at_head[b] == (push_valid[b] && push_seq[6*b +: 6] == {head_row, head_index}));
+    assert property (@(posedge clk) rst || in_window[b] == (push_valid[b] && push_seq[6*b +: 6] == window_seq[push_seq[6*b +: 2]]));
   end
 
 endmodule
