@@ -224,12 +224,14 @@ Each stream keeps its four oldest undispatched headers in a window. The entries 
 the pins, with no logic in front but the clock enable, and the page hash, the sequence number and the distance in
 sequence numbers to every older entry are registered beside the header. Every cycle the stream sets a two-bit offer
 index, and its offer in the next cycle is the indexed entry, read through a four-input select. The offer's bank is
-registered beside the index as one bit per bank, so dispatch starts from a register. Each bank takes at most one of
-the four offers that hash to it, from the stream that it has served longest ago, through a four-input select, while
-it has an input credit. A header that arrives while the window holds nothing else is indexed in the cycle it is
-written, so a hit loses no cycle in the window. The bank's slot counter for that source gives the slot. A stream's
-headers of one bank are dispatched in arrival order, so slots are taken in order for each source and bank and freed
-in the same order, and the merge counts them itself.
+registered beside the index as one bit per bank, so dispatch starts from registers. A header offered in the cycle it
+is written and an entry offered from the window load separate bank registers, which dispatch ORs, because the header
+comes late from the west pins and only its bank compare may lie between the pins and a register. Each bank takes at
+most one of the four offers that hash to it, from the stream that it has served longest ago, through a four-input
+select, while it has an input credit. A header that arrives while the window holds nothing else is indexed in the
+cycle it is written, so a hit loses no cycle in the window. The bank's slot counter for that source gives the slot.
+A stream's headers of one bank are dispatched in arrival order, so slots are taken in order for each source and bank
+and freed in the same order, and the merge counts them itself.
 
 The offer is chosen among the entries that have no older entry of the same bank in the window, oldest first. An
 entry whose bank has no credit is passed over, so a header for a full bank does not hold up the headers of other

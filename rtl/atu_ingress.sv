@@ -46,6 +46,9 @@ module atu_ingress (
   logic [3:0]  taken;
   logic [3:0]  kept;
   logic        bypass;
+  logic        direct_pass;
+  logic [7:0]  direct_target;
+  logic [7:0]  planned_target;
   logic [5:0]  next_seq;
   logic [5:0]  bank_count [8];
   logic [7:0]  bank_commit;
@@ -186,18 +189,30 @@ module atu_ingress (
     end
   end
 
-  // the offer's bank, one-hot and zero without an offer, so that dispatch starts from a register
+  // The offer's bank, one-hot and zero without an offer, so that dispatch starts from registers. A header
+  // offered straight from the pins and an entry offered from the window set separate registers, because
+  // the header arrives late from the west pins and its bank compare must meet nothing but its enable.
+  assign direct_pass = bypass & accept;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      offer_target <= '0;
-    end else if (bypass) begin
-      offer_target <= {8{accept}} & (8'd1 << page_bank(req_hdr));
-    end else if (offer_taken) begin
-      offer_target <= granted_target;
+      direct_target <= '0;
+      planned_target <= '0;
     end else begin
-      offer_target <= refused_target;
+      for (int b = 0; b < 8; b++) begin
+        direct_target[b] <= direct_pass && page_bank(req_hdr) == 3'(b);
+      end
+      if (bypass) begin
+        planned_target <= '0;
+      end else if (offer_taken) begin
+        planned_target <= granted_target;
+      end else begin
+        planned_target <= refused_target;
+      end
     end
   end
+
+  assign offer_target = direct_target | planned_target;
 
   assign offer_hdr = header[offer_entry];
   assign offer_seq = seq[offer_entry];
