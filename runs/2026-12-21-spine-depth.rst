@@ -67,7 +67,7 @@ window, and that ``head_bank`` equals the capture bank on a direct delivery. The
 these make every output cycle-identical. SymbiYosys proves them by k-induction on ``atu_merge`` (depth 3, yices),
 from a reset, with each clock gate modelled as a load enable and ``scan_en`` low. A copy in which ``row_turn``
 ignores the head index fails in bounded checking within five cycles of the reset. A bounded comparison of the old
-and new ``atu_merge`` with free inputs and equal initial state found no difference in the first seven cycles, two of
+and new ``atu_merge`` with free inputs and equal initial state found no difference in the first nine cycles, two of
 them reset.
 
 Synthesis and logic depth
@@ -140,5 +140,5 @@ The top has not been placed with the change, so the wire after the completion re
 caused the misses, is not in any figure here. The bank-to-merge path now holds a compare and the dispatch paths an
 OR gate, and neither is timed at synthesis because the banks have no timing view there. With ``scan_en`` high the
 clock gates stay open, and ``skid_bank`` and ``rsp_bank`` can then load a different bank than before in a cycle
-without a delivery. The bounded comparison of the whole merge reached seven cycles, which is short of a wrap of the
+without a delivery. The bounded comparison of the whole merge reached nine cycles, which is short of a wrap of the
 48-entry order queue.
