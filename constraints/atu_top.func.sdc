@@ -87,11 +87,12 @@ set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[8]}]
 # asynchronous resets
 # Each reset pin reaches only the first stage of its own synchronizer. The bound keeps that wire
 # within half a period of its own clock, so a deassertion is caught within one cycle, and hold has
-# no meaning for an asynchronous edge. The zero input delay only gives the bound a start.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# no meaning for an asynchronous edge. The zero input delay only gives the bound a start. It counts
+# from the clock's source and not from the registers' mean arrival, so the bound covers the wire alone.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 450 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_input_delay {*}$bus_outside 0 [get_ports bus_rst_n]
+set_input_delay -clock bus_clk 0 [get_ports bus_rst_n]
 set_max_delay -ignore_clock_latency 400 -from [get_ports bus_rst_n]
 set_false_path -hold -from [get_ports bus_rst_n]
 

@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] bank_trunk.tcl]
 # The balance moved the registers' mean arrival, and the port budgets count from it.
 read_sdc $::env(TOP_SDC_FILE)
 
+# the trees before any timing repair, for reading their arrivals
+write_db $::env(RESULTS_DIR)/4_0_trees.odb
+
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
