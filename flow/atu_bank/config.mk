@@ -59,7 +59,8 @@ export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_bank/clock_repair.tcl
 export BANK_SDC_FILE = $(FLOW_ROOT)/constraints/atu_bank.func.sdc
-export GATE_SKEW_TARGET = 20
+# Routing took up to 32 ps from the enables of the miss queue's result gates, so the tree leaves them 45.
+export GATE_SKEW_TARGET = 45
 export GATE_SKEW_RESERVE = 100
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
