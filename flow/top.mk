@@ -64,7 +64,7 @@ top-place: top-floorplan
 .PHONY: top-cts top-route top-final
 
 top-cts: top-place
-	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/bank_trunk.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
+	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/bank_trunk.tcl flow/atu_bank/gate_skew.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
 
 top-route: top-cts
 	$(call run_stage,atu_top,grt,/dev/null,cts,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)

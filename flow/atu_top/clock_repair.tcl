@@ -12,6 +12,16 @@ read_sdc $::env(TOP_SDC_FILE)
 # the trees before any timing repair, for reading their arrivals
 write_db $::env(RESULTS_DIR)/4_0_trees.odb
 
+# late clock gates
+# The tree builder puts the clock gates on a tree of their own that reaches them about 100 ps
+# before the registers, so enables that meet with ideal clocks miss by up to 300 ps, more than
+# repair can take out of the data paths. The bank's procedure delays such a gate while its own
+# registers can spare it, ahead of any repair here.
+source [file join [file dirname [info script]] .. atu_bank gate_skew.tcl]
+detailed_placement
+estimate_parasitics -placement
+read_sdc $::env(TOP_SDC_FILE)
+
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement

@@ -78,6 +78,8 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock_repair.tcl
 export TOP_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
+export GATE_SKEW_TARGET = 45
+export GATE_SKEW_RESERVE = 100
 export HOLD_SLACK_MARGIN = 10
 
 # route
