@@ -130,3 +130,19 @@ placement. The record of each run is beside this table.
      - not run
      - not run
      - 326.6 x 616.4 um
+   * - 2026-12-21 bank-route 2 (fence register)
+     - detailed routing, fill, GDS, views, full sign-off
+     - -11.9 (sign-off, SS)
+     - -78.7 (sign-off)
+     - +4.9 at FF (sign-off)
+     - 0 (global route)
+     - 0 in detailed routing; sign-off drc passes
+     - 108.4 x 140.4 um, 49.55%
+   * - 2026-12-21 top-place 9 (routed bank's views)
+     - global and detailed placement, setup and design repair
+     - -44.9
+     - -4,648
+     - +11.3
+     - not estimated
+     - not run
+     - 326.6 x 616.4 um
