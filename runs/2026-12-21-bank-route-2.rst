@@ -31,6 +31,9 @@ from a pair.
 Results
 -------
 
+Placed, before the clock tree, the bank kept +12.2 ps of setup slack at SS (``make bank-timing``: WNS 0, no
+violating endpoint).
+
 ::
 
    cells           21988

@@ -6,40 +6,40 @@ an AXI4 read master, fences the pages of failed walks and invalidations, and car
 through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened bank (`atu_bank`) placed eight times
 around a spine (`atu_top`). The narrowed revision is not built yet.
 
-![placed top, 2026-12-21 run 6](runs/2026-12-21-top-place.png)
+![placed top, 2026-12-21 run 9](runs/2026-12-21-top-place-9.png)
 
-The picture is the placed top (run 6 of 2026-12-21): the eight banks in grey in two columns, the spine logic
+The picture is the placed top (run 9 of 2026-12-21): the eight banks in grey in two columns, the spine logic
 between the middle rows, and the two fenced bus stages across the spine, each about 150 um from its edge.
 
 ## Targets
 
 Figures come from the runs named beside them (records in `runs/`). The bank has been routed and run through
 `signoff`; the top has only been placed, so its timing figures are placement estimates with ideal clocks on the
-bank's placed views. Every figure through an SRAM rests on its typical-only view.
+routed bank's views. Every figure through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank -40.3 ps routed (107 endpoints), top -65.4 ps placed | bank-route 2026-12-21, top-place 7 |
-| hold at SS and FF | met | bank met at both corners, routed; top not run | bank-route 2026-12-21 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank -11.9 ps routed (18 endpoints), top -44.9 ps placed | bank-route 2 2026-12-21, top-place 9 |
+| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF, routed; top not run | bank-route 2 2026-12-21 |
 | bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
-| scan shift | 100 MHz | bank shift-mode timing met in sign-off; chains shift in simulation (placed bank) | bank-route 2026-12-21 |
+| scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation | bank-route 2 2026-12-21 |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-route 2026-12-21 |
 | west stream ports | 360 ps outside | in the constraints; top not timed with clocks | none |
 | AXI4 and configuration ports | 450 ps outside | in the constraints; top not timed with clocks | none |
 | bus ports, against bus_clk | 400 ps outside | in the constraints; met at placement | top-place 6 |
-| partition utilization at the start | 50% | 49.63% | bank-route 2026-12-21 |
+| partition utilization at the start | 50% | 49.55% | bank-route 2 2026-12-21 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
-| SLVT cells | 28% at most | bank 3.7% (routed), top 3.2% (placed) | bank-route 2026-12-21, top-place 6 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top not routed | bank-route 2026-12-21 |
-| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank VSS 1.08%, over its 1.0% share; top not run | bank-route 2026-12-21 |
+| SLVT cells | 28% at most | bank 0.7% (routed), top 3.2% (placed) | bank-route 2 2026-12-21, top-place 6 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top not routed | bank-route 2 2026-12-21 |
+| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top not run | bank-route 2 2026-12-21 |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
-| size | about 208,000 cells and 56 macros | 230,284 cells after synthesis (8 x 22,870 + 47,324) and 56 macros | bank-route 2026-12-21, top-place 6 |
+| size | about 208,000 cells and 56 macros | 222,962 cells after synthesis (8 x 21,988 + 47,058) and 56 macros | bank-route 2 2026-12-21, top-place 9 |
 | narrowed revision, east strip given up | 5% of the width | not built | none |
 | narrowed revision, partition utilization | 56% at most | not built | none |
 | narrowed revision, netlist | equivalent to the frozen one | not built | none |
 | narrowed revision, west, north and south pins | unchanged | not built | none |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF FAIL (listed below); top: not run beyond function and early checks | bank-route 2026-12-21 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF FAIL on slack alone; top: not run beyond function and early checks | bank-route 2 2026-12-21 |
 
 Test command: `bash .ci/run`
 
@@ -67,16 +67,14 @@ own checks are the scan shift simulation (`make scan-shift-bank`, `make scan-shi
 
 The design is not signed off. Its open items are listed in `signoff/pending` with their figures.
 
-- The first routed bank failed eight sign-off groups. Setup at SS misses by 40.3 ps on the fence range compare,
-  clock slew at TT reaches 88.8 ps against 60 ps, and VSS drops 1.08% against the bank's 1.0% share. The database
-  was also not equivalent to its netlist, which the gate-level `test=invalidate` run confirmed with a wrong address.
-  The cause was in the flow's second threading of the scan chains and is fixed (equivalence of the rethreaded
-  database passes), but the bank rebuilt with the fix has not been signed off yet.
-- The top has only been placed. Its placement misses timing by 65 ps on the placed bank's views, worst on the
-  fence broadcast into the banks, and by 199 ps on the routed bank's views, whose outputs carry the bank's clock
-  insertion. A trial of the stock clock tree stopped at -628 ps with 5,229 hold misses: the top's tree is to be
-  built by the flow's own script as the plan designs it. `make flat-timing` and `make scan-shift-top` have not run,
-  since there is no routed top netlist.
+- The bank's second routed database passes every sign-off group but slack: setup at SS misses by 11.9 ps on 18
+  enables of the miss queue's result clock gates, whose tree reaches them ahead of their registers. The flow now
+  leaves those enables 45 ps at the clock tree, against the 32 ps that routing took, and that rebuild has not been
+  signed off yet.
+- The top has only been placed, 44.9 ps short at SS on the routed bank's views (run 9). Its clock tree stage
+  builds the bank pins a trunk of their own, balanced against the registers by the bank's insertion, and has not
+  yet given a database. `make flat-timing` and `make scan-shift-top` have not run, since there is no routed top
+  netlist.
 - The mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
