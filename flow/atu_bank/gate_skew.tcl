@@ -24,6 +24,10 @@ foreach pin [concat $ends $starts] {
 
 proc gated_registers {net} {
   set found {}
+  # the tree builder's dummy loads are buffers that drive nothing
+  if {$net eq "NULL"} {
+    return $found
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
