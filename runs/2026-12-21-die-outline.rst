@@ -35,5 +35,5 @@ second routed run of 2026-12-21 (108.432 x 140.4 um, 49.55% utilization at the s
      - 324.864
      - 616.41
 
-The die is 324.864 x 616.41 um, 200,250 um\ :sup:`2`, as read from the placed top of run 9. The bank of the first
+The die is 324.864 x 616.41 um, 200,249 um\ :sup:`2`, as read from the placed top of run 9. The bank of the first
 routed run was 0.864 um wider, which gave 326.592 um. This is the figure offered as the goal on ``die_area_um2``.
