@@ -80,6 +80,7 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock_repair.tcl
 export TOP_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
 export GATE_SKEW_TARGET = 45
 export GATE_SKEW_RESERVE = 100
+export CTS_REPAIR_ITERATIONS = 300
 export HOLD_SLACK_MARGIN = 10
 
 # route
