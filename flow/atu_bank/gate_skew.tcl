@@ -72,7 +72,9 @@ foreach gate [$block getInsts] {
     continue
   }
   set count 0
-  while {[get_property $enable slack_max] < $::env(GATE_SKEW_TARGET) && [launch_slack $registers] > $::env(GATE_SKEW_RESERVE)} {
+  set limit [expr {[info exists ::env(GATE_SKEW_LIMIT)] ? $::env(GATE_SKEW_LIMIT) : 1000}]
+  while {[get_property $enable slack_max] < $::env(GATE_SKEW_TARGET) && [launch_slack $registers] > $::env(GATE_SKEW_RESERVE)
+         && $count < $limit} {
     lassign [$gate getLocation] x y
     insert_buffer -buffer_cell $master -load_pins [get_pins [$gate getName]/CLK] \
       -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \

@@ -22,10 +22,6 @@ detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(TOP_SDC_FILE)
 
-# The iteration cap stops setup repair where the worst path no longer improves, as in placement.
-repair_timing_helper -setup -max_iterations $::env(CTS_REPAIR_ITERATIONS)
-detailed_placement
-estimate_parasitics -placement
 repair_timing_helper -max_iterations $::env(CTS_REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose

@@ -80,6 +80,9 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock_repair.tcl
 export TOP_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
 export GATE_SKEW_TARGET = 45
 export GATE_SKEW_RESERVE = 100
+# The walker's slot gates took 18 to 20 buffers (about 300 ps) to meet their enables, and hold
+# repair then stalled on every path into their registers, scan chains included. Three buffers at most.
+export GATE_SKEW_LIMIT = 3
 export CTS_REPAIR_ITERATIONS = 300
 export HOLD_SLACK_MARGIN = 10
 
