@@ -236,12 +236,27 @@ analysis.
 Clock trunks
 ------------
 
-``core_clk`` enters on the west edge in the middle channel and runs straight along it to the root at the spine
-centre (x 175, y 308 um). A trunk runs up and down the spine on M7 to one tap per row at the row's mid-height (y 81,
-232, 384 and 535 um). The outer taps lie 227 um from the root and the inner ones 76 um, and the inner branches are
-delayed to match, so the four taps arrive together. Each tap drives the clock pins of its row's two banks and the
-spine logic beside them. Spine registers that exchange data with a bank are balanced against that bank's flops,
-counting the bank's internal insertion delay from its timing model.
+``core_clk`` enters on the west edge in the middle channel. The spine's registers and clock gates get the tree
+builder's own tree, with the leaves and repairs of the bank's flow. The bank clock pins are taken off the net before
+the tree is built and get a trunk of their own (``flow/atu_top/bank_trunk.tcl``): a root buffer at the spine's
+centre, one chain of four buffers up or down the spine to a tap at each bank row's mid-height (y 77, 228, 379 and
+531 um), and a buffer beside each of the row's two bank pins. The inner rows' chains have as many buffers as the
+outer rows', spaced closer, so that they are not early.
+
+The bank's own insertion (215.8 ps at SS in its slow view) must lie between the bank pins and the spine's registers,
+so that the bank's flops and the spine's see the clock together. After the tree, the script compares the registers'
+mean arrival with the bank pins' and delays the side that is early, a BUFx12f at a time at its root. On placement run
+9 the registers arrived at 411.7 ps and the bank pins at 250.4 ps, 54.5 ps short of the lead, and three buffers at
+the registers' root closed that to 4.1 ps.
+
+The tree builder puts the clock gates on a tree of their own that reaches them ahead of their registers. A gate
+whose enable then misses gets up to three delay buffers ahead of its clock pin while its registers can spare them
+(the bank's procedure). The walker's slot gates needed 18 to 20 for their enables, and the hold repair that followed
+stalled on every path into their registers, so the enables themselves must start closer to a register.
+
+Until the tree exists, the placement constraints give the bank clock pins the bank's insertion as a negative late
+latency, because with ideal clocks OpenSTA takes a block's insertion off its setup checks but not off its
+clock-to-output arcs.
 
 ``bus_clk`` enters at the south edge just west of the bus and climbs the spine on a trunk of its own to the two
 stage bands, each with a local tree over its 513 registers. Stage 2 is clocked later than stage 1 by the trunk
