@@ -1,0 +1,38 @@
+Top clock trees and routing, 2026-12-21
+=======================================
+
+Placement run 9 of the top (record of that run) was taken through the clock tree stage with ``make top-cts``
+(NUM_CORES=8) and then routed with ``make top-final`` (NUM_CORES=9), on the views of the second routed bank of the
+day.
+
+Clock tree stage
+----------------
+
+The stage was run four times on the same placement. The first two stopped on errors in the new scripts and in a run
+of two make processes over one folder. The third delayed 28 clock gates by 296 buffers, the walker's eight slot
+gates by 18 to 20 each, and hold repair then stalled at -313 ps of setup on scan paths into those registers, so it
+was stopped. The fourth, recorded here, let a gate take at most three buffers.
+
+::
+
+   [INFO FLW-0970] took 8 bank clock pins off core_clk for the tree
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 266 sinks.
+   [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 3010 sinks.
+   [INFO FLW-0971] row 0: tap at 77.0 um through 4 buffers, banks u_bank_4, u_bank_0
+   [INFO FLW-0971] row 3: tap at 530.5 um through 4 buffers, banks u_bank_7, u_bank_3
+   [INFO FLW-0972] registers 411.7 ps, bank pins 250.4 ps, lead 215.8 ps, error -54.5 ps
+   [INFO FLW-0972] registers 462.0 ps, bank pins 250.3 ps, lead 215.8 ps, error -4.1 ps
+   [INFO FLW-0954] 28 clock gates delayed by 80 buffers
+   [INFO RSZ-0032] Inserted 4598 hold buffers.
+   [INFO FLW-0952] slow max worst slack -31.0 ps
+   [INFO FLW-0952] slow min worst slack -12.1 ps
+   [INFO FLW-0952] fast max worst slack 117.6 ps
+   [INFO FLW-0952] fast min worst slack -21.8 ps
+   tns max -25272.72
+
+The bank trunk met its lead within 4.1 ps after three buffers at the registers' root. The registers' own tree is
+the weak part. Read before any repair on a trial of the same scripts on the day's previous placement, the ungated
+registers arrived between 332 and 655 ps and the clock gates
+between 245 and 439 ps, because the tree builder gives the gates a tree of their own and its register tree reaches
+the sinks near the east and west pins (the walker's read beat register, for one) through long branches. Eleven gates
+kept their clocks because their registers capture port paths.
