@@ -271,8 +271,9 @@ module atu_walker (
   logic [2:0]  read_last;
   logic [7:0]  read_request;
   logic [7:0]  read_pick;
+  logic        read_waiting;
   logic        read_take;
-  logic        read_load;
+  logic        read_open;
   logic        read_clk;
   logic        skid_valid;
   logic        skid_clk;
@@ -283,12 +284,14 @@ module atu_walker (
     for (int s = 0; s < 8; s++)
       read_request[s] = slot_state[s] == SLOT_READ && !slot_marked[s];
     read_pick = round_robin(read_request, read_last);
+    read_waiting = read_request != 8'd0;
   end
 
-  // A read is taken while the skid entry is empty, which is known from a register, so m_axi_arready
-  // from the east pins only loads the address register and moves the skid entry into it.
-  assign read_take = !skid_valid && read_pick != 8'd0;
-  assign read_load = (!read_valid || m_axi_arready) && (skid_valid || read_take);
+  // A read is taken while the skid entry is empty, which is known from a register. m_axi_arready from
+  // the east pins reaches register inputs only, so the read gate opens for any waiting address and the
+  // address register holds its value until the channel opens.
+  assign read_take = !skid_valid && read_waiting;
+  assign read_open = !read_valid || m_axi_arready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,7 +299,7 @@ module atu_walker (
       skid_valid <= 1'b0;
       read_last <= 3'd7;
     end else begin
-      if (!read_valid || m_axi_arready)
+      if (read_open)
         read_valid <= skid_valid || read_take;
       skid_valid <= read_valid && !m_axi_arready && (skid_valid || read_take);
       if (read_take)
@@ -328,14 +331,16 @@ module atu_walker (
 
   atu_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_load),
+    .enable      (skid_valid || read_waiting),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_addr <= {skid_valid ? skid_line : read_line, 4'd0};
-    read_id <= skid_valid ? skid_id : encode(read_pick);
+    if (read_open) begin
+      read_addr <= {skid_valid ? skid_line : read_line, 4'd0};
+      read_id <= skid_valid ? skid_id : encode(read_pick);
+    end
   end
 
   assign m_axi_arvalid = read_valid;
