@@ -594,6 +594,8 @@ module atu_walker (
 
   // slot contents; what a request brings and each table address are loaded behind clock gates per slot
   logic [7:0] slot_load;
+  logic [7:0] slot_claim;
+  logic [7:0] slot_beat;
   logic [7:0] slot_step;
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
@@ -606,7 +608,9 @@ module atu_walker (
     logic [27:0] stored_ppn;
 
     assign slot_load[s] = request_take && request_slot == 3'(s) && slot_free[s];
-    assign slot_step[s] = beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT && beat_status == STATUS_GOOD;
+    assign slot_claim[s] = request_ready != 8'd0 && request_slot == 3'(s);
+    assign slot_beat[s] = beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT;
+    assign slot_step[s] = slot_beat[s] && beat_status == STATUS_GOOD;
 
     atu_clock_gate u_load_gate (
       .clk         (clk),
@@ -627,15 +631,21 @@ module atu_walker (
     assign slot_ctx[s] = stored_ctx;
     assign slot_page[s] = stored_page;
 
+    // The step gate opens for any granted request and any beat to this slot, both known from registers,
+    // and the register holds its value unless the request is taken or the entry is good. The entry
+    // check is too deep for the gate, which the clock tree places ahead of the register.
     atu_clock_gate u_step_gate (
       .clk         (clk),
-      .enable      (slot_load[s] | slot_step[s]),
+      .enable      (slot_claim[s] | slot_beat[s]),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
 
     always_ff @(posedge step_clk) begin
-      stored_ppn <= slot_load[s] ? context_base : beat_entry[39:12];
+      if (slot_load[s])
+        stored_ppn <= context_base;
+      else if (slot_step[s])
+        stored_ppn <= beat_entry[39:12];
     end
 
     assign slot_ppn[s] = stored_ppn;
