@@ -81,7 +81,10 @@ module atu_ingress (
   assign accept = req_valid & req_ready;
   assign arrived = capture & {4{accept}};
 
-  // an entry is written in place, together with its bank, seq and distance to the entries before it
+  // An entry is written in place, together with its bank, seq and distance to the entries before it.
+  // The lowest free entry loads in every cycle, transfer or not, because req_valid arrives from the
+  // west pins too late for the gate. What a free entry holds is never used, and the entry stops
+  // loading at the edge that accepts a transfer.
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic [95:0] stored_header;
     logic [2:0]  stored_bank;
@@ -89,7 +92,7 @@ module atu_ingress (
 
     atu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture[i] & req_valid),
+      .enable      (capture[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
