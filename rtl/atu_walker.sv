@@ -271,8 +271,9 @@ module atu_walker (
   logic [2:0]  read_last;
   logic [7:0]  read_request;
   logic [7:0]  read_pick;
+  logic        read_waiting;
   logic        read_take;
-  logic        read_load;
+  logic        read_open;
   logic        read_clk;
   logic        skid_valid;
   logic        skid_clk;
@@ -283,12 +284,14 @@ module atu_walker (
     for (int s = 0; s < 8; s++)
       read_request[s] = slot_state[s] == SLOT_READ && !slot_marked[s];
     read_pick = round_robin(read_request, read_last);
+    read_waiting = read_request != 8'd0;
   end
 
-  // A read is taken while the skid entry is empty, which is known from a register, so m_axi_arready
-  // from the east pins only loads the address register and moves the skid entry into it.
-  assign read_take = !skid_valid && read_pick != 8'd0;
-  assign read_load = (!read_valid || m_axi_arready) && (skid_valid || read_take);
+  // A read is taken while the skid entry is empty, which is known from a register. m_axi_arready from
+  // the east pins reaches register inputs only, so the read gate opens for any waiting address and the
+  // address register holds its value until the channel opens.
+  assign read_take = !skid_valid && read_waiting;
+  assign read_open = !read_valid || m_axi_arready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,7 +299,7 @@ module atu_walker (
       skid_valid <= 1'b0;
       read_last <= 3'd7;
     end else begin
-      if (!read_valid || m_axi_arready)
+      if (read_open)
         read_valid <= skid_valid || read_take;
       skid_valid <= read_valid && !m_axi_arready && (skid_valid || read_take);
       if (read_take)
@@ -328,14 +331,16 @@ module atu_walker (
 
   atu_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_load),
+    .enable      (skid_valid || read_waiting),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_addr <= {skid_valid ? skid_line : read_line, 4'd0};
-    read_id <= skid_valid ? skid_id : encode(read_pick);
+    if (read_open) begin
+      read_addr <= {skid_valid ? skid_line : read_line, 4'd0};
+      read_id <= skid_valid ? skid_id : encode(read_pick);
+    end
   end
 
   assign m_axi_arvalid = read_valid;
@@ -589,6 +594,8 @@ module atu_walker (
 
   // slot contents; what a request brings and each table address are loaded behind clock gates per slot
   logic [7:0] slot_load;
+  logic [7:0] slot_claim;
+  logic [7:0] slot_beat;
   logic [7:0] slot_step;
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
@@ -601,7 +608,9 @@ module atu_walker (
     logic [27:0] stored_ppn;
 
     assign slot_load[s] = request_take && request_slot == 3'(s) && slot_free[s];
-    assign slot_step[s] = beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT && beat_status == STATUS_GOOD;
+    assign slot_claim[s] = request_ready != 8'd0 && request_slot == 3'(s);
+    assign slot_beat[s] = beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT;
+    assign slot_step[s] = slot_beat[s] && beat_status == STATUS_GOOD;
 
     atu_clock_gate u_load_gate (
       .clk         (clk),
@@ -622,15 +631,21 @@ module atu_walker (
     assign slot_ctx[s] = stored_ctx;
     assign slot_page[s] = stored_page;
 
+    // The step gate opens for any granted request and any beat to this slot, both known from registers,
+    // and the register holds its value unless the request is taken or the entry is good. The entry
+    // check is too deep for the gate, which the clock tree places ahead of the register.
     atu_clock_gate u_step_gate (
       .clk         (clk),
-      .enable      (slot_load[s] | slot_step[s]),
+      .enable      (slot_claim[s] | slot_beat[s]),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
 
     always_ff @(posedge step_clk) begin
-      stored_ppn <= slot_load[s] ? context_base : beat_entry[39:12];
+      if (slot_load[s])
+        stored_ppn <= context_base;
+      else if (slot_step[s])
+        stored_ppn <= beat_entry[39:12];
     end
 
     assign slot_ppn[s] = stored_ppn;
