@@ -36,3 +36,61 @@ registers arrived between 332 and 655 ps and the clock gates
 between 245 and 439 ps, because the tree builder gives the gates a tree of their own and its register tree reaches
 the sinks near the east and west pins (the walker's read beat register, for one) through long branches. Eleven gates
 kept their clocks because their registers capture port paths.
+
+Global routing
+--------------
+
+Global routing on M2 to M7 ended without overflow, after 12 of its 30 extra iterations::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2161641        345066           15.96%             0 /  0 /  0
+   M3             2840602       1133646           39.91%             0 /  0 /  0
+   M4             2134923        307074           14.38%             0 /  0 /  0
+   M5             2109316        610002           28.92%             0 /  0 /  0
+   M6             1391850         79914            5.74%             0 /  0 /  0
+   M7             1374108        219833           16.00%             0 /  0 /  0
+   Total         12012440       2695535           22.44%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1671426 um
+
+With global-route parasitics the setup repair started at -191.3 ps (StTNS -11,374.6 ps, 3,205 endpoints, worst
+``u_bank_7/req_page[27]``) and had reached -176.8 ps and -9,259.1 ps after 1,320 iterations, its worst endpoint
+``u_walker.u_read_gate.u_cell/ENA`` unchanged for over 1,000 of them. The run was stopped there, before detailed
+routing. The walker's read gate is one of the enables that the RTL has since rewritten to start at a register (record
+of the clock gate enables), so the top is to be placed again from that RTL rather than routed from this database.
+
+Not run on the top
+------------------
+
+Detailed routing, fill, GDS, flat timing, the top's scan shift simulation and the top's sign-off have not run, since
+there is no routed top database.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement (run 9)
+     - clock tree stage
+     - global route, after repair was stopped
+   * - WNS at SS (ps)
+     - -44.9
+     - -31.0
+     - -176.8
+   * - TNS at SS (ps)
+     - -4,648
+     - -25,273
+     - -9,259 (start points)
+   * - worst hold (ps)
+     - +11.3 (ideal clocks)
+     - -12.1 at SS, -21.8 at FF
+     - not read
+   * - hold buffers
+     - none
+     - 4,598
+     - not read
+   * - overflow
+     - not estimated
+     - not run
+     - 0
