@@ -145,4 +145,20 @@ placement. The record of each run is beside this table.
      - +11.3
      - not estimated
      - not run
-     - 326.6 x 616.4 um
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top-cts on run 9 (own bank trunk)
+     - clock trees, gate delays, setup and hold repair
+     - -31.0 (repair log)
+     - -25,273 (repair log)
+     - -12.1 at SS, -21.8 at FF (repair log)
+     - not run
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top-grt on run 9
+     - global routing, repair stopped
+     - -176.8 (repair log, global-route parasitics)
+     - -9,259 (repair log)
+     - not read
+     - 0 (global route)
+     - not run
+     - 324.9 x 616.4 um
