@@ -14,8 +14,8 @@ between the middle rows, and the two fenced bus stages across the spine, each ab
 ## Targets
 
 Figures come from the runs named beside them (records in `runs/`). The bank has been routed and run through
-`signoff`; the top has only been placed, so its timing figures are placement estimates with ideal clocks on the
-routed bank's views. Every figure through an SRAM rests on its typical-only view.
+`signoff`; the top has been placed and taken through its clock trees and global routing, so its timing figures are
+estimates on the routed bank's views, with ideal clocks where the row says placed. Every figure through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -71,10 +71,13 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   enables of the miss queue's result clock gates, whose tree reaches them ahead of their registers. The flow now
   leaves those enables 45 ps at the clock tree, against the 32 ps that routing took, and that rebuild has not been
   signed off yet.
-- The top has only been placed, 44.9 ps short at SS on the routed bank's views (run 9). Its clock tree stage
-  builds the bank pins a trunk of their own, balanced against the registers by the bank's insertion, and has not
-  yet given a database. `make flat-timing` and `make scan-shift-top` have not run, since there is no routed top
-  netlist.
+- The top has been placed (44.9 ps short at SS, run 9) and taken through its clock trees and global routing. Its
+  bank pins get a trunk of their own, balanced against the registers by the bank's insertion, and the clock
+  stage ended at -31.0 ps of setup and -21.8 ps of hold at FF. Global routing had no overflow, but the repair that
+  follows it stopped improving at -176.8 ps on the walker's read gate enable, and the run was stopped before
+  detailed routing. The RTL has since rewritten that enable and two others to start at registers, and the top is
+  to be placed again from it. Detailed routing, the top's GDS and sign-off, `make flat-timing` and
+  `make scan-shift-top` have not run, since there is no routed top.
 - The mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
