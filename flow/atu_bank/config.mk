@@ -59,8 +59,10 @@ export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_bank/clock_repair.tcl
 export BANK_SDC_FILE = $(FLOW_ROOT)/constraints/atu_bank.func.sdc
-# Routing took up to 32 ps from the enables of the miss queue's result gates, so the tree leaves them 45.
-export GATE_SKEW_TARGET = 45
+# Leaving the miss queue's result gate enables 45 ps here instead of 20 did not survive routing: the
+# worst of them lost 78 ps between the placement estimate and the extracted wires (-25.6 ps against
+# -11.9 ps), so the last misses are for a repair on the routed database.
+export GATE_SKEW_TARGET = 20
 export GATE_SKEW_RESERVE = 100
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
