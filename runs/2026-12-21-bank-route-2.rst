@@ -48,9 +48,16 @@ violating endpoint).
    FAIL  slack        35 of 36 items passed
            fail setup/func/SS: -0.011899 ns (at least 0), broadcast_size[5]$_DFF_P_/QN to
            u_miss.g_entry[19].u_result.u_gate.u_cell/ENA; 18 of 11946 endpoints miss, by 0.07867 ns in all
+   FAIL  mutants      0 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for atu_bank: run once with --record, and commit it
    PASS  clocks, ir, electrical, equiv, rtl, gatesim, structure, drc, lvs, and every other group
 
-Every group other than slack passed, once the pending rows of the first routed bank were removed. The scan chains
+Every other group passed, once the pending rows of the first routed bank were removed. The bank's own draw of
+mutants (tested through the top's bench) is a separate draw from the top's and had not been listed as a miss
+before; it now stands in the pending list. The record group needs a run with ``--record``. The scan chains
 of the routed netlist shifted through both chains (``make scan-shift-bank``: 2,870 flops each, PASS), and the
 targets script passed (utilization 49.55% at the start of placement, SLVT share 0.7%).
 
@@ -101,5 +108,8 @@ Figures
      - 109.296 x 140.4 um
      - 108.432 x 140.4 um, 52.0% utilization after routing
 
-Not checked here: the bank with the 45 ps gate target has not yet been routed, and the top's runs of this day were
-made on this run's views.
+A rebuild from the clock tree (bank-route 3, in a separate build folder) left the gate enables 45 ps instead of
+20 ps at the clock tree. Twenty-three gates took 65 buffers, but routing took 78 ps from the worst enable
+(``u_miss.g_entry[17].u_result``, +52.2 ps estimated, -25.6 ps extracted), so sign-off read -25.6 ps on 15
+endpoints, with every other group as above. The flow went back to 20 ps, and the last misses are left to a repair
+on the routed database. The top's runs of this day were made on this run's (bank-route 2) views.

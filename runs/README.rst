@@ -162,3 +162,11 @@ placement. The record of each run is beside this table.
      - 0 (global route)
      - not run
      - 324.9 x 616.4 um
+   * - 2026-12-21 bank-route 3 (gate enables 45 ps at the tree)
+     - clock tree to GDS, full sign-off
+     - -25.6 (sign-off, SS)
+     - -105.8 (sign-off)
+     - +4.9 at FF (sign-off)
+     - 0 (global route)
+     - 0 in detailed routing; sign-off drc passes
+     - 108.4 x 140.4 um, 49.55%

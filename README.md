@@ -39,7 +39,7 @@ estimates on the routed bank's views, with ideal clocks where the row says place
 | narrowed revision, partition utilization | 56% at most | not built | none |
 | narrowed revision, netlist | equivalent to the frozen one | not built | none |
 | narrowed revision, west, north and south pins | unchanged | not built | none |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF FAIL on slack alone; top: not run beyond function and early checks | bank-route 2 2026-12-21 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF FAIL on slack and its own mutant draw; top: not run beyond function and early checks | bank-route 2 2026-12-21 |
 
 Test command: `bash .ci/run`
 
@@ -67,10 +67,11 @@ own checks are the scan shift simulation (`make scan-shift-bank`, `make scan-shi
 
 The design is not signed off. Its open items are listed in `signoff/pending` with their figures.
 
-- The bank's second routed database passes every sign-off group but slack: setup at SS misses by 11.9 ps on 18
-  enables of the miss queue's result clock gates, whose tree reaches them ahead of their registers. The flow now
-  leaves those enables 45 ps at the clock tree, against the 32 ps that routing took, and that rebuild has not been
-  signed off yet.
+- The bank's second routed database passes every sign-off group but slack and mutants. Setup at SS misses by
+  11.9 ps on 18 enables of the miss queue's result clock gates, whose tree reaches them ahead of their registers.
+  Leaving those enables more slack at the clock tree did not survive routing (bank-route 3: -25.6 ps), so they are
+  left to a repair on the routed database. The bank's own mutant draw catches 24 of 30 (bar 26) and 13 of 20
+  control mutants (bar 14).
 - The top has been placed (44.9 ps short at SS, run 9) and taken through its clock trees and global routing. Its
   bank pins get a trunk of their own, balanced against the registers by the bank's insertion, and the clock
   stage ended at -31.0 ps of setup and -21.8 ps of hold at FF. Global routing had no overflow, but the repair that
