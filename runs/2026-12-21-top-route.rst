@@ -58,6 +58,11 @@ With global-route parasitics the setup repair started at -191.3 ps (StTNS -11,37
 routing. The walker's read gate is one of the enables that the RTL has since rewritten to start at a register (record
 of the clock gate enables), so the top is to be placed again from that RTL rather than routed from this database.
 
+A second global route of the same clock tree database, with ``SKIP_INCREMENTAL_REPAIR=1`` on make's command line
+so that no repair follows it, again ended without overflow, and its detailed routing was started. Its first pass
+stood at 30% with 6,971 violations after 7 minutes and 29.7 GB, and it was stopped so that the bank's recorded
+sign-off run could finish in the machine's memory.
+
 Not run on the top
 ------------------
 
