@@ -57,7 +57,8 @@ violating endpoint).
 
 Every other group passed, once the pending rows of the first routed bank were removed. The bank's own draw of
 mutants (tested through the top's bench) is a separate draw from the top's and had not been listed as a miss
-before; it now stands in the pending list. The record group needs a run with ``--record``. The scan chains
+before; it now stands in the pending list. A second sign-off run of the same database with ``--record`` wrote
+``runs/signoff.csv`` and ended ``SIGNOFF OPEN atu_bank (not signed off): 25 passed; open: mutants, slack``. The scan chains
 of the routed netlist shifted through both chains (``make scan-shift-bank``: 2,870 flops each, PASS), and the
 targets script passed (utilization 49.55% at the start of placement, SLVT share 0.7%).
 

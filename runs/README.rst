@@ -5,7 +5,8 @@ Each row is a run of the flow on the bank or the top at full size, the top with 
 SRAMs, setup uncertainty 27.3 ps and hold uncertainty 8 ps, with ideal clocks and placement parasitics unless the
 row says sign-off, which times the routed database with propagated clocks and extracted parasitics. Overflow is
 the global placer's share of routing tiles over capacity. Area is the die and the utilization at the start of
-placement. The record of each run is beside this table.
+placement. The record of each run is beside this table. ``signoff.csv`` holds the figures of the last recorded
+sign-off run of each level and is written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
