@@ -68,7 +68,7 @@ BANK_CTS_INPUTS := flow/scan_enable.tcl flow/atu_bank/clock.tcl flow/atu_bank/cl
   flow/scan_reorder.tcl
 BANK_VIEWS := $(BUILD)/atu_bank/views
 
-.PHONY: bank-cts bank-route bank-final bank-views
+.PHONY: bank-cts bank-route bank-eco bank-final bank-views
 
 bank-cts: bank-place
 	$(call run_stage,atu_bank,cts,$(BANK_CTS_INPUTS),place,$(BANK_BACK_ARGS) do-cts,4_cts.odb,,cts)
@@ -77,8 +77,14 @@ bank-route: bank-cts
 	$(call run_stage,atu_bank,grt,/dev/null,cts,$(BANK_BACK_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
 	$(call run_stage,atu_bank,route,/dev/null,grt,$(BANK_BACK_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,route)
 
-bank-final: bank-route
-	$(call run_stage,atu_bank,final,/dev/null,route,$(BANK_BACK_ARGS) do-finish do-gds,6_final.gds,,final)
+# timing repair on the routed database, by resizing and Vt swaps on its extracted wires
+bank-eco: bank-route
+	$(call run_stage,atu_bank,eco,flow/atu_bank/eco.tcl,route,$(BANK_BACK_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/atu_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb,rm -f $(BUILD)/atu_bank/5_4_eco.odb,eco)
+
+# the final stage takes the repaired database in place of the flow's density fill, which the
+# platform leaves out
+bank-final: bank-eco
+	$(call run_stage,atu_bank,final,/dev/null,eco,$(BANK_BACK_ARGS) do-6_final.sdc do-6_report do-gds,6_final.gds,cp $(BUILD)/atu_bank/5_4_eco.odb $(BUILD)/atu_bank/6_1_fill.odb && cp $(BUILD)/atu_bank/5_route.sdc $(BUILD)/atu_bank/6_1_fill.sdc,final)
 
 # abstract and timing models for the top, each timing model in a session of its own corner
 bank-views: bank-final

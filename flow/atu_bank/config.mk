@@ -69,3 +69,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Hold is repaired to 10 ps, because hold inside the bank reads 4 to 6 ps worse in flat timing of
 # the chip than in the bank alone.
 export HOLD_SLACK_MARGIN = 10
+
+# eco
+# Setup is repaired on the routed database to this margin (ps) over the flow's own extraction,
+# which reads the gate enables a few ps better than sign-off's.
+export ECO_SETUP_MARGIN = 15

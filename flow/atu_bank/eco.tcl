@@ -1,0 +1,76 @@
+# Post-route timing ECO of the bank, run by ORFS's "run" target on the routed database.
+#
+# The clock gate enables of the miss queue lose 30 to 80 ps between the placement estimate and the
+# extracted wires, which no margin at the clock tree survived. This stage times the routed database
+# on its own extracted wires at both corners and repairs setup by Vt swaps alone. A swapped cell
+# keeps its footprint and pins, so placement, wires and parasitics stay as they are and no net is
+# routed again. It writes 5_4_eco.odb, which the final stage takes in place of the routed database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(BANK_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc extract_and_read {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_slack {when} {
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
+      utl::info FLW 960 [format "%s: %s %s worst slack %.1f ps" $when $corner $side \
+        [sta::time_sta_ui [$path slack]]]
+    }
+  }
+  report_tns
+}
+
+extract_and_read 5_4_eco
+report_slack "before the ECO"
+
+# masters before the repair, so that the swapped cells can be found
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
+# A master swap marks its nets for the global router, which must be running. Its guides are
+# not used again, since no net is routed after this stage.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin $margin -sequence vt_swap -max_iterations 2000 -verbose
+global_route -end_incremental
+
+# A swap must leave the cell's outline and pins as they were.
+set changed 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    utl::error FLW 964 "[$inst getName] is a new cell, which the routed database has no room or wires for"
+  }
+  set old [dict get $before [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  set old_master [[ord::get_db] findMaster $old]
+  if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
+    utl::error FLW 963 "[$inst getName]: $old swapped for $new, which differs in width"
+  }
+  incr changed
+}
+utl::info FLW 961 "$changed cells swapped to a faster Vt"
+
+report_slack "after the ECO"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
