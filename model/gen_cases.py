@@ -1052,6 +1052,35 @@ def faults(script):
         s.wait_acks()
         s.sync()
 
+    # seven fences take entries 0 to 6, and the broadcast still names entry 6 when its fence is released
+    s.note("the seventh fence entry released while the broadcast still names it")
+    ctx = 0x76
+    assert not s.model.fences
+    held = s.pages(ctx, 6)
+    for vpn in held:
+        level_failure(s, ctx, vpn, 4)
+    for walk_fence, vpn in zip((True, False), s.pages(ctx, 2)):
+        for other in held:
+            s.request(0, ctx, other)
+            s.sync()
+        if walk_fence:
+            level_failure(s, ctx, vpn, 4)
+            s.request(0, ctx, vpn)
+            s.sync()
+            s.map(ctx, vpn)
+            s.clear_fence(ctx, 0, vpn)
+        else:
+            s.map(ctx, vpn)
+            s.warm(ctx, [vpn])
+            s.map(ctx, vpn)
+            s.invalidate(ctx, 0, vpn)
+        s.wait_acks()
+        for stream in range(4):
+            s.request(stream, ctx, vpn)
+        s.sync()
+        s.clear_fence(ctx, 36, 0)
+        s.wait_acks()
+
 
 def backpressure(script):
     s = script
