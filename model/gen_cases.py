@@ -244,6 +244,19 @@ class Script:
             self.request(stream, ctx, vpn)
         self.sync()
 
+    def held_walks(self, ctx, banks):
+        """A walk of a new page on each bank, held at its leaf read; returns the leaf addresses."""
+        leaves = []
+        for bank in banks:
+            vpn = self.pages(ctx, 1, bank=bank)[0]
+            self.map(ctx, vpn)
+            leaves.append(self.entry(ctx, vpn, 4))
+            self.hold(leaves[-1])
+            self.request(bank % 4, ctx, vpn)
+        for leaf in leaves:
+            self.wait_read(leaf)
+        return leaves
+
 
 def level_failure(script, ctx, vpn, level, value=0):
     """Make read `level` of vpn's walk return value (0 gives V clear); the tables above it stay good."""
@@ -413,15 +426,7 @@ def misses(script):
 
     s.note("eight walks in flight, each slot freed and taken again")
     s.latency(2, 6, 100)
-    held = []
-    for bank in range(8):
-        vpn = s.pages(13, 1, bank=bank)[0]
-        s.map(13, vpn)
-        held.append(s.entry(13, vpn, 4))
-        s.hold(held[-1])
-        s.request(bank % 4, 13, vpn)
-    for leaf in held:
-        s.wait_read(leaf)
+    held = s.held_walks(13, range(8))
     for turn in range(16):
         index = (3 * turn + turn // 8) % 8
         s.release(held[index])
@@ -1080,6 +1085,37 @@ def faults(script):
         s.sync()
         s.clear_fence(ctx, 36, 0)
         s.wait_acks()
+
+    s.note("a walk fence over walks that still wait for a walker slot, on every bank")
+    s.latency(2, 6, 100)
+    ctx = 0x77
+    culprit = s.pages(ctx, 1)[0]
+    block = culprit >> 9 << 9
+    s.map(ctx, culprit)
+    failing = s.entry(ctx, culprit, 3)
+    saved = s.model.tables.read(failing)
+    s.set_entry(failing, 0)
+    s.hold(failing)
+    s.request(0, ctx, culprit)
+    s.wait_read(failing)
+    busy = s.held_walks(0x78, range(7))
+    for bank in range(8):
+        vpn = on_bank(ctx, block | (culprit + 1 + bank) & 0x1FF, bank)
+        assert vpn != culprit
+        s.request(bank % 4, ctx, vpn)
+    s.wait_issued()
+    s.wait(LOOKUP_CYCLES)
+    s.release(failing, racing=True)
+
+    # every page of the block reads the failed entry, so it is repaired before a waiting walk can start
+    s.set_entry(failing, saved)
+    s.flush_tables()
+    s.wait(60)
+    for leaf in busy:
+        s.release(leaf, racing=True)
+    s.sync()
+    s.clear_fence(ctx, 9, block)
+    s.wait_acks()
 
 
 def backpressure(script):
