@@ -707,6 +707,39 @@ def invalidations(script):
         s.request(1, 7, inner)
         s.sync()
 
+    # The acknowledgement does not wait for requests accepted after the invalidation took effect, and their
+    # responses are held back past it, so only the held bank inputs keep them from a removed translation.
+    s.note("a full-table invalidation holds the bank inputs until its removal ends")
+    s.latency(2, 6, 100)
+    ctx = 0x26
+    assert not s.model.fences
+    for index in range(m.FENCE_ENTRIES):
+        bad = s.pages(ctx, 1)[0]
+        level_failure(s, ctx, bad, 4)
+        s.request(index % 4, ctx, bad)
+        s.sync()
+    assert len(s.model.fences) == m.FENCE_ENTRIES
+    target = 0x27
+    pages = []
+    for bank in range(8):
+        for set_index in s.fresh_sets(bank, 2, lowest=192):
+            pages.append(m.page_for(target, bank, set_index, s.random.randrange(1, 1 << 14)))
+    for vpn in pages:
+        s.map(target, vpn)
+    s.warm(target, pages)
+    for vpn in pages:
+        s.map(target, vpn)
+    s.response_ready(READY_LOW)
+    s.invalidate(target, 36, 0)
+    s.wait(40)
+    for index, vpn in enumerate(pages):
+        s.request(index % 4, target, vpn)
+    s.wait_acks()
+    s.response_ready(READY_HIGH)
+    s.sync()
+    s.clear_fence(ctx, 36, 0)
+    s.wait_acks()
+
 
 def faults(script):
     s = script
