@@ -244,6 +244,19 @@ class Script:
             self.request(stream, ctx, vpn)
         self.sync()
 
+    def held_walks(self, ctx, banks):
+        """A walk of a new page on each bank, held at its leaf read; returns the leaf addresses."""
+        leaves = []
+        for bank in banks:
+            vpn = self.pages(ctx, 1, bank=bank)[0]
+            self.map(ctx, vpn)
+            leaves.append(self.entry(ctx, vpn, 4))
+            self.hold(leaves[-1])
+            self.request(bank % 4, ctx, vpn)
+        for leaf in leaves:
+            self.wait_read(leaf)
+        return leaves
+
 
 def level_failure(script, ctx, vpn, level, value=0):
     """Make read `level` of vpn's walk return value (0 gives V clear); the tables above it stay good."""
@@ -413,15 +426,7 @@ def misses(script):
 
     s.note("eight walks in flight, each slot freed and taken again")
     s.latency(2, 6, 100)
-    held = []
-    for bank in range(8):
-        vpn = s.pages(13, 1, bank=bank)[0]
-        s.map(13, vpn)
-        held.append(s.entry(13, vpn, 4))
-        s.hold(held[-1])
-        s.request(bank % 4, 13, vpn)
-    for leaf in held:
-        s.wait_read(leaf)
+    held = s.held_walks(13, range(8))
     for turn in range(16):
         index = (3 * turn + turn // 8) % 8
         s.release(held[index])
@@ -701,6 +706,39 @@ def invalidations(script):
         s.request(0, 7, bad)
         s.request(1, 7, inner)
         s.sync()
+
+    # The acknowledgement does not wait for requests accepted after the invalidation took effect, and their
+    # responses are held back past it, so only the held bank inputs keep them from a removed translation.
+    s.note("a full-table invalidation holds the bank inputs until its removal ends")
+    s.latency(2, 6, 100)
+    ctx = 0x26
+    assert not s.model.fences
+    for index in range(m.FENCE_ENTRIES):
+        bad = s.pages(ctx, 1)[0]
+        level_failure(s, ctx, bad, 4)
+        s.request(index % 4, ctx, bad)
+        s.sync()
+    assert len(s.model.fences) == m.FENCE_ENTRIES
+    target = 0x27
+    pages = []
+    for bank in range(8):
+        for set_index in s.fresh_sets(bank, 2, lowest=192):
+            pages.append(m.page_for(target, bank, set_index, s.random.randrange(1, 1 << 14)))
+    for vpn in pages:
+        s.map(target, vpn)
+    s.warm(target, pages)
+    for vpn in pages:
+        s.map(target, vpn)
+    s.response_ready(READY_LOW)
+    s.invalidate(target, 36, 0)
+    s.wait(40)
+    for index, vpn in enumerate(pages):
+        s.request(index % 4, target, vpn)
+    s.wait_acks()
+    s.response_ready(READY_HIGH)
+    s.sync()
+    s.clear_fence(ctx, 36, 0)
+    s.wait_acks()
 
 
 def faults(script):
@@ -1051,6 +1089,66 @@ def faults(script):
             s.request(index % 4, ctx, bad)
         s.wait_acks()
         s.sync()
+
+    # seven fences take entries 0 to 6, and the broadcast still names entry 6 when its fence is released
+    s.note("the seventh fence entry released while the broadcast still names it")
+    ctx = 0x76
+    assert not s.model.fences
+    held = s.pages(ctx, 6)
+    for vpn in held:
+        level_failure(s, ctx, vpn, 4)
+    for walk_fence, vpn in zip((True, False), s.pages(ctx, 2)):
+        for other in held:
+            s.request(0, ctx, other)
+            s.sync()
+        if walk_fence:
+            level_failure(s, ctx, vpn, 4)
+            s.request(0, ctx, vpn)
+            s.sync()
+            s.map(ctx, vpn)
+            s.clear_fence(ctx, 0, vpn)
+        else:
+            s.map(ctx, vpn)
+            s.warm(ctx, [vpn])
+            s.map(ctx, vpn)
+            s.invalidate(ctx, 0, vpn)
+        s.wait_acks()
+        for stream in range(4):
+            s.request(stream, ctx, vpn)
+        s.sync()
+        s.clear_fence(ctx, 36, 0)
+        s.wait_acks()
+
+    s.note("a walk fence over walks that still wait for a walker slot, on every bank")
+    s.latency(2, 6, 100)
+    ctx = 0x77
+    culprit = s.pages(ctx, 1)[0]
+    block = culprit >> 9 << 9
+    s.map(ctx, culprit)
+    failing = s.entry(ctx, culprit, 3)
+    saved = s.model.tables.read(failing)
+    s.set_entry(failing, 0)
+    s.hold(failing)
+    s.request(0, ctx, culprit)
+    s.wait_read(failing)
+    busy = s.held_walks(0x78, range(7))
+    for bank in range(8):
+        vpn = on_bank(ctx, block | (culprit + 1 + bank) & 0x1FF, bank)
+        assert vpn != culprit
+        s.request(bank % 4, ctx, vpn)
+    s.wait_issued()
+    s.wait(LOOKUP_CYCLES)
+    s.release(failing, racing=True)
+
+    # every page of the block reads the failed entry, so it is repaired before a waiting walk can start
+    s.set_entry(failing, saved)
+    s.flush_tables()
+    s.wait(60)
+    for leaf in busy:
+        s.release(leaf, racing=True)
+    s.sync()
+    s.clear_fence(ctx, 9, block)
+    s.wait_acks()
 
 
 def backpressure(script):
