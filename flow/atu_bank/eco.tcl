@@ -17,16 +17,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
 proc report_slack {when} {
   foreach corner $::env(CORNERS) {
     foreach side {max min} {
@@ -38,7 +28,11 @@ proc report_slack {when} {
   report_tns
 }
 
-extract_and_read 5_4_eco
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] eco_extract.tcl] > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 report_slack "before the ECO"
 
 # masters before the repair, so that the swapped cells can be found
@@ -48,15 +42,16 @@ foreach inst [$block getInsts] {
 }
 
 set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
-# A master swap marks its nets for the global router, which must be running. Its guides are
-# not used again, since no net is routed after this stage.
+# A master swap marks its nets for the global router, which must be running, and the router then
+# drops their wires. The swaps are therefore only chosen here, and applied to the routed database
+# in a session of its own.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -setup_margin $margin -sequence vt_swap -max_iterations 2000 -verbose
-global_route -end_incremental
+report_slack "after the ECO"
 
 # A swap must leave the cell's outline and pins as they were.
-set changed 0
+set swaps [open $::env(RESULTS_DIR)/5_4_eco.swaps w]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     utl::error FLW 964 "[$inst getName] is a new cell, which the routed database has no room or wires for"
@@ -64,13 +59,12 @@ foreach inst [$block getInsts] {
   set old [dict get $before [$inst getName]]
   set new [[$inst getMaster] getName]
   if {$old eq $new} continue
-  set old_master [[ord::get_db] findMaster $old]
-  if {[$old_master getWidth] != [[$inst getMaster] getWidth]} {
+  if {[[[ord::get_db] findMaster $old] getWidth] != [[$inst getMaster] getWidth]} {
     utl::error FLW 963 "[$inst getName]: $old swapped for $new, which differs in width"
   }
-  incr changed
+  puts $swaps [list [$inst getName] $new]
 }
-utl::info FLW 961 "$changed cells swapped to a faster Vt"
+close $swaps
 
-report_slack "after the ECO"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash [file join [file dirname [info script]] eco_apply.tcl] \
+  > $::env(LOG_DIR)/5_4_eco_apply.log 2>@1
