@@ -77,9 +77,10 @@ bank-route: bank-cts
 	$(call run_stage,atu_bank,grt,/dev/null,cts,$(BANK_BACK_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
 	$(call run_stage,atu_bank,route,/dev/null,grt,$(BANK_BACK_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,route)
 
-# timing repair on the routed database, by resizing and Vt swaps on its extracted wires
+# timing repair on the routed database, by Vt swaps on its extracted wires
+ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_apply.tcl
 bank-eco: bank-route
-	$(call run_stage,atu_bank,eco,flow/atu_bank/eco.tcl,route,$(BANK_BACK_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/atu_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb,rm -f $(BUILD)/atu_bank/5_4_eco.odb,eco)
+	$(call run_stage,atu_bank,eco,$(ECO_INPUTS),route,$(BANK_BACK_ARGS) run,5_4_eco.odb,rm -f $(BUILD)/atu_bank/5_4_eco.odb,eco)
 
 # the final stage takes the repaired database in place of the flow's density fill, which the
 # platform leaves out

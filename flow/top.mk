@@ -61,7 +61,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call run_stage,atu_top,place,flow/repair_place.tcl flow/atu_top/repair.tcl flow/atu_top/scan_stitch.tcl,floorplan,$(TOP_ARGS) do-place,3_place.odb,,placement)
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 
 top-cts: top-place
 	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/bank_trunk.tcl flow/atu_bank/gate_skew.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
@@ -70,8 +70,11 @@ top-route: top-cts
 	$(call run_stage,atu_top,grt,/dev/null,cts,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
 	$(call run_stage,atu_top,route,/dev/null,grt,$(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,route)
 
-top-final: top-route
-	$(call run_stage,atu_top,final,/dev/null,route,$(TOP_ARGS) do-finish do-gds,6_final.gds,,final)
+top-eco: top-route
+	$(call run_stage,atu_top,eco,$(ECO_INPUTS),route,$(TOP_ARGS) run,5_4_eco.odb,rm -f $(BUILD)/atu_top/5_4_eco.odb,eco)
+
+top-final: top-eco
+	$(call run_stage,atu_top,final,/dev/null,eco,$(TOP_ARGS) do-6_final.sdc do-6_report do-gds,6_final.gds,cp $(BUILD)/atu_top/5_4_eco.odb $(BUILD)/atu_top/6_1_fill.odb && cp $(BUILD)/atu_top/5_route.sdc $(BUILD)/atu_top/6_1_fill.sdc,final)
 
 top-timing: top-place
 	VIEWS=$(TOP_VIEWS) RESULTS_DIR=$(BUILD)/atu_top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

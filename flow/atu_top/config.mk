@@ -86,8 +86,19 @@ export GATE_SKEW_LIMIT = 3
 export CTS_REPAIR_ITERATIONS = 300
 export HOLD_SLACK_MARGIN = 10
 
+# grt
+# Repair on global-route parasitics stalled for hours on a few clock gate enables, so the routed
+# database is repaired instead, where the extracted wires decide.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # route
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/atu_bank/6_final.gds
+
+# eco
+export RUN_SCRIPT = $(FLOW_ROOT)/flow/eco.tcl
+export RUN_LOG_NAME_STEM = 5_4_eco
+export ECO_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
+export ECO_SETUP_MARGIN = 0
 
 # final
 # The flow's own drop analysis would stop on M8 and M9, which the platform gives no resistance

@@ -1,8 +1,8 @@
-# Post-route timing ECO of the bank, run by ORFS's "run" target on the routed database.
+# Post-route timing ECO, run by ORFS's "run" target on a level's routed database.
 #
-# The clock gate enables of the miss queue lose 30 to 80 ps between the placement estimate and the
-# extracted wires, which no margin at the clock tree survived. This stage times the routed database
-# on its own extracted wires at both corners and repairs setup by Vt swaps alone. A swapped cell
+# In the bank the clock gate enables of the miss queue lose 30 to 80 ps between the placement
+# estimate and the extracted wires, which no margin at the clock tree survived. This stage times the
+# routed database on its own extracted wires at both corners and repairs setup by Vt swaps alone. A swapped cell
 # keeps its footprint and pins, so placement, wires and parasitics stay as they are and no net is
 # routed again. It writes 5_4_eco.odb, which the final stage takes in place of the routed database.
 
@@ -11,7 +11,7 @@ load_design 5_route.odb 5_route.sdc
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(BANK_SDC_FILE)
+read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
