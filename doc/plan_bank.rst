@@ -289,14 +289,28 @@ and hung on the register tree afterwards, so the SRAMs are balanced against the 
 The port registers of every interface must lie within 30 ps of the mean arrival, the ASAP7 bound, because the port
 budgets count from that mean. The top balances the spine registers that exchange data with a bank against the bank's
 insertion delay, which it reads from the bank's timing model. Clock slew at every register pin stays under 60 ps at
-the typical corner. The clock tree step (clock.tcl) is not written yet, and insertion delay and skew are to be
-measured.
+the typical corner. The tree uses leaves of at most 16 flops within 30 um, which gave 42.6 ps of clock slew at TT
+on the routed bank, and an insertion delay of 215.8 ps at SS (run record Bank to GDS with the fence register).
+
+Clock gates whose enable still misses after the tree get up to a few tree buffers ahead of their clock pin, while
+their own registers keep at least 100 ps of launch slack (GATE_SKEW_TARGET and GATE_SKEW_RESERVE). The enables of
+the miss queue's result gates lost up to 78 ps between the placement estimate and the extracted wires, so the last
+setup misses are repaired after routing.
+
+Repair on the routed database
+-----------------------------
+
+The ECO stage times the routed database on its own extracted wires at SS and FF and repairs setup by threshold
+swaps alone, to ECO_SETUP_MARGIN (15 ps). A swapped cell keeps its outline and pins, so placement and wires stay
+as routed and no net is routed again. Extraction drops the patches of the wires, and the global router drops the
+wires of every net that a swap marks, so the swaps are chosen in one session and applied to the routed database in
+another that has neither. The final stage takes that database in place of the density fill, which the platform
+leaves out.
 
 Flow stages
 -----------
 
-``make bank-synth``, ``bank-floorplan`` and ``bank-place`` run ORFS and keep the database of each stage in
-``build/atu_bank``. A stage runs again only when the content of its inputs changes: its scripts, its own section
+Each make target below runs ORFS and keeps the database of each stage in ``build/atu_bank``. A stage runs again only when the content of its inputs changes: its scripts, its own section
 of ``flow/atu_bank/config.mk``, the constraints or the RTL, and the key of the stage before it. Each stage writes the
 hash of those inputs as its key, and a change of content anywhere upstream reaches every later stage through that
 chain of keys.
@@ -316,6 +330,21 @@ chain of keys.
    * - bank-place
      - port buffers, global placement, chain stitching, design repair, detailed placement, setup repair
      - 3_place.odb
+   * - bank-cts
+     - clock tree, SRAM clock buffers, chains threaded again, setup repair, late clock gates, setup and hold repair
+     - 4_cts.odb
+   * - bank-route
+     - global and detailed routing, fill cells
+     - 5_1_grt.odb, 5_route.odb
+   * - bank-eco
+     - extraction, threshold swaps for setup
+     - 5_4_eco.odb
+   * - bank-final
+     - final report, extraction, GDS
+     - 6_final.odb, 6_final.gds
+   * - bank-views
+     - abstract and one timing model a corner, each in a session of its own
+     - views/atu_bank.lef, views/atu_bank_{slow,typical,fast}.lib
 
 ``make check-floorplan`` holds the placed bank and the settings to the targets above (utilization, halos and
 channels, pin edge and layers, macro orientation and grid, chains, routing layers), and ``make test-floorplan`` runs
