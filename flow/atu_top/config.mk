@@ -56,9 +56,10 @@ export PDN_TCL = $(FLOW_ROOT)/flow/atu_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# bus stages, each a fenced band across the spine at this distance from its edge of the die
+# bus stages, each a fenced band over the bus pins at this distance from its edge of the die
 export TOP_BUS_STAGE_DISTANCE = 150
-export TOP_BUS_STAGE_BAND = 10.8
+export TOP_BUS_STAGE_BAND = 13.5
+export TOP_BUS_STAGE_WIDTH = 48
 
 # placement
 export ATU_SCAN_FREE = 1

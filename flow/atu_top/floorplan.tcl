@@ -42,14 +42,18 @@ if {$placed != 8} {
 
 # bus stages
 # Stage 1 takes every register that the south bus pins reach and stage 2 every register that
-# drives the north bus pins. Each is fenced to a band across the spine.
+# drives the north bus pins. Each is fenced to a band over the bus pins. The global placer keeps
+# other cells out of a fence, so a band across the whole spine walled the spine logic into the
+# middle rows (top-place 10): the bands leave the spine open on both sides.
 proc fence_stage {name registers centre} {
   set half [expr {$::env(TOP_BUS_STAGE_BAND) / 2.0}]
+  set middle [expr {($::spine_left + $::fixed_spine_right) / 2.0}]
+  set half_width [expr {$::env(TOP_BUS_STAGE_WIDTH) / 2.0}]
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region \
-    [expr {round($::spine_left * $::dbu)}] [expr {round(($centre - $half) * $::dbu)}] \
-    [expr {round($::spine_right * $::dbu)}] [expr {round(($centre + $half) * $::dbu)}]
+    [expr {round(($middle - $half_width) * $::dbu)}] [expr {round(($centre - $half) * $::dbu)}] \
+    [expr {round(($middle + $half_width) * $::dbu)}] [expr {round(($centre + $half) * $::dbu)}]
   set group [odb::dbGroup_create $region $name]
   foreach cell $registers {
     $group addInst [sta::sta_to_db_inst $cell]
