@@ -89,12 +89,15 @@ top-early: top-synth
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(BUILD)/flat
-	@for mode in func shift ; do for corner in slow fast ; do \
+	@status=0 ; \
+	for mode in func shift ; do for corner in slow fast ; do \
+	  rm -f $(BUILD)/flat/$$mode.$$corner.txt ; \
 	  CORNER=$$corner MODE=$$mode BUILD=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  REPORT=$(BUILD)/flat/$$mode.$$corner.txt timeout 1800 sta -no_init -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
-	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || { tail -20 $(BUILD)/flat/$$mode.$$corner.log ; exit 1 ; } ; \
-	  grep '^== ' $(BUILD)/flat/$$mode.$$corner.txt | sed "s/^/$$mode $$corner: /" ; \
-	done ; done
+	    > $(BUILD)/flat/$$mode.$$corner.log 2>&1 || status=1 ; \
+	  grep '^FLAT TIMING' $(BUILD)/flat/$$mode.$$corner.log || { tail -5 $(BUILD)/flat/$$mode.$$corner.log ; status=1 ; } ; \
+	  grep -s '^== ' $(BUILD)/flat/$$mode.$$corner.txt | sed "s/^/$$mode $$corner: /" ; \
+	done ; done ; exit $$status
 
 # TOP_IMAGE=6_final draws the routed top
 TOP_IMAGE ?= 3_place

@@ -48,11 +48,18 @@ foreach side {max min} {
   puts $report "== worst $side slack [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] ps"
   foreach path $paths {
     puts $report [format "%8.1f  %s -> %s" [sta::time_sta_ui [$path slack]] \
-      [get_full_name [[$path start_path] pin]] [get_full_name [$path pin]]]
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
-puts $report "== violating endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+puts $report "== violating endpoints setup $setup_misses hold $hold_misses"
 close $report
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 report_tns -digits 1
+if {$setup_misses + $hold_misses > 0} {
+  puts "FLAT TIMING FAIL $::env(MODE) $::env(CORNER): $setup_misses setup and $hold_misses hold endpoints miss"
+  exit 1
+}
+puts "FLAT TIMING PASS $::env(MODE) $::env(CORNER)"
