@@ -171,3 +171,35 @@ sign-off run of each level and is written by ``signoff run --record``.
      - 0 (global route)
      - 0 in detailed routing; sign-off drc passes
      - 108.4 x 140.4 um, 49.55%
+   * - 2026-12-21 top-place 10 (gate enables from registers)
+     - global and detailed placement, setup and design repair
+     - -59.1
+     - -5,123
+     - +11.4
+     - not estimated
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top-cts on run 10
+     - clock trees, gate delays, setup and hold repair
+     - -48.2 (repair log)
+     - not read
+     - -23.0 at SS, -39.9 at FF (repair log, two corners in one session)
+     - not run
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top-route on run 10
+     - global routing without repair, first pass of detailed routing
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 26,737 after the first pass of detailed routing; stopped
+     - 324.9 x 616.4 um
+   * - 2026-12-21 bank-eco (on bank-route 2)
+     - threshold swaps on the routed database, final stage, views, full sign-off
+     - 0, worst slack +9.2 (sign-off, SS)
+     - 0 (sign-off)
+     - +4.9 at FF (sign-off)
+     - 0 (global route)
+     - 0 in detailed routing; sign-off drc passes
+     - 108.4 x 140.4 um, 49.55%

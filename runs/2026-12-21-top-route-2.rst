@@ -1,0 +1,99 @@
+Top placed again and routed, 2026-12-21 (run 10)
+================================================
+
+The top was synthesized and placed again from the RTL whose clock gate enables start at registers (record of the
+clock gate enables), on the views of the second routed bank, with ``make top-place``, ``make top-cts`` (NUM_CORES=8)
+and ``make top-route`` (NUM_CORES=6). Global routing now skips the flow's repair (SKIP_INCREMENTAL_REPAIR), which had
+stalled for hours in the previous run, and leaves timing to the ECO stage on the routed database.
+
+.. image:: 2026-12-21-top-place-10.png
+   :alt: placed top, run 10: the spine logic lies between the two bus stage bands, and the spine's north and south ends are nearly empty
+
+The picture shows why detailed routing failed. The spine logic lies between the two bus stage bands, at 150 um
+from the south edge and 150 um from the north edge, and the ends of the spine beyond them are almost empty.
+
+Results
+-------
+
+Placement (``make top-timing``, ideal clocks, placement parasitics at SS)::
+
+   wns max -59.11
+   tns max -5123.00
+   worst slack min 11.37
+   u_walker.m_axi_araddr[11]$_DFFE_PP_/D   -59.1   from m_axi_arready through 155 ps of wire to the spine
+   m_axi_arvalid (output)                  -51.2
+   u_merge.g_source[0].u_source.rsp_inverted[28]$_DFF_P_/D   -45.2
+
+Clock trees::
+
+   [INFO FLW-0972] registers 451.6 ps, bank pins 250.3 ps, lead 215.8 ps, error -14.5 ps
+   [INFO FLW-0954] 19 clock gates delayed by 55 buffers
+   [INFO RSZ-0032] Inserted 4541 hold buffers.
+   [INFO FLW-0952] slow max worst slack -48.2 ps
+   [INFO FLW-0952] slow min worst slack -23.0 ps
+   [INFO FLW-0952] fast max worst slack 91.1 ps
+   [INFO FLW-0952] fast min worst slack -39.9 ps
+
+Timed alone at FF with propagated clocks, the tree gave the configuration unit's packet registers 632.5 ps of
+insertion against a mean of 372.4 ps. They lie near their pins in the east port strip, and the register tree reaches
+them through a branch of about 120 um that the flow's clock net repair split with two buffers (186 ps from the last
+tree buffer to the leaf). Their input hold paths then miss by 232.6 ps, since the port budgets count from the mean.
+The flow's own figure at FF (-39.9 ps) comes from a session with both corners loaded, and is not trusted.
+
+Global routing ended without overflow after 11 extra iterations (M3 at 41.7%, M5 at 27.0%, M7 at 15.2%).
+
+Detailed routing ended its first pass after 55 minutes on 6 threads at 38.4 GB, with 26,737 violations::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0      0   1567      0    398      0    139      0     29      0      1      0      0
+   Metal Spacing      168      0    646      0   1360      0    369      0    383      0     17      0     50
+   Recheck             12      0   2943      0   1899      0    587      0    198      0     38      0      4
+   Short                0      1   2154    106    846     12    184     57    374     15     99      3     36
+   eolKeepOut           0      0   9129      0   1323      0    615      0    135      0     14      0      0
+
+Its second pass had covered 10% of the die in 15 minutes, with 26,634 violations left, and the run was stopped.
+
+Cause and fix
+-------------
+
+The violations are those of crowded pins on M2. The top's 82,641 cells hold 10,339 um\ :sup:`2`, about a fifth of
+the spine and port strips, but 10 um bins reached 63% of cell area and about 20 pins per um\ :sup:`2`, at the
+spine's west edge (120 to 130 um) between 160 and 200 um and between 400 and 450 um, and in its centre between 260
+and 280 um. The bus stage fences ran across the whole width of the spine, and the global placer keeps every other
+cell out of a fence, so the two bands walled the spine logic into the middle rows. The bands now cover 48 um over
+the bus pins, 13.5 um tall, and leave the spine open on both sides (run 11).
+
+Two other findings wait for the next runs. The walker's AXI4 read address paths cross the east bank column from
+the east pins, about 110 um, and miss by up to 59 ps at placement. The register tree reaches registers near the east
+and west pins through long branches (above), as the previous clock tree run also showed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 9
+     - run 10
+   * - cells after synthesis
+     - 47,058
+     - 47,692
+   * - WNS at placement, SS
+     - -44.9 ps
+     - -59.1 ps
+   * - TNS at placement
+     - -4,648 ps
+     - -5,123 ps
+   * - hold buffers at the clock stage
+     - 4,598
+     - 4,541
+   * - setup after the clock stage (flow, SS)
+     - -31.0 ps
+     - -48.2 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - detailed routing
+     - stopped at 30% of the first pass
+     - 26,737 violations after the first pass, stopped in the second
