@@ -219,7 +219,10 @@ split, and the middle segment is 316 um long. After placement at SS with ideal c
 the middle segment 22 ps and the output segment 100 ps. The middle segment also carries the fan-out of stage 1's
 valid bit to the 512 enables of stage 2, so stage 2 can move about 20 um south to share the output segment's
 margin, once the clock trunk's delay between the two stages is known. A script finds the 513 registers that the south pins reach and the 513 that drive the north pins,
-and fences each set in a band 10.8 um tall across the spine.
+and fences each set in a band 48 um wide and 13.5 um tall over the bus pins. The global placer keeps every other
+cell out of a fence, and bands across the whole spine walled the spine logic into the rows between them, where it
+packed to 63% of cell area in 10 um bins and detailed routing failed (run record Top placed again and routed). The
+narrower bands leave 10.4 um of spine open on the west side and 21.6 um on the east.
 
 Placement
 ---------

@@ -19,8 +19,8 @@ estimates on the routed bank's views, with ideal clocks where the row says place
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank -11.9 ps routed (18 endpoints), top -44.9 ps placed | bank-route 2 2026-12-21, top-place 9 |
-| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF, routed; top not run | bank-route 2 2026-12-21 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -59.1 ps placed, -48.2 ps after its clock trees | bank-eco 2026-12-21, top-route 2 (run 10) |
+| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -232.6 ps at FF after its clock trees, on the configuration packet registers | bank-eco 2026-12-21, top-route 2 (run 10) |
 | bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
 | scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation | bank-route 2 2026-12-21 |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-route 2026-12-21 |
@@ -29,7 +29,7 @@ estimates on the routed bank's views, with ideal clocks where the row says place
 | bus ports, against bus_clk | 400 ps outside | in the constraints; met at placement | top-place 6 |
 | partition utilization at the start | 50% | 49.55% | bank-route 2 2026-12-21 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
-| SLVT cells | 28% at most | bank 0.7% (routed), top 3.2% (placed) | bank-route 2 2026-12-21, top-place 6 |
+| SLVT cells | 28% at most | bank 0.9% (routed and repaired), top 3.2% (placed) | bank-eco 2026-12-21, top-place 6 |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top not routed | bank-route 2 2026-12-21 |
 | static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top not run | bank-route 2 2026-12-21 |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
