@@ -49,11 +49,15 @@ proc fence_stage {name registers centre} {
   set half [expr {$::env(TOP_BUS_STAGE_BAND) / 2.0}]
   set middle [expr {($::spine_left + $::fixed_spine_right) / 2.0}]
   set half_width [expr {$::env(TOP_BUS_STAGE_WIDTH) / 2.0}]
+  # The band ends on placement sites and rows, since a cell that straddles its edge fails the
+  # detailed placer's region check.
+  set site [expr {round(0.054 * $::dbu)}]
+  set row [expr {round(0.27 * $::dbu)}]
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region \
-    [expr {round(($middle - $half_width) * $::dbu)}] [expr {round(($centre - $half) * $::dbu)}] \
-    [expr {round(($middle + $half_width) * $::dbu)}] [expr {round(($centre + $half) * $::dbu)}]
+    [expr {round(($middle - $half_width) * $::dbu / $site) * $site}] [expr {round(($centre - $half) * $::dbu / $row) * $row}] \
+    [expr {round(($middle + $half_width) * $::dbu / $site) * $site}] [expr {round(($centre + $half) * $::dbu / $row) * $row}]
   set group [odb::dbGroup_create $region $name]
   foreach cell $registers {
     $group addInst [sta::sta_to_db_inst $cell]
