@@ -54,7 +54,9 @@ Results
 Sign-off timed setup at +9.2 ps at SS (worst path from the ``walk_req_ready`` port to ``u_miss.used[0]``, which the
 ECO did not need to touch) and hold at +4.9 ps at FF. The 6 ps between the stage's +15.3 ps and sign-off's +9.2 ps
 on a path outside the repair is the difference in via resistance between the platform's extraction and sign-off's.
-The slack row was taken out of the pending list. Every other group passed except the bank's own draw of mutants,
+The slack row was then taken out of the pending list, and a second sign-off run of the same database with
+``--record`` wrote ``runs/signoff.csv`` and ended ``SIGNOFF OPEN atu_bank (not signed off): 26 passed; open:
+mutants``. Every other group passed except the bank's own draw of mutants,
 which three new bench checks brought from 24 to 25 of 30 (control 15 of 20, which passes). Its five survivors are
 answered in the pending list.
 

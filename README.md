@@ -39,7 +39,7 @@ estimates on the routed bank's views, with ideal clocks where the row says place
 | narrowed revision, partition utilization | 56% at most | not built | none |
 | narrowed revision, netlist | equivalent to the frozen one | not built | none |
 | narrowed revision, west, north and south pins | unchanged | not built | none |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, with slack and its own mutant draw pending; top: not run beyond function and early checks | bank-route 2 2026-12-21 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw pending (25 of 30); top: not run beyond function and early checks | bank-eco 2026-12-21 |
 
 Test command: `bash .ci/run`
 
