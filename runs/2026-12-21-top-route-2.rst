@@ -97,3 +97,59 @@ Figures
    * - detailed routing
      - stopped at 30% of the first pass
      - 26,737 violations after the first pass, stopped in the second
+
+Run 11: bus stage bands over the bus pins
+-----------------------------------------
+
+.. image:: 2026-12-21-top-place-11.png
+   :alt: placed top, run 11: the spine logic now reaches past the bus stage bands along the spine's west side
+
+Run 11 was built from the same RTL on the views of the repaired bank (record Bank repair on the routed database),
+with the bus stage bands 48 um wide and 13.5 um tall over the bus pins. A first try failed in detailed placement
+(DPL-0033): 33 bus registers straddled the band's east edge by 29 nm, so the bands now end on sites and rows.
+
+The densest 10 um bins fell from 63% to 48% of cell area and from about 22 to 18 pins per um\ :sup:`2`. Timing at
+placement got worse, -75.9 ps and -11,745 ps of TNS against -59.1 ps and -5,123 ps, now from the dispatch to the
+request pins of banks 0 and 7 in the end rows (``u_bank_7/req_page[4]``, ``u_bank_0/req_page[33]``) and from the
+configuration pins.
+
+Clock trees::
+
+   [INFO FLW-0972] registers 470.6 ps, bank pins 251.3 ps, lead 215.8 ps, error 3.6 ps
+   [INFO FLW-0954] 21 clock gates delayed by 55 buffers
+   [INFO RSZ-0032] Inserted 4920 hold buffers.
+   [INFO FLW-0952] slow max worst slack -56.4 ps
+   [INFO FLW-0952] fast min worst slack -9.8 ps
+
+Timed one corner a session on the same database (propagated clocks, placement parasitics), setup at SS is
+-299.8 ps and hold at FF -214.3 ps. The worst setup path starts at ``u_dispatch.bank_open[0]``, clocked at 721 ps
+through a branch that the flow's clock net repair split with two buffers (167 ps from the last tree buffer to the
+flop), crosses 287 ps of wire on one buffer to bank 0, and ends at the bank's pins, whose trunk arrives at 250 ps.
+By port group, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at FF
+   * - west inputs
+     - -79.4 ps
+     - -90.0 ps
+   * - west outputs
+     - -47.1 ps
+     - +135.1 ps
+   * - AXI4 and configuration inputs
+     - -52.4 ps
+     - -214.3 ps
+   * - AXI4 and configuration outputs
+     - -105.3 ps
+     - +179.7 ps
+   * - bus inputs
+     - +61.3 ps
+     - -11.3 ps
+   * - bus outputs
+     - +87.8 ps
+     - +103.5 ps
+
+Global routing again ended without overflow (M3 at 39.8%, M5 at 30.3%, M7 at 17.0%).

@@ -6,27 +6,29 @@ an AXI4 read master, fences the pages of failed walks and invalidations, and car
 through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened bank (`atu_bank`) placed eight times
 around a spine (`atu_top`). The narrowed revision is not built yet.
 
-![placed top, 2026-12-21 run 9](runs/2026-12-21-top-place-9.png)
+![placed top, 2026-12-21 run 11](runs/2026-12-21-top-place-11.png)
 
-The picture is the placed top (run 9 of 2026-12-21): the eight banks in grey in two columns, the spine logic
-between the middle rows, and the two fenced bus stages across the spine, each about 150 um from its edge.
+The picture is the placed top (run 11 of 2026-12-21): the eight banks in grey in two columns, the spine logic
+between them, and the two fenced bus stages over the bus pins, each about 150 um from its edge of the die.
 
 ## Targets
 
-Figures come from the runs named beside them (records in `runs/`). The bank has been routed and run through
-`signoff`; the top has been placed and taken through its clock trees and global routing, so its timing figures are
-estimates on the routed bank's views, with ideal clocks where the row says placed. Every figure through an SRAM rests on its typical-only view.
+Figures come from the runs named beside them (records in `runs/`). The bank has been routed, repaired on its routed
+database and run through `signoff`. The top has been placed and taken through its clock trees and global routing,
+but not through detailed routing, so its timing figures are estimates on the routed bank's views, with ideal clocks
+where the row says placed, and after its clock trees with propagated clocks, placement parasitics and one corner
+loaded a session. Every figure through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -59.1 ps placed, -48.2 ps after its clock trees | bank-eco 2026-12-21, top-route 2 (run 10) |
-| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -232.6 ps at FF after its clock trees, on the configuration packet registers | bank-eco 2026-12-21, top-route 2 (run 10) |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -75.9 ps placed, -299.8 ps after its clock trees | bank-eco 2026-12-21, top-route 2 (run 11) |
+| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -214.3 ps at FF after its clock trees, on the configuration packet registers | bank-eco 2026-12-21, top-route 2 (run 11) |
 | bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
 | scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation | bank-route 2 2026-12-21 |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-route 2026-12-21 |
-| west stream ports | 360 ps outside | in the constraints; top not timed with clocks | none |
-| AXI4 and configuration ports | 450 ps outside | in the constraints; top not timed with clocks | none |
-| bus ports, against bus_clk | 400 ps outside | in the constraints; met at placement | top-place 6 |
+| west stream ports | 360 ps outside | top after its clock trees: inputs -79.4 ps setup at SS and -90.0 ps hold at FF, outputs -47.1 ps setup | top-route 2 (run 11) |
+| AXI4 and configuration ports | 450 ps outside | top after its clock trees: inputs -52.4 ps setup at SS and -214.3 ps hold at FF, outputs -105.3 ps setup | top-route 2 (run 11) |
+| bus ports, against bus_clk | 400 ps outside | top after its clock trees: inputs +61.3 ps setup at SS and -11.3 ps hold at FF, outputs +87.8 ps setup | top-route 2 (run 11) |
 | partition utilization at the start | 50% | 49.55% | bank-route 2 2026-12-21 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired), top 3.2% (placed) | bank-eco 2026-12-21, top-place 6 |
@@ -34,7 +36,7 @@ estimates on the routed bank's views, with ideal clocks where the row says place
 | static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top not run | bank-route 2 2026-12-21 |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
-| size | about 208,000 cells and 56 macros | 222,962 cells after synthesis (8 x 21,988 + 47,058) and 56 macros | bank-route 2 2026-12-21, top-place 9 |
+| size | about 208,000 cells and 56 macros | 223,596 cells after synthesis (8 x 21,988 + 47,692) and 56 macros | bank-eco 2026-12-21, top-route 2 (run 11) |
 | narrowed revision, east strip given up | 5% of the width | not built | none |
 | narrowed revision, partition utilization | 56% at most | not built | none |
 | narrowed revision, netlist | equivalent to the frozen one | not built | none |
@@ -67,19 +69,25 @@ own checks are the scan shift simulation (`make scan-shift-bank`, `make scan-shi
 
 The design is not signed off. Its open items are listed in `signoff/pending` with their figures.
 
-- The bank's second routed database passes every sign-off group but slack and mutants. Setup at SS misses by
-  11.9 ps on 18 enables of the miss queue's result clock gates, whose tree reaches them ahead of their registers.
-  Leaving those enables more slack at the clock tree did not survive routing (bank-route 3: -25.6 ps), so they are
-  left to a repair on the routed database. The bank's own mutant draw catches 24 of 30 (bar 26) and 13 of 20
-  control mutants (bar 14).
-- The top has been placed (44.9 ps short at SS, run 9) and taken through its clock trees and global routing. Its
-  bank pins get a trunk of their own, balanced against the registers by the bank's insertion, and the clock
-  stage ended at -31.0 ps of setup and -21.8 ps of hold at FF. Global routing had no overflow, but the repair that
-  follows it stopped improving at -176.8 ps on the walker's read gate enable, and the run was stopped before
-  detailed routing. The RTL has since rewritten that enable and two others to start at registers, and the top is
-  to be placed again from it. Detailed routing, the top's GDS and sign-off, `make flat-timing` and
-  `make scan-shift-top` have not run, since there is no routed top.
-- The mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
+- The bank, routed and then repaired on its routed database by 44 threshold swaps, passes every sign-off group
+  but its own mutant draw (SIGNOFF OPEN): setup +9.2 ps at SS, hold +4.9 ps at FF. Its draw catches 25 of 30
+  against a bar of 26, and `signoff/pending` answers the five survivors.
+- The top has no routed database. Detailed routing of run 10 stopped after its first pass with 26,737 violations,
+  most of them crowded pins on M2, because the bus stage fences across the whole spine had walled the spine logic
+  into the middle rows. Run 11 fences the bus stages over the bus pins only, and its densest 10 um bins fell from
+  63% to 48% of cell area, but its first pass of detailed routing again reached 7,300 violations and 30 GB at a
+  fifth of the die (record Top placed again and routed), so the top's GDS, its sign-off, `make flat-timing` and
+  `make scan-shift-top` on a final netlist have not run. The shift simulation passes on run 10's clock tree netlist
+  (9 chains, 55,620 flops), and flat timing ran once on that netlist with placement parasitics to prove the script.
+- The top's timing is open before routing: -75.9 ps at SS after placement with ideal clocks (run 11), and -299.8 ps
+  after the clock trees, timed one corner a session (the flow's own figure, -56.4 ps, comes from a session with both
+  corners loaded and is not trusted). The register tree reaches registers far from the spine's centre through long
+  branches with repair buffers: the dispatch register that feeds bank 0 is clocked at 721 ps against 455 to 470 ps
+  for the registers' mean, and the configuration packet registers in the east port strip over 200 ps late at FF,
+  whose input hold then misses by 214 ps. The plan's trunk with a tap per row for the spine logic, not only for the
+  bank pins, is the next step, with the AXI4 and configuration paths across the east bank column.
+- The top's mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
-- RTL freeze has not been declared, and the narrowed revision has not been started.
+- RTL freeze has not been declared, since the top's port paths may still call for RTL changes (a register stage
+  for the AXI4 read address at the east pins, for one), and the narrowed revision has not been started.
