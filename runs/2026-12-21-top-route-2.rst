@@ -153,3 +153,32 @@ By port group, setup at SS and hold at FF:
      - +103.5 ps
 
 Global routing again ended without overflow (M3 at 39.8%, M5 at 30.3%, M7 at 17.0%).
+
+A trial of the clock tree stage on run 11's placement with leaves of at most 16 registers within 30 um
+(CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER, as in the bank), instead of the tree builder's defaults, read as
+follows, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - leaves of 16 within 30 um
+   * - setup at SS
+     - -299.8 ps
+     - -251.8 ps
+   * - hold at SS
+     - -202.8 ps
+     - -185.4 ps
+   * - hold at FF
+     - -214.3 ps
+     - -184.0 ps
+   * - west input hold at FF
+     - -90.0 ps
+     - -19.9 ps
+   * - hold buffers
+     - 4,920
+     - 4,681
+
+The smaller leaves help, but the long branches to registers far from the spine's centre remain. The settings are
+kept for the next run; run 11 was routed with the defaults.

@@ -76,6 +76,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/atu_top/scan_stitch.tcl
 # cts
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Leaves of at most 16 registers within 30 um, as in the bank: on run 11's placement they took setup
+# at SS from -299.8 to -251.8 ps and hold at FF from -214.3 to -184.0 ps against the defaults.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock_repair.tcl
 export TOP_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
