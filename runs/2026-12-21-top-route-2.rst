@@ -152,7 +152,24 @@ By port group, setup at SS and hold at FF:
      - +87.8 ps
      - +103.5 ps
 
-Global routing again ended without overflow (M3 at 39.8%, M5 at 30.3%, M7 at 17.0%).
+Global routing again ended without overflow (M3 at 39.8%, M5 at 30.3%, M7 at 17.0%). Detailed routing, capped
+at its first passes (DETAILED_ROUTE_END_ITERATION) so that the top could reach GDS and sign-off once, ended its
+first pass on 11 threads after 29 minutes at a peak of 41.4 GB with 28,091 violations, as many as run 10's::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1614      0    398      0    181      0     58      0      3      0      0
+   Metal Spacing      159    666      0   1426      0    431      0    506      0     45      0     51
+   Recheck             18   2707      0   1698      0    728      0    245      0     35      0      5
+   Short                0   2321    107    934     19    229    130    532     14     62      3     23
+   eolKeepOut           0   9381      0   1336      0    758      0    216      0     15      0      0
+
+In both runs the count jumped between 10% and 20% of the pass (to 6,500 and 7,300) while the router's memory rose
+from 7 to 30 GB, and again between 60% and 70%. Neither band of the die is crowded: the spine's densest bins are
+now at 48%, and neither a tenth of the die's width nor of its height holds more than 3,300 cells. Where the
+violations lie is not known yet, since the router writes its marker report only from its fifth pass. The bus
+stage bands were therefore not the cause, and the next run should write the markers of the first pass
+(``-drc_report_iter_step 1``) before anything else is changed. The top's GDS and sign-off did not run before this
+record was written.
 
 A trial of the clock tree stage on run 11's placement with leaves of at most 16 registers within 30 um
 (CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER, as in the bank), instead of the tree builder's defaults, read as

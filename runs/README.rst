@@ -203,3 +203,27 @@ sign-off run of each level and is written by ``signoff run --record``.
      - 0 (global route)
      - 0 in detailed routing; sign-off drc passes
      - 108.4 x 140.4 um, 49.55%
+   * - 2026-12-21 top-place 11 (bus stage bands over the bus pins)
+     - global and detailed placement, setup and design repair
+     - -75.9
+     - -11,745
+     - +11.3
+     - not estimated
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top-cts on run 11
+     - clock trees, gate delays, setup and hold repair
+     - -299.8 (one corner a session; the flow's log read -56.4)
+     - not read
+     - -202.8 at SS, -214.3 at FF (one corner a session)
+     - not run
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top-route on run 11
+     - global routing without repair, first pass of detailed routing
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 28,091 after the first pass of detailed routing
+     - 324.9 x 616.4 um
