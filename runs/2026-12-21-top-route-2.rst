@@ -164,8 +164,9 @@ first pass on 11 threads after 29 minutes at a peak of 41.4 GB with 28,091 viola
    eolKeepOut           0   9381      0   1336      0    758      0    216      0     15      0      0
 
 In both runs the count jumped between 10% and 20% of the pass (to 6,500 and 7,300) while the router's memory rose
-from 7 to 30 GB, and again between 60% and 70%. Neither band of the die is crowded: the spine's densest bins are
-now at 48%, and neither a tenth of the die's width nor of its height holds more than 3,300 cells. Where the
+from 7 to 30 GB, and again between 60% and 70%. The spine's densest bins are now at 48%, and the two tenths of
+the die that the first jump would match if the router went by columns or by rows (x from 32 to 65 um, y from 62 to
+123 um) hold only 291 and 3,250 cells, so the router's order of work does not point to a crowded band. Where the
 violations lie is not known yet, since the router writes its marker report only from its fifth pass. The bus
 stage bands were therefore not the cause, and the next run should write the markers of the first pass
 (``-drc_report_iter_step 1``) before anything else is changed. The top's GDS and sign-off did not run before this
