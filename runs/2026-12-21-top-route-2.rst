@@ -163,14 +163,25 @@ first pass on 11 threads after 29 minutes at a peak of 41.4 GB with 28,091 viola
    Short                0   2321    107    934     19    229    130    532     14     62      3     23
    eolKeepOut           0   9381      0   1336      0    758      0    216      0     15      0      0
 
-In both runs the count jumped between 10% and 20% of the pass (to 6,500 and 7,300) while the router's memory rose
+The second pass, the last that the cap allows, took 43 minutes at a peak of 46.6 GB, all but 1 GB of the machine's
+memory, and left 5,229 violations (2,433 of them eolKeepOut on M2), so the router was converging::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    111      0     64      0      5      0      5
+   EOL                  0    517      0     93      0     18      0      5      0      1      0
+   Metal Spacing       96    132      0    469      0     45      0     16      0      0      0
+   Recheck              5    166      0    129      0     15      0      0      0      0      0
+   Short                0    322     10    108      1     23      0      1      0      0      0
+   eolKeepOut           0   2433      0    325      0     93      0     18      0      3      0
+
+In both runs the count of the first pass jumped between 10% and 20% of the pass (to 6,500 and 7,300) while the router's memory rose
 from 7 to 30 GB, and again between 60% and 70%. The spine's densest bins are now at 48%, and the two tenths of
 the die that the first jump would match if the router went by columns or by rows (x from 32 to 65 um, y from 62 to
 123 um) hold only 291 and 3,250 cells, so the router's order of work does not point to a crowded band. Where the
 violations lie is not known yet, since the router writes its marker report only from its fifth pass. The bus
 stage bands were therefore not the cause, and the next run should write the markers of the first pass
-(``-drc_report_iter_step 1``) before anything else is changed. The top's GDS and sign-off did not run before this
-record was written.
+(``-drc_report_iter_step 1``) before anything else is changed. With the cap, the routed database of run 11 went on to the ECO and final stages, whose
+results and the top's sign-off were not in when this record was written.
 
 A trial of the clock tree stage on run 11's placement with leaves of at most 16 registers within 30 um
 (CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER, as in the bank), instead of the tree builder's defaults, read as

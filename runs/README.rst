@@ -220,10 +220,10 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not run
      - 324.9 x 616.4 um
    * - 2026-12-21 top-route on run 11
-     - global routing without repair, first pass of detailed routing
+     - global routing without repair, two passes of detailed routing (capped)
      - not read
      - not read
      - not read
      - 0 (global route)
-     - 28,091 after the first pass of detailed routing
+     - 28,091 after the first pass of detailed routing, 5,229 after the second
      - 324.9 x 616.4 um

@@ -76,8 +76,9 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   most of them crowded pins on M2, because the bus stage fences across the whole spine had walled the spine logic
   into the middle rows. Run 11 fences the bus stages over the bus pins only, and its densest 10 um bins fell from
   63% to 48% of cell area, but its first pass of detailed routing again ended with 28,091 violations at 41 GB, so
-  the crowding is not where the bands were (record Top placed again and routed). The top's GDS, its sign-off,
-  `make flat-timing` and `make scan-shift-top` on a final netlist have not run. The shift simulation passes on run 10's clock tree netlist
+  the crowding is not where the bands were (record Top placed again and routed). Detailed routing is capped at
+  two passes for now, after which 5,229 violations remained, and was converging. The top's GDS, its sign-off,
+  `make flat-timing` and `make scan-shift-top` on a final netlist had not finished when this was written. The shift simulation passes on run 10's clock tree netlist
   (9 chains, 55,620 flops), and flat timing ran once on that netlist with placement parasitics to prove the script.
 - The top's timing is open before routing: -75.9 ps at SS after placement with ideal clocks (run 11), and -299.8 ps
   after the clock trees, timed one corner a session (the flow's own figure, -56.4 ps, comes from a session with both
