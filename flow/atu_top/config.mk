@@ -97,8 +97,8 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # route
-# Detailed routing stops after its first pass, which carries the top through GDS and every sign-off
-# check once. Its violations stand as misses until the spine's placement routes clean.
+# Detailed routing stops after two passes (the router counts from 0), which carries the top through GDS
+# and every sign-off check once. Its violations stand as misses until the router may run to the end.
 export DETAILED_ROUTE_END_ITERATION = 1
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/atu_bank/6_final.gds
 
