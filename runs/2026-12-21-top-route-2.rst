@@ -180,8 +180,17 @@ the die that the first jump would match if the router went by columns or by rows
 123 um) hold only 291 and 3,250 cells, so the router's order of work does not point to a crowded band. Where the
 violations lie is not known yet, since the router writes its marker report only from its fifth pass. The bus
 stage bands were therefore not the cause, and the next run should write the markers of the first pass
-(``-drc_report_iter_step 1``) before anything else is changed. With the cap, the routed database of run 11 went on to the ECO and final stages, whose
-results and the top's sign-off were not in when this record was written.
+(``-drc_report_iter_step 1``) before anything else is changed. With the cap, the routed database of run 11 went on to the ECO stage, which read it with
+both corners loaded and swapped 3,459 cells to SLVT::
+
+   [INFO FLW-0960] before the ECO: slow max worst slack -99.4 ps
+   [INFO FLW-0960] before the ECO: fast min worst slack -27.4 ps
+   [INFO FLW-0960] after the ECO: slow max worst slack -81.6 ps
+   [INFO FLW-0960] after the ECO: fast min worst slack -27.4 ps
+
+These figures come from a session with both corners loaded, like the clock stage's, and are not trusted against
+the one-corner figures above. The final stage, the top's GDS and its sign-off were not in when this record was
+written.
 
 A trial of the clock tree stage on run 11's placement with leaves of at most 16 registers within 30 um
 (CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER, as in the bank), instead of the tree builder's defaults, read as
