@@ -189,8 +189,50 @@ both corners loaded and swapped 3,459 cells to SLVT::
    [INFO FLW-0960] after the ECO: fast min worst slack -27.4 ps
 
 These figures come from a session with both corners loaded, like the clock stage's, and are not trusted against
-the one-corner figures above. The final stage, the top's GDS and its sign-off were not in when this record was
-written.
+the one-corner figures above. The final stage then wrote the top's database and GDS (``make top-final``,
+NUM_CORES=12).
+
+Sign-off of run 11
+------------------
+
+``signoff run signoff/atu_top.toml`` (-j 10) ran every group on that database. Its drc group had not ended when
+this record was written, so the run has no verdict here. The groups that had ended::
+
+   PASS  lock, size, design, placement, crossings, equiv, bench, coverage, grid, macros, parasitics, corners,
+         gatesim, power, exceptions, constrained, sdc
+   FAIL  structure    5 of 6: 6 constant outputs not listed (cfg_ack_data[2], cfg_ack_data[3], m_axi_araddr[0],
+                      m_axi_araddr[1], m_axi_araddr[2] and 1 more)
+   FAIL  electrical   1 of 13: slew over 320 ps on 3,259 pins at SS, worst u_bus_stage_2.u_gate.u_cell/ENA 1.001 ns;
+                      6 pins over their capacitance limit
+   FAIL  slack        19 of 30: setup/func/SS -347.3 ps (g_stream[0].u_ingress.offer_entry[0] to u_bank_3/req_tag[0]),
+                      2,447 of 21,505 endpoints; hold/func/SS -189.7 ps, hold/func/FF -201.9 ps
+                      (u_merge.g_held[3].stored_source[1] to u_merge.push_data[234]/SI), 1,479 endpoints at FF
+   ERROR ir           drop/VDD: power.sources: ['M9', 344.0, 14.0] lies on no wire of VDD
+   FAIL  lvs          6 of 7: 284 shorts
+   FAIL  clocks       10 of 16: port skew 133.5 ps at SS (bound 45.5 ps), 95 of 2,299 port registers over;
+                      clock slew 160.4 ps at TT on u_bus_stage_2.out_valid (bound 60 ps)
+   FAIL  routing      4 of 30: 2,433 end-of-line keep-out markers on M2, 517 end-of-line spacing markers on M2,
+                      cut spacing on V2 to V6, and more
+   OPEN  mutants      1 of 2: 25 of 30 (the top's pending row)
+
+Each failure has a known cause. The constant outputs are address and acknowledgement bits that the RTL ties, which
+the architecture forbids, so they call for an RTL change. Slew and capacitance fail because skipping repair at
+global route (SKIP_INCREMENTAL_REPAIR) also skips its design repair, and the ECO stage does not repair slew. The
+setup and hold misses are those of the register tree above. The shorts and routing markers are the two capped
+passes of detailed routing. The ir group stopped on the bump list in ``signoff/atu_top.toml``, which had been
+written for the wider die of an earlier floorplan (bumps up to x = 344 um on a die 324.9 um wide); it is now
+written again from this floorplan by ``flow/atu_top/bumps.tcl`` and has not been run since.
+
+Flat timing (``make flat-timing``, both netlists with their extracted parasitics) failed in every mode and corner,
+as it must on this database::
+
+   func slow: == worst max slack -362.3 ps   == worst min slack -189.7 ps   setup 6192 hold 627
+   func fast: == worst max slack -80.6 ps    == worst min slack -201.9 ps   setup 197 hold 1628
+   shift slow: == worst min slack -147.1 ps  hold 262
+   shift fast: == worst min slack -166.1 ps  hold 684
+
+Its worst setup paths run from ``u_dispatch.bank_open[4]`` and ``g_stream[0].u_ingress.offer_entry[0]`` into the
+input registers of banks 4 and 3, 15 ps worse than the top alone reads them against the banks' views.
 
 A trial of the clock tree stage on run 11's placement with leaves of at most 16 registers within 30 um
 (CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER, as in the bank), instead of the tree builder's defaults, read as

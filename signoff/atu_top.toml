@@ -765,97 +765,7 @@ sources.VDD = [
   ["M9", 304.000, 586.000],
   ["M9", 296.000, 574.000],
   ["M9", 296.000, 580.000],
-  ["M9", 296.000, 586.000],
-  ["M9", 344.000, 14.000],
-  ["M9", 344.000, 20.000],
-  ["M9", 344.000, 26.000],
-  ["M9", 336.000, 14.000],
-  ["M9", 336.000, 20.000],
-  ["M9", 336.000, 26.000],
-  ["M9", 344.000, 54.000],
-  ["M9", 344.000, 60.000],
-  ["M9", 344.000, 66.000],
-  ["M9", 336.000, 54.000],
-  ["M9", 336.000, 60.000],
-  ["M9", 336.000, 66.000],
-  ["M9", 344.000, 94.000],
-  ["M9", 344.000, 100.000],
-  ["M9", 344.000, 106.000],
-  ["M9", 336.000, 94.000],
-  ["M9", 336.000, 100.000],
-  ["M9", 336.000, 106.000],
-  ["M9", 344.000, 134.000],
-  ["M9", 344.000, 140.000],
-  ["M9", 344.000, 146.000],
-  ["M9", 336.000, 134.000],
-  ["M9", 336.000, 140.000],
-  ["M9", 336.000, 146.000],
-  ["M9", 344.000, 174.000],
-  ["M9", 344.000, 180.000],
-  ["M9", 344.000, 186.000],
-  ["M9", 336.000, 174.000],
-  ["M9", 336.000, 180.000],
-  ["M9", 336.000, 186.000],
-  ["M9", 344.000, 214.000],
-  ["M9", 344.000, 220.000],
-  ["M9", 344.000, 226.000],
-  ["M9", 336.000, 214.000],
-  ["M9", 336.000, 220.000],
-  ["M9", 336.000, 226.000],
-  ["M9", 344.000, 254.000],
-  ["M9", 344.000, 260.000],
-  ["M9", 344.000, 266.000],
-  ["M9", 336.000, 254.000],
-  ["M9", 336.000, 260.000],
-  ["M9", 336.000, 266.000],
-  ["M9", 344.000, 294.000],
-  ["M9", 344.000, 300.000],
-  ["M9", 344.000, 306.000],
-  ["M9", 336.000, 294.000],
-  ["M9", 336.000, 300.000],
-  ["M9", 336.000, 306.000],
-  ["M9", 344.000, 334.000],
-  ["M9", 344.000, 340.000],
-  ["M9", 344.000, 346.000],
-  ["M9", 336.000, 334.000],
-  ["M9", 336.000, 340.000],
-  ["M9", 336.000, 346.000],
-  ["M9", 344.000, 374.000],
-  ["M9", 344.000, 380.000],
-  ["M9", 344.000, 386.000],
-  ["M9", 336.000, 374.000],
-  ["M9", 336.000, 380.000],
-  ["M9", 336.000, 386.000],
-  ["M9", 344.000, 414.000],
-  ["M9", 344.000, 420.000],
-  ["M9", 344.000, 426.000],
-  ["M9", 336.000, 414.000],
-  ["M9", 336.000, 420.000],
-  ["M9", 336.000, 426.000],
-  ["M9", 344.000, 454.000],
-  ["M9", 344.000, 460.000],
-  ["M9", 344.000, 466.000],
-  ["M9", 336.000, 454.000],
-  ["M9", 336.000, 460.000],
-  ["M9", 336.000, 466.000],
-  ["M9", 344.000, 494.000],
-  ["M9", 344.000, 500.000],
-  ["M9", 344.000, 506.000],
-  ["M9", 336.000, 494.000],
-  ["M9", 336.000, 500.000],
-  ["M9", 336.000, 506.000],
-  ["M9", 344.000, 534.000],
-  ["M9", 344.000, 540.000],
-  ["M9", 344.000, 546.000],
-  ["M9", 336.000, 534.000],
-  ["M9", 336.000, 540.000],
-  ["M9", 336.000, 546.000],
-  ["M9", 344.000, 574.000],
-  ["M9", 344.000, 580.000],
-  ["M9", 344.000, 586.000],
-  ["M9", 336.000, 574.000],
-  ["M9", 336.000, 580.000],
-  ["M9", 336.000, 586.000]
+  ["M9", 296.000, 586.000]
 ]
 sources.VSS = [
   ["M9", 44.000, 34.000],
@@ -1487,97 +1397,7 @@ sources.VSS = [
   ["M9", 284.000, 606.000],
   ["M9", 276.000, 594.000],
   ["M9", 276.000, 600.000],
-  ["M9", 276.000, 606.000],
-  ["M9", 324.000, 34.000],
-  ["M9", 324.000, 40.000],
-  ["M9", 324.000, 46.000],
-  ["M9", 316.000, 34.000],
-  ["M9", 316.000, 40.000],
-  ["M9", 316.000, 46.000],
-  ["M9", 324.000, 74.000],
-  ["M9", 324.000, 80.000],
-  ["M9", 324.000, 86.000],
-  ["M9", 316.000, 74.000],
-  ["M9", 316.000, 80.000],
-  ["M9", 316.000, 86.000],
-  ["M9", 324.000, 114.000],
-  ["M9", 324.000, 120.000],
-  ["M9", 324.000, 126.000],
-  ["M9", 316.000, 114.000],
-  ["M9", 316.000, 120.000],
-  ["M9", 316.000, 126.000],
-  ["M9", 324.000, 154.000],
-  ["M9", 324.000, 160.000],
-  ["M9", 324.000, 166.000],
-  ["M9", 316.000, 154.000],
-  ["M9", 316.000, 160.000],
-  ["M9", 316.000, 166.000],
-  ["M9", 324.000, 194.000],
-  ["M9", 324.000, 200.000],
-  ["M9", 324.000, 206.000],
-  ["M9", 316.000, 194.000],
-  ["M9", 316.000, 200.000],
-  ["M9", 316.000, 206.000],
-  ["M9", 324.000, 234.000],
-  ["M9", 324.000, 240.000],
-  ["M9", 324.000, 246.000],
-  ["M9", 316.000, 234.000],
-  ["M9", 316.000, 240.000],
-  ["M9", 316.000, 246.000],
-  ["M9", 324.000, 274.000],
-  ["M9", 324.000, 280.000],
-  ["M9", 324.000, 286.000],
-  ["M9", 316.000, 274.000],
-  ["M9", 316.000, 280.000],
-  ["M9", 316.000, 286.000],
-  ["M9", 324.000, 314.000],
-  ["M9", 324.000, 320.000],
-  ["M9", 324.000, 326.000],
-  ["M9", 316.000, 314.000],
-  ["M9", 316.000, 320.000],
-  ["M9", 316.000, 326.000],
-  ["M9", 324.000, 354.000],
-  ["M9", 324.000, 360.000],
-  ["M9", 324.000, 366.000],
-  ["M9", 316.000, 354.000],
-  ["M9", 316.000, 360.000],
-  ["M9", 316.000, 366.000],
-  ["M9", 324.000, 394.000],
-  ["M9", 324.000, 400.000],
-  ["M9", 324.000, 406.000],
-  ["M9", 316.000, 394.000],
-  ["M9", 316.000, 400.000],
-  ["M9", 316.000, 406.000],
-  ["M9", 324.000, 434.000],
-  ["M9", 324.000, 440.000],
-  ["M9", 324.000, 446.000],
-  ["M9", 316.000, 434.000],
-  ["M9", 316.000, 440.000],
-  ["M9", 316.000, 446.000],
-  ["M9", 324.000, 474.000],
-  ["M9", 324.000, 480.000],
-  ["M9", 324.000, 486.000],
-  ["M9", 316.000, 474.000],
-  ["M9", 316.000, 480.000],
-  ["M9", 316.000, 486.000],
-  ["M9", 324.000, 514.000],
-  ["M9", 324.000, 520.000],
-  ["M9", 324.000, 526.000],
-  ["M9", 316.000, 514.000],
-  ["M9", 316.000, 520.000],
-  ["M9", 316.000, 526.000],
-  ["M9", 324.000, 554.000],
-  ["M9", 324.000, 560.000],
-  ["M9", 324.000, 566.000],
-  ["M9", 316.000, 554.000],
-  ["M9", 316.000, 560.000],
-  ["M9", 316.000, 566.000],
-  ["M9", 324.000, 594.000],
-  ["M9", 324.000, 600.000],
-  ["M9", 324.000, 606.000],
-  ["M9", 316.000, 594.000],
-  ["M9", 316.000, 600.000],
-  ["M9", 316.000, 606.000]
+  ["M9", 276.000, 606.000]
 ]
 
 # drivers and loads of the ports, as the constraints set them

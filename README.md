@@ -32,8 +32,8 @@ loaded a session. Every figure through an SRAM rests on its typical-only view.
 | partition utilization at the start | 50% | 49.55% | bank-route 2 2026-12-21 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired), top 3.2% (placed) | bank-eco 2026-12-21, top-place 6 |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top not routed | bank-route 2 2026-12-21 |
-| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top not run | bank-route 2 2026-12-21 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7 in two capped passes of detailed routing, routing check fails | bank-route 2 2026-12-21, top-route 2 (run 11) |
+| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top not measured (sign-off's ir group stopped on a bump list for an earlier die, since rewritten) | bank-route 2 2026-12-21, top-route 2 (run 11) |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
 | size | about 208,000 cells and 56 macros | 223,596 cells after synthesis (8 x 21,988 + 47,692) and 56 macros | bank-eco 2026-12-21, top-route 2 (run 11) |
@@ -41,7 +41,7 @@ loaded a session. Every figure through an SRAM rests on its typical-only view.
 | narrowed revision, partition utilization | 56% at most | not built | none |
 | narrowed revision, netlist | equivalent to the frozen one | not built | none |
 | narrowed revision, west, north and south pins | unchanged | not built | none |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw pending (25 of 30); top: not run beyond function and early checks | bank-eco 2026-12-21 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw pending (25 of 30); top: run 11 through every group once, failing structure, electrical, slack, ir (bump list), lvs, clocks and routing | bank-eco 2026-12-21, top-route 2 (run 11) |
 
 Test command: `bash .ci/run`
 
@@ -77,8 +77,13 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   into the middle rows. Run 11 fences the bus stages over the bus pins only, and its densest 10 um bins fell from
   63% to 48% of cell area, but its first pass of detailed routing again ended with 28,091 violations at 41 GB, so
   the crowding is not where the bands were (record Top placed again and routed). Detailed routing is capped at
-  two passes for now, after which 5,229 violations remained, and was converging. The top's GDS, its sign-off,
-  `make flat-timing` and `make scan-shift-top` on a final netlist had not finished when this was written. The shift simulation passes on run 10's clock tree netlist
+  two passes for now, after which 5,229 violations remained, and was converging. Run 11 then went through the
+  ECO and final stages to GDS, and through every sign-off group once: structure (six constant outputs that the RTL
+  ties), electrical (slew, since skipping repair at global route also skipped design repair), slack (-347.3 ps
+  setup at SS, -201.9 ps hold at FF), ir (a bump list written for an earlier, wider die, since rewritten), lvs
+  (284 shorts), clocks (port skew 133.5 ps) and routing fail, and the drc group had not ended when this was
+  written. `make flat-timing` fails in both modes at both corners (-362.3 ps setup, -201.9 ps hold).
+  `make scan-shift-top` on the final netlist had not run. The shift simulation passes on run 10's clock tree netlist
   (9 chains, 55,620 flops), and flat timing ran once on that netlist with placement parasitics to prove the script.
 - The top's timing is open before routing: -75.9 ps at SS after placement with ideal clocks (run 11), and -299.8 ps
   after the clock trees, timed one corner a session (the flow's own figure, -56.4 ps, comes from a session with both
