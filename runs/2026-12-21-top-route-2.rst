@@ -214,12 +214,17 @@ this record was written, so the run has no verdict here. The groups that had end
    FAIL  routing      4 of 30: 2,433 end-of-line keep-out markers on M2, 517 end-of-line spacing markers on M2,
                       cut spacing on V2 to V6, and more
    OPEN  mutants      1 of 2: 25 of 30 (the top's pending row)
+   FAIL  rtl          3 of 6: 8 of 840 outputs, 6,039 of 8,844 register next states and 902 of 1,920 bank
+                      inputs not shown equal to the RTL; 995 registers of the RTL have no partner in the
+                      final netlist (the ingress units' bank_count among them)
 
 Each failure has a known cause. The constant outputs are address and acknowledgement bits that the RTL ties, which
 the architecture forbids, so they call for an RTL change. Slew and capacitance fail because skipping repair at
 global route (SKIP_INCREMENTAL_REPAIR) also skips its design repair, and the ECO stage does not repair slew. The
 setup and hold misses are those of the register tree above. The shorts and routing markers are the two capped
-passes of detailed routing. The ir group stopped on the bump list in ``signoff/atu_top.toml``, which had been
+passes of detailed routing. The rtl group compares the final netlist with the RTL, while equiv (synthesis against the final netlist)
+passes, so the gap lies between the RTL and synthesis, where 995 registers found no partner. Whether synthesis
+merged or renamed them, as it may merge equal registers, has not been read yet. The ir group stopped on the bump list in ``signoff/atu_top.toml``, which had been
 written for the wider die of an earlier floorplan (bumps up to x = 344 um on a die 324.9 um wide); it is now
 written again from this floorplan by ``flow/atu_top/bumps.tcl`` and has not been run since.
 
