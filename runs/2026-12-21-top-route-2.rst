@@ -195,8 +195,10 @@ NUM_CORES=12).
 Sign-off of run 11
 ------------------
 
-``signoff run signoff/atu_top.toml`` (-j 10) ran every group on that database. Its drc group had not ended when
-this record was written, so the run has no verdict here. The groups that had ended::
+``signoff run signoff/atu_top.toml`` (-j 10) ran every group on that database in 79 minutes and ended
+``SIGNOFF FAIL atu_top (not signed off): 18 passed; failed: rtl, structure, routing, ir, drc, lvs, slack, clocks,
+electrical, record; open: mutants, levels``. The record group fails because the run was not recorded, and levels
+is open because the bank's own sign-off is. By group::
 
    PASS  lock, size, design, placement, crossings, equiv, bench, coverage, grid, macros, parasitics, corners,
          gatesim, power, exceptions, constrained, sdc
@@ -214,6 +216,8 @@ this record was written, so the run has no verdict here. The groups that had end
    FAIL  routing      4 of 30: 2,433 end-of-line keep-out markers on M2, 517 end-of-line spacing markers on M2,
                       cut spacing on V2 to V6, and more
    OPEN  mutants      1 of 2: 25 of 30 (the top's pending row)
+   FAIL  drc          3 of 11: on 410 of 2,046 windows, M4 spacing (76), M4 bends (16), V4 spacing (49), and M5,
+                      M6, V5 and V6 spacing, all in the spine and one port strip
    FAIL  rtl          3 of 6: 8 of 840 outputs, 6,039 of 8,844 register next states and 902 of 1,920 bank
                       inputs not shown equal to the RTL; 995 registers of the RTL have no partner in the
                       final netlist (the ingress units' bank_count among them)

@@ -41,7 +41,7 @@ loaded a session. Every figure through an SRAM rests on its typical-only view.
 | narrowed revision, partition utilization | 56% at most | not built | none |
 | narrowed revision, netlist | equivalent to the frozen one | not built | none |
 | narrowed revision, west, north and south pins | unchanged | not built | none |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw pending (25 of 30); top: run 11 through every group once, failing structure, electrical, slack, ir (bump list), lvs, clocks, routing and rtl | bank-eco 2026-12-21, top-route 2 (run 11) |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw pending (25 of 30); top: SIGNOFF FAIL on run 11, 18 groups passed, failing structure, electrical, slack, ir (bump list), drc, lvs, clocks, routing and rtl | bank-eco 2026-12-21, top-route 2 (run 11) |
 
 Test command: `bash .ci/run`
 
@@ -81,8 +81,8 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   ECO and final stages to GDS, and through every sign-off group once: structure (six constant outputs that the RTL
   ties), electrical (slew, since skipping repair at global route also skipped design repair), slack (-347.3 ps
   setup at SS, -201.9 ps hold at FF), ir (a bump list written for an earlier, wider die, since rewritten), lvs
-  (284 shorts), clocks (port skew 133.5 ps), routing and rtl (995 RTL registers without a partner in the final
-  netlist, so 6,039 next states are not proved) fail, and the drc group had not ended when this was written. `make flat-timing` fails in both modes at both corners (-362.3 ps setup, -201.9 ps hold).
+  (284 shorts), clocks (port skew 133.5 ps), routing, drc and rtl (995 RTL registers without a partner in the final
+  netlist, so 6,039 next states are not proved) fail: SIGNOFF FAIL atu_top, 18 groups passed. `make flat-timing` fails in both modes at both corners (-362.3 ps setup, -201.9 ps hold).
   `make scan-shift-top` on the final netlist had not run. The shift simulation passes on run 10's clock tree netlist
   (9 chains, 55,620 flops), and flat timing ran once on that netlist with placement parasitics to prove the script.
 - The top's timing is open before routing: -75.9 ps at SS after placement with ideal clocks (run 11), and -299.8 ps
