@@ -240,7 +240,11 @@ as it must on this database::
    shift slow: == worst min slack -147.1 ps  hold 262
    shift fast: == worst min slack -166.1 ps  hold 684
 
-Its worst setup paths run from ``u_dispatch.bank_open[4]`` and ``g_stream[0].u_ingress.offer_entry[0]`` into the
+The scan chains of the final netlist shift (``make scan-shift-top``: 9 chains, 55,620 flops, SCAN SHIFT PASS in
+620 s), and the own targets of the top pass (``make check-targets-top``: pin rules, edges, layers and channel
+mouths, and a hit latency of 8 core cycles from the bench's latency run).
+
+Flat timing's worst setup paths run from ``u_dispatch.bank_open[4]`` and ``g_stream[0].u_ingress.offer_entry[0]`` into the
 input registers of banks 4 and 3, 15 ps worse than the top alone reads them against the banks' views.
 
 A trial of the clock tree stage on run 11's placement with leaves of at most 16 registers within 30 um

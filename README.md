@@ -24,7 +24,7 @@ loaded a session. Every figure through an SRAM rests on its typical-only view.
 | core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -75.9 ps placed, -299.8 ps after its clock trees | bank-eco 2026-12-21, top-route 2 (run 11) |
 | hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -214.3 ps at FF after its clock trees, on the configuration packet registers | bank-eco 2026-12-21, top-route 2 (run 11) |
 | bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
-| scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation | bank-route 2 2026-12-21 |
+| scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation; top's 9 chains of its final netlist shift in simulation, shift-mode hold misses | bank-route 2 2026-12-21, top-route 2 (run 11) |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-route 2026-12-21 |
 | west stream ports | 360 ps outside | top after its clock trees: inputs -79.4 ps setup at SS and -90.0 ps hold at FF, outputs -47.1 ps setup | top-route 2 (run 11) |
 | AXI4 and configuration ports | 450 ps outside | top after its clock trees: inputs -52.4 ps setup at SS and -214.3 ps hold at FF, outputs -105.3 ps setup | top-route 2 (run 11) |
@@ -83,7 +83,7 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   setup at SS, -201.9 ps hold at FF), ir (a bump list written for an earlier, wider die, since rewritten), lvs
   (284 shorts), clocks (port skew 133.5 ps), routing, drc and rtl (995 RTL registers without a partner in the final
   netlist, so 6,039 next states are not proved) fail: SIGNOFF FAIL atu_top, 18 groups passed. `make flat-timing` fails in both modes at both corners (-362.3 ps setup, -201.9 ps hold).
-  `make scan-shift-top` on the final netlist had not run. The shift simulation passes on run 10's clock tree netlist
+  `make scan-shift-top` passes on the final netlist (9 chains, 55,620 flops), and `make check-targets-top` passes. The shift simulation passes on run 10's clock tree netlist
   (9 chains, 55,620 flops), and flat timing ran once on that netlist with placement parasitics to prove the script.
 - The top's timing is open before routing: -75.9 ps at SS after placement with ideal clocks (run 11), and -299.8 ps
   after the clock trees, timed one corner a session (the flow's own figure, -56.4 ps, comes from a session with both
