@@ -72,19 +72,20 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 - The bank, routed and then repaired on its routed database by 44 threshold swaps, passes every sign-off group
   but its own mutant draw (SIGNOFF OPEN): setup +9.2 ps at SS, hold +4.9 ps at FF. Its draw catches 25 of 30
   against a bar of 26, and `signoff/pending` answers the five survivors.
-- The top has no routed database. Detailed routing of run 10 stopped after its first pass with 26,737 violations,
-  most of them crowded pins on M2, because the bus stage fences across the whole spine had walled the spine logic
-  into the middle rows. Run 11 fences the bus stages over the bus pins only, and its densest 10 um bins fell from
-  63% to 48% of cell area, but its first pass of detailed routing again ended with 28,091 violations at 41 GB, so
-  the crowding is not where the bands were (record Top placed again and routed). Detailed routing is capped at
-  two passes for now, after which 5,229 violations remained, and was converging. Run 11 then went through the
-  ECO and final stages to GDS, and through every sign-off group once: structure (six constant outputs that the RTL
-  ties), electrical (slew, since skipping repair at global route also skipped design repair), slack (-347.3 ps
-  setup at SS, -201.9 ps hold at FF), ir (a bump list written for an earlier, wider die, since rewritten), lvs
-  (284 shorts), clocks (port skew 133.5 ps), routing, drc and rtl (995 RTL registers without a partner in the final
-  netlist, so 6,039 next states are not proved) fail: SIGNOFF FAIL atu_top, 18 groups passed. `make flat-timing` fails in both modes at both corners (-362.3 ps setup, -201.9 ps hold).
-  `make scan-shift-top` passes on the final netlist (9 chains, 55,620 flops), and `make check-targets-top` passes. The shift simulation passes on run 10's clock tree netlist
-  (9 chains, 55,620 flops), and flat timing ran once on that netlist with placement parasitics to prove the script.
+- The top's routed database is not clean. Detailed routing of run 10 stopped after its first pass with 26,737
+  violations, most of them crowded pins on M2, because the bus stage fences across the whole spine had walled the
+  spine logic into the middle rows. Run 11 fences the bus stages over the bus pins only, and its densest 10 um bins
+  fell from 63% to 48% of cell area, but its first pass of detailed routing again ended with 28,091 violations at
+  41 GB, so the crowding is not where the bands were (record Top placed again and routed). Detailed routing is
+  capped at two passes for now, after which 5,229 violations remained, and was converging. Run 11 then went
+  through the ECO and final stages to GDS, and through every sign-off group once: structure (six constant outputs
+  that the RTL ties), electrical (slew, since skipping repair at global route also skipped design repair), slack
+  (-347.3 ps setup at SS, -201.9 ps hold at FF), ir (a bump list written for an earlier, wider die, since
+  rewritten), lvs (284 shorts), clocks (port skew 133.5 ps), routing, drc and rtl (995 RTL registers without a
+  partner in the final netlist, so 6,039 next states are not proved) fail: SIGNOFF FAIL atu_top, 18 groups
+  passed. `make flat-timing` fails in both modes at both corners (-362.3 ps setup, -201.9 ps hold).
+  `make scan-shift-top` passes on the final netlist (9 chains, 55,620 flops), and `make check-targets-top`
+  passes.
 - The top's timing is open before routing: -75.9 ps at SS after placement with ideal clocks (run 11), and -299.8 ps
   after the clock trees, timed one corner a session (the flow's own figure, -56.4 ps, comes from a session with both
   corners loaded and is not trusted). The register tree reaches registers far from the spine's centre through long
