@@ -441,7 +441,10 @@ MALFORMED.
    * - 7:4
      - type
      - the packet's type field
-   * - 3:0
+   * - 3:2
+     - count
+     - the number of acknowledgements transferred since the last core reset before this one, modulo 4
+   * - 1:0
      - status
      - 0 done, 1 MALFORMED, 2 NOT_FOUND (a CLEAR_FENCE that released nothing)
 

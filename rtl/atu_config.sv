@@ -68,6 +68,7 @@ module atu_config (
   logic [1:0]  ack_status;
   logic [1:0]  ack_status_next;
   logic        ack_take;
+  logic [1:0]  ack_count;
 
   // fence table, the copy every bank follows
   logic [7:0]       entry_valid;
@@ -287,6 +288,14 @@ module atu_config (
     end
   end
 
+  // acknowledgements transferred since reset, modulo 4, returned in each acknowledgement so that a lost one shows
+  always_ff @(posedge clk) begin
+    if (rst)
+      ack_count <= 2'd0;
+    else if (ack_take)
+      ack_count <= ack_count + 2'd1;
+  end
+
   always_ff @(posedge clk) begin
     ack_status <= ack_status_next;
     if (state == STATE_IDLE && in_take)
@@ -302,7 +311,7 @@ module atu_config (
 
   assign cfg_in_ready = in_ready;
   assign cfg_ack_valid = ack_valid;
-  assign cfg_ack_data = {packet[59:52], packet_type, 2'b00, ack_status};
+  assign cfg_ack_data = {packet[59:52], packet_type, ack_count, ack_status};
 
   // invalidation progress
   always_ff @(posedge clk) begin

@@ -20,10 +20,10 @@ module atu_dispatch (
   input  logic [7:0]    bank_req_credit
 );
 
-  logic [2:0]   credit [8];
+  logic [7:0][2:0] credit;
   logic [7:0]   credit_ok;
-  logic [3:0]   beats [8][4];
-  logic [4:0]   slot [8][4];
+  logic [7:0][3:0][3:0] beats;
+  logic [7:0][3:0][4:0] slot;
   logic [3:0]   request [8];
   logic [3:0]   grant [8];
   logic [1:0]   winner [8];

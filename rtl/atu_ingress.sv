@@ -50,7 +50,7 @@ module atu_ingress (
   logic [7:0]  direct_target;
   logic [7:0]  planned_target;
   logic [5:0]  next_seq;
-  logic [5:0]  bank_count [8];
+  logic [7:0][5:0] bank_count;
   logic [7:0]  bank_commit;
   logic [7:0]  bank_release;
   logic [6:0]  outstanding;

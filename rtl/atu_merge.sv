@@ -37,7 +37,7 @@ module atu_merge (
   logic [7:0]   held_clk;
   logic [383:0] push_decode;
   logic [7:0]   pull_busy;
-  logic [3:0]   beats [8][4];
+  logic [7:0][3:0][3:0] beats;
   logic [3:0]   bank_request [8];
   logic [7:0]   source_cpl [4];
   logic [7:0]   source_held [4];

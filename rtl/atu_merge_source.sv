@@ -48,7 +48,7 @@ module atu_merge_source (
   logic [3:0]  buffer_clk;
   logic [63:0] buffer_data [4];
   logic [2:0]  buffer_bank [4];
-  logic [4:0]  delivered_slot [8];
+  logic [7:0][4:0] delivered_slot;
   logic [2:0]  rsp_bank;
   logic        rsp_clk;
   logic [63:0] rsp_inverted;

@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]"]
+reason = "each page-table read is one aligned 16-byte beat (the architecture's fixed AXI4 size) on a 40-bit byte address, so address bits 3:0 are always zero"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "bus_rst_n"]
