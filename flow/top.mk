@@ -67,7 +67,7 @@ top-cts: top-place
 	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/bank_trunk.tcl flow/atu_bank/gate_skew.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
 
 top-route: top-cts
-	$(call run_stage,atu_top,grt,/dev/null,cts,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
+	$(call run_stage,atu_top,grt,flow/atu_top/grt_repair.tcl,cts,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
 	$(call run_stage,atu_top,route,/dev/null,grt,$(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,route)
 
 top-eco: top-route

@@ -92,9 +92,10 @@ export CTS_REPAIR_ITERATIONS = 300
 export HOLD_SLACK_MARGIN = 10
 
 # grt
-# Repair on global-route parasitics stalled for hours on a few clock gate enables, so the routed
-# database is repaired instead, where the extracted wires decide.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design repair runs on global-route parasitics, while timing repair waits for the routed database
+# (grt_repair.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/atu_top/grt_repair.tcl
 
 # route
 # Detailed routing stops after two passes (the router counts from 0), which carries the top through GDS
