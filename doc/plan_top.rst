@@ -51,6 +51,12 @@ default MISS_DEPTH and the bank's genvars as parameters, which neither OpenROAD 
 script clears them on every bank instance. After synthesis every flop is replaced by its scan twin, with SE and SI
 open until the top's chains are stitched.
 
+Registers keep their RTL names, so that sign-off's rtl check can pair them with the RTL's. Yosys maps an unpacked
+array that is indexed by a variable to a memory and names its flops by number, so the top's register arrays are
+packed. FSM extraction is off, as in the bank, because recoding a state register to one-hot leaves it with the RTL's
+name and another meaning. Yosys still merges equal registers (the reset tree's row registers become one), which the
+rtl check pairs by function.
+
 Outline
 -------
 
