@@ -20,10 +20,10 @@ module atu_dispatch (
   input  logic [7:0]    bank_req_credit
 );
 
-  logic [7:0][2:0] credit;
+  logic [7:0][2:0]  credit;
   logic [7:0]   credit_ok;
-  logic [7:0][3:0][3:0] beats;
-  logic [7:0][3:0][4:0] slot;
+  logic [127:0] beats;
+  logic [31:0][4:0] slot;
   logic [3:0]   request [8];
   logic [3:0]   grant [8];
   logic [1:0]   winner [8];
@@ -45,7 +45,7 @@ module atu_dispatch (
         request[b][s] = offered[b][s] && credit_ok[b];
       end
       for (int s = 0; s < 4; s++) begin
-        grant[b][s] = request[b][s] && (request[b] & beats[b][s]) == 4'd0;
+        grant[b][s] = request[b][s] && (request[b] & beats[16*b + 4*s +: 4]) == 4'd0;
       end
       winner[b] = {grant[b][2] | grant[b][3], grant[b][1] | grant[b][3]};
       offer_taken = offer_taken | grant[b];
@@ -75,7 +75,7 @@ module atu_dispatch (
     for (int b = 0; b < 8; b++) begin
       bank_req_valid[b] = |grant[b];
       bank_req_source[2*b +: 2] = winner[b];
-      bank_req_slot[5*b +: 5] = slot[b][winner[b]];
+      bank_req_slot[5*b +: 5] = slot[4*b + winner[b]];
       bank_req_seq[6*b +: 6] = chosen[b][101:96];
       bank_req_len[16*b +: 16] = chosen[b][95:80];
       bank_req_op[4*b +: 4] = chosen[b][79:76];
@@ -89,7 +89,7 @@ module atu_dispatch (
   assign bank_open = credit_ok;
 
   // credits, four per bank, and a returned credit is usable from the next cycle.
-  // beats[b][s][t]: stream t wins bank b over stream s, and a winner drops below every other stream.
+  // beats[16*b + 4*s + t]: stream t wins bank b over stream s, and a winner drops below every other stream.
   // A stream's headers reach a bank in arrival order, so slots are counted here per bank and source.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
@@ -97,9 +97,9 @@ module atu_dispatch (
         credit[b] <= 3'd4;
         credit_ok[b] <= 1'b1;
         for (int s = 0; s < 4; s++) begin
-          slot[b][s] <= '0;
+          slot[4*b + s] <= '0;
           for (int t = 0; t < 4; t++) begin
-            beats[b][s][t] <= t < s;
+            beats[16*b + 4*s + t] <= t < s;
           end
         end
       end else begin
@@ -111,12 +111,12 @@ module atu_dispatch (
         credit_ok[b] <= bank_req_credit[b] || credit[b] > 3'd1 || (credit[b] == 3'd1 && !bank_req_valid[b]);
         for (int s = 0; s < 4; s++) begin
           if (grant[b][s]) begin
-            slot[b][s] <= slot[b][s] + 5'd1;
+            slot[4*b + s] <= slot[4*b + s] + 5'd1;
           end
           for (int t = 0; t < 4; t++) begin
             if (grant[b][s] && t != s) begin
-              beats[b][s][t] <= 1'b1;
-              beats[b][t][s] <= 1'b0;
+              beats[16*b + 4*s + t] <= 1'b1;
+              beats[16*b + 4*t + s] <= 1'b0;
             end
           end
         end

@@ -37,7 +37,7 @@ module atu_merge (
   logic [7:0]   held_clk;
   logic [383:0] push_decode;
   logic [7:0]   pull_busy;
-  logic [7:0][3:0][3:0] beats;
+  logic [127:0] beats;
   logic [3:0]   bank_request [8];
   logic [7:0]   source_cpl [4];
   logic [7:0]   source_held [4];
@@ -153,7 +153,7 @@ module atu_merge (
         bank_request[b][s] = pull_request[s] && request_bank[s] == 3'(b) && !pull_busy[b];
       end
       for (int s = 0; s < 4; s++) begin
-        bank_grant[b][s] = bank_request[b][s] && (bank_request[b] & beats[b][s]) == 4'd0;
+        bank_grant[b][s] = bank_request[b][s] && (bank_request[b] & beats[16*b + 4*s +: 4]) == 4'd0;
       end
       winner[b] = {bank_grant[b][2] | bank_grant[b][3], bank_grant[b][1] | bank_grant[b][3]};
       pull_grant = pull_grant | bank_grant[b];
@@ -167,7 +167,7 @@ module atu_merge (
       for (int b = 0; b < 8; b++) begin
         for (int s = 0; s < 4; s++) begin
           for (int t = 0; t < 4; t++) begin
-            beats[b][s][t] <= t < s;
+            beats[16*b + 4*s + t] <= t < s;
           end
         end
       end
@@ -178,8 +178,8 @@ module atu_merge (
         for (int s = 0; s < 4; s++) begin
           for (int t = 0; t < 4; t++) begin
             if (bank_grant[b][s] && t != s) begin
-              beats[b][s][t] <= 1'b1;
-              beats[b][t][s] <= 1'b0;
+              beats[16*b + 4*s + t] <= 1'b1;
+              beats[16*b + 4*t + s] <= 1'b0;
             end
           end
         end
