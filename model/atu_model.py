@@ -85,8 +85,8 @@ def range_payload(ctx, size, base):
     return (ctx & 0xFF) << 44 | (size & 0x3F) << 38 | (base & ((1 << 36) - 1))
 
 
-def ack_data(ident, kind, status):
-    return (ident & 0xFF) << 8 | (kind & 0xF) << 4 | (status & 0xF)
+def ack_data(ident, kind, status, count=0):
+    return (ident & 0xFF) << 8 | (kind & 0xF) << 4 | (count & 3) << 2 | (status & 3)
 
 
 def check_access(ppn, perm, offset, op, length):
@@ -334,9 +334,10 @@ class AtuModel:
         self.reset()
 
     def reset(self):
-        """Core reset: drops translations, walks, fences, queued requests and the context base."""
+        """Core reset: drops translations, walks, fences, queued requests, the context base and the acknowledgement count."""
         self.context_base = 0
         self.next_base = None
+        self.acks = 0
         self.cache = {}
         self.filled = {}
         self.present = {}
@@ -700,18 +701,24 @@ class AtuModel:
         first = beats[0]
         kind, ident, payload = first >> 60, (first >> 52) & 0xFF, first & ((1 << 52) - 1)
         if len(beats) != 1 or not self.well_formed(kind, payload):
-            return AckExpectation(ack_data(ident, kind, ACK_MALFORMED), {ACK_MALFORMED})
+            return self._acknowledge(ident, kind, {ACK_MALFORMED})
         if kind == SET_CONTEXT_BASE:
             if any(not w.started for w in self.walks):
                 raise ValueError("SET_CONTEXT_BASE while a walk waits for a slot: the base it starts with is free")
             # walks in flight keep the base they started with, as their results already do here
             self.next_base = payload & PPN_MASK
-            return AckExpectation(ack_data(ident, kind, ACK_DONE), {ACK_DONE})
+            return self._acknowledge(ident, kind, {ACK_DONE})
         target = PageRange((payload >> 44) & 0xFF, (payload >> 38) & 0x3F, payload & ((1 << 36) - 1))
         if kind == INVALIDATE:
             self._invalidate(target, packet)
-            return AckExpectation(ack_data(ident, kind, ACK_DONE), {ACK_DONE})
+            return self._acknowledge(ident, kind, {ACK_DONE})
         return self._clear_fence(target, ident)
+
+    def _acknowledge(self, ident, kind, statuses):
+        """Packets are acknowledged one at a time and in order, so the count is known when the packet is sent."""
+        count = self.acks % 4
+        self.acks += 1
+        return AckExpectation(ack_data(ident, kind, min(statuses), count), statuses)
 
     @staticmethod
     def well_formed(kind, payload):
@@ -751,4 +758,4 @@ class AtuModel:
             statuses = {ACK_DONE, ACK_NOT_FOUND}
         else:
             statuses = {ACK_NOT_FOUND}
-        return AckExpectation(ack_data(ident, CLEAR_FENCE, min(statuses)), statuses)
+        return self._acknowledge(ident, CLEAR_FENCE, statuses)

@@ -36,6 +36,7 @@ def test_headers_pack_fields_in_place():
     assert header >> 80 == 0x1234
     assert m.response_header(5, 0x12345678FF, m.OK) == 5 | 0x12345678FF << 20
     assert m.ack_data(0xA5, m.CLEAR_FENCE, m.ACK_NOT_FOUND) == 0xA532
+    assert m.ack_data(0xA5, m.CLEAR_FENCE, m.ACK_NOT_FOUND, 3) == 0xA53E
 
 
 def test_walk_reads_one_beat_per_level_and_translates():
@@ -169,7 +170,7 @@ def test_fence_refuses_requests_until_cleared():
     assert model.request(0, vpn << 12, 7).expect.statuses == {m.PAGE_FAULT}
     model.sync()
     assert model.configure([m.config_beat(m.CLEAR_FENCE, 3, m.range_payload(6, 8, vpn >> 9 << 9))]).statuses == {m.ACK_NOT_FOUND}
-    assert model.configure([m.config_beat(m.CLEAR_FENCE, 4, m.range_payload(6, 9, vpn >> 9 << 9))]).data == m.ack_data(4, m.CLEAR_FENCE, m.ACK_DONE)
+    assert model.configure([m.config_beat(m.CLEAR_FENCE, 4, m.range_payload(6, 9, vpn >> 9 << 9))]).data == m.ack_data(4, m.CLEAR_FENCE, m.ACK_DONE, 1)
     model.wait_acks()
     assert model.request(0, vpn << 12, 6).expect.statuses == {m.PAGE_FAULT}
 
@@ -306,6 +307,27 @@ def test_malformed_packets():
         assert (expect.data >> 4) & 0xF == beats[0] >> 60
     model.wait_acks()
     assert model.context_base == 0
+
+
+def test_acknowledgement_count_wraps_and_restarts_at_core_reset():
+    model, _ = built()
+    packets = [
+        [m.config_beat(m.SET_CONTEXT_BASE, 1, 0)],
+        [m.config_beat(m.INVALIDATE, 2, m.range_payload(1, 9, 0x200))],
+        [m.config_beat(9, 3, 0)],
+        [m.config_beat(m.CLEAR_FENCE, 4, m.range_payload(1, 0, 5))],
+        [m.config_beat(m.INVALIDATE, 5, 0), m.config_beat(m.INVALIDATE, 5, 0)],
+        [m.config_beat(m.CLEAR_FENCE, 6, m.range_payload(1, 0, 5))],
+    ]
+    counts = []
+    for beats in packets:
+        counts.append((model.configure(beats).data >> 2) & 3)
+        model.wait_acks()
+    assert counts == [0, 1, 2, 3, 0, 1]
+    model.reset()
+    expect = model.configure(packets[3])
+    assert expect.data == m.ack_data(4, m.CLEAR_FENCE, m.ACK_NOT_FOUND, 0)
+    assert expect.statuses == {m.ACK_NOT_FOUND}
 
 
 def test_context_base_applies_after_acknowledgement():
