@@ -187,6 +187,7 @@ module atu_tb;
   int ack_mode;
   longint last_config_accept;
   int packets_loaded;
+  int packets_pushed;
   longint acknowledged_at [int];
 
   // generated traffic
@@ -441,6 +442,7 @@ module atu_tb;
     rsp_waiting = '0;
     config_queue.delete();
     acks_expected.delete();
+    packets_pushed = 0;
     config_presenting = 1'b0;
     packet_open = 1'b0;
     ack_waiting = 1'b0;
@@ -585,6 +587,24 @@ module atu_tb;
     m_axi_rlast <= read_presented.last;
   endfunction
 
+  function automatic void check_ack(packet_t packet);
+    string where;
+    where = $sformatf("acknowledgement %h, expected %h with status mask %b (packet of case command %0d)", cfg_ack_data,
+                      packet.ack, packet.ack_allowed, packet.line);
+    if (cfg_ack_data[15:8] != packet.ack[15:8]) begin
+      report_error($sformatf("%s: id %h, expected %h", where, cfg_ack_data[15:8], packet.ack[15:8]));
+    end
+    if (cfg_ack_data[7:4] != packet.ack[7:4]) begin
+      report_error($sformatf("%s: type %0d, expected %0d", where, cfg_ack_data[7:4], packet.ack[7:4]));
+    end
+    if (cfg_ack_data[3:2] != packet.ack[3:2]) begin
+      report_error($sformatf("%s: count %0d, expected %0d", where, cfg_ack_data[3:2], packet.ack[3:2]));
+    end
+    if (!packet.ack_allowed[cfg_ack_data[1:0]]) begin
+      report_error($sformatf("%s: status %0d not allowed", where, cfg_ack_data[1:0]));
+    end
+  endfunction
+
   function automatic void serve_config();
     logic ack_transfer;
     ack_transfer = cfg_ack_valid && cfg_ack_ready;
@@ -604,10 +624,7 @@ module atu_tb;
         if (packet.index >= 0) begin
           acknowledged_at[packet.index] = cycle;
         end
-        if (cfg_ack_data[15:4] != packet.ack[15:4] || !packet.ack_allowed[cfg_ack_data[3:0]]) begin
-          report_error($sformatf("acknowledgement %h, expected %h with status mask %b (packet of case command %0d)",
-                                 cfg_ack_data, packet.ack, packet.ack_allowed, packet.line));
-        end
+        check_ack(packet);
         if (packet.ack[7:4] == PACKET_INVALIDATE && packet.ack_allowed == 8'd1) begin
           for (int s = 0; s < STREAMS; s++) begin
             if (outstanding[s].size() > 0 && outstanding[s][0].accepted < packet.accepted) begin
@@ -862,12 +879,15 @@ module atu_tb;
     reads_seen = 0;
   endtask
 
-  function automatic void push_packet(logic [63:0] beat, logic [15:0] ack, logic [7:0] allowed);
+  // The count expected is that of the packets queued since the last core reset, which clears the queue,
+  // because packets are acknowledged one at a time and in order.
+  function automatic void push_packet(logic [63:0] beat, logic [1:0] status);
     packet_t packet;
     packet.beat = beat;
     packet.last = 1'b1;
-    packet.ack = ack;
-    packet.ack_allowed = allowed;
+    packet.ack = {beat[59:52], beat[63:60], 2'(packets_pushed), status};
+    packet.ack_allowed = 8'd1 << status;
+    packets_pushed++;
     packet.gap = 0;
     packet.line = -1;
     packet.accepted = 0;
@@ -1219,8 +1239,7 @@ module atu_tb;
       push_request(s, first_pages[s]);
     end
     ack_mode = READY_HIGH;
-    push_packet({PACKET_CLEAR_FENCE, 8'hA0 + 8'(index), 8'h7E, 6'd36, 2'd0, 36'd0},
-                {8'hA0 + 8'(index), PACKET_CLEAR_FENCE, ACK_NOT_FOUND}, 8'h4);
+    push_packet({PACKET_CLEAR_FENCE, 8'hA0 + 8'(index), 8'h7E, 6'd36, 2'd0, 36'd0}, ACK_NOT_FOUND);
     first_accept_due = '1;
     config_first_accept_due = 1'b1;
     reads_seen = 0;
@@ -1245,11 +1264,9 @@ module atu_tb;
       map_page(28'd0, pool[i][43:36], pool[i][35:0], 28'(next_random()), 4'hF);
     end
     for (int index = 0; index < 2; index++) begin
-      push_packet({PACKET_SET_CONTEXT_BASE, 8'h11 + 8'(index), 24'd0, base}, {8'h11 + 8'(index), PACKET_SET_CONTEXT_BASE, ACK_DONE},
-                  8'h1);
+      push_packet({PACKET_SET_CONTEXT_BASE, 8'h11 + 8'(index), 24'd0, base}, ACK_DONE);
       for (int ctx = 1; ctx < 5; ctx++) begin
-        push_packet({PACKET_INVALIDATE, 8'h20 + 8'(ctx), 8'(ctx), 6'd36, 2'd0, 36'd0}, {8'h20 + 8'(ctx), PACKET_INVALIDATE, ACK_DONE},
-                    8'h1);
+        push_packet({PACKET_INVALIDATE, 8'h20 + 8'(ctx), 8'(ctx), 6'd36, 2'd0, 36'd0}, ACK_DONE);
       end
       wait_acks();
       expected_base = base;
@@ -1261,7 +1278,7 @@ module atu_tb;
           response_mode[s] = READY_RANDOM;
         end
         ack_mode = READY_LOW;
-        push_packet({PACKET_CLEAR_FENCE, 8'h13, 8'h7F, 6'd0, 2'd0, 36'd5}, {8'h13, PACKET_CLEAR_FENCE, ACK_NOT_FOUND}, 8'h4);
+        push_packet({PACKET_CLEAR_FENCE, 8'h13, 8'h7F, 6'd0, 2'd0, 36'd5}, ACK_NOT_FOUND);
       end
       traffic_mode = TRAFFIC_RANDOM;
       traffic_percent = 70;
@@ -1433,6 +1450,7 @@ module atu_tb;
     ack_mode = READY_HIGH;
     last_config_accept = 0;
     packets_loaded = 0;
+    packets_pushed = 0;
     traffic_mode = TRAFFIC_NONE;
     traffic_percent = 0;
     pool_warm = 0;

@@ -13,9 +13,9 @@ package atu_tb_pkg;
   localparam logic [3:0] PACKET_SET_CONTEXT_BASE = 4'd1;
   localparam logic [3:0] PACKET_INVALIDATE = 4'd2;
   localparam logic [3:0] PACKET_CLEAR_FENCE = 4'd3;
-  localparam logic [3:0] ACK_DONE = 4'd0;
-  localparam logic [3:0] ACK_MALFORMED = 4'd1;
-  localparam logic [3:0] ACK_NOT_FOUND = 4'd2;
+  localparam logic [1:0] ACK_DONE = 2'd0;
+  localparam logic [1:0] ACK_MALFORMED = 2'd1;
+  localparam logic [1:0] ACK_NOT_FOUND = 2'd2;
 
   // case file commands, as model/gen_cases.py writes them
   localparam logic [7:0] OP_END = 8'h00;
