@@ -829,6 +829,13 @@ on paths that need it. SLVT cells make up at most 28% of the cells of each level
 the whole block then keeps within the specification's limit. Where a level goes over, SLVT cells on paths with slack
 are swapped back to LVT, which needs no new routing. The shares are to be measured.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2f8ddef: the files under ``rtl/`` and the file lists in ``designs/``. From then on, an
+RTL change needs a reason from a report, a review or a failing test, and its commit names that reason. The
+testbench, the models, the constraints and the flow are not frozen.
+
 Narrowed revision
 -----------------
 

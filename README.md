@@ -45,6 +45,11 @@ loaded a session. Every figure through an SRAM rests on its typical-only view.
 
 Test command: `bash .ci/run`
 
+## RTL freeze
+
+The RTL is frozen at commit 2f8ddef (`rtl/` and the file lists in `designs/`). From then on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 ## Tools
 
 - `signoff`, the machine's sign-off command, which is the project's sign-off
@@ -96,5 +101,4 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 - The top's mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
-- RTL freeze has not been declared, since the top's port paths may still call for RTL changes (a register stage
-  for the AXI4 read address at the east pins, for one), and the narrowed revision has not been started.
+- The narrowed revision has not been started.
