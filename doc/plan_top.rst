@@ -19,6 +19,16 @@ flow is ORFS on ASAP7, driven by make, with the top's settings and scripts under
      - ``2_floorplan.odb``, with banks, pins, fences, taps and the power grid
    * - top-place
      - ``3_place.odb``, after global and detailed placement
+   * - top-cts
+     - ``4_1_cts.odb``, after the clock trees and the clock stage's repair
+   * - top-hold
+     - ``4_cts.odb``, after hold repair with the fast corner alone
+   * - top-route
+     - ``5_1_grt.odb`` after global routing and design repair, ``5_route.odb`` after detailed routing
+   * - top-eco
+     - ``5_4_eco.odb``, threshold swaps on the routed database's own extraction
+   * - top-final
+     - ``6_final.odb`` and ``6_final.gds``
    * - top-timing
      - ``timing.txt``, placed timing at the slow corner
    * - top-early
@@ -262,6 +272,12 @@ The tree builder puts the clock gates on a tree of their own that reaches them a
 whose enable then misses gets up to three delay buffers ahead of its clock pin while its registers can spare them
 (the bank's procedure). The walker's slot gates needed 18 to 20 for their enables, and the hold repair that followed
 stalled on every path into their registers, so the enables themselves must start closer to a register.
+
+Hold is repaired once more after the clock stage, in a session with the fast corner alone loaded, as sign-off
+times it (``flow/atu_top/hold.tcl``). With both corners loaded the clock stage's own repair had left 1,735 endpoints
+of run 12 missing hold at FF by up to 138.5 ps, most of them inputs of registers that the tree reaches late, such as
+the configuration packet registers at the north-east corner. On run 12's clock stage database the extra pass added
+5,106 hold buffers in one minute and took the worst hold at FF to +10.0 ps, while setup at SS stayed at -224.1 ps.
 
 Until the tree exists, the placement constraints give the bank clock pins the bank's insertion as a negative late
 latency, because with ideal clocks OpenSTA takes a block's insertion off its setup checks but not off its

@@ -1,0 +1,24 @@
+# hold repair at the fast corner alone
+# With both corners loaded, the clock stage's hold repair left 1,735 endpoints of run 12 missing hold at FF by up
+# to 138 ps, which a session with the fast corner alone, as sign-off times hold, sees and repairs. It reads the
+# clock stage's own database, so that a rerun starts from the same place, and writes the one global routing reads.
+foreach library [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -min
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
