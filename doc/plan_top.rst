@@ -23,8 +23,10 @@ flow is ORFS on ASAP7, driven by make, with the top's settings and scripts under
      - ``4_1_cts.odb``, after the clock trees and the clock stage's repair
    * - top-hold
      - ``4_cts.odb``, after hold repair with the fast corner alone
+   * - top-grt
+     - ``5_1_grt.odb``, after global routing and design repair
    * - top-route
-     - ``5_1_grt.odb`` after global routing and design repair, ``5_route.odb`` after detailed routing
+     - ``5_route.odb``, after detailed routing
    * - top-eco
      - ``5_4_eco.odb``, threshold swaps on the routed database's own extraction
    * - top-final

@@ -61,7 +61,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call run_stage,atu_top,place,flow/repair_place.tcl flow/atu_top/repair.tcl flow/atu_top/scan_stitch.tcl,floorplan,$(TOP_ARGS) do-place,3_place.odb,,placement)
 
-.PHONY: top-cts top-hold top-route top-eco top-final
+.PHONY: top-cts top-hold top-grt top-route top-eco top-final
 
 top-cts: top-place
 	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/bank_trunk.tcl flow/atu_bank/gate_skew.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
@@ -70,8 +70,10 @@ top-cts: top-place
 top-hold: top-cts
 	$(call run_stage,atu_top,hold,flow/atu_top/hold.tcl,cts,$(TOP_ARGS) RUN_SCRIPT=$(CURDIR)/flow/atu_top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold run,4_cts.odb,,cts)
 
-top-route: top-hold
+top-grt: top-hold
 	$(call run_stage,atu_top,grt,flow/atu_top/grt_repair.tcl,hold,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
+
+top-route: top-grt
 	$(call run_stage,atu_top,route,/dev/null,grt,$(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,route)
 
 top-eco: top-route
