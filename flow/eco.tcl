@@ -20,7 +20,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 proc report_slack {when} {
   foreach corner $::env(CORNERS) {
     foreach side {max min} {
-      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
       utl::info FLW 960 [format "%s: %s %s worst slack %.1f ps" $when $corner $side \
         [sta::time_sta_ui [$path slack]]]
     }

@@ -29,7 +29,7 @@ estimate_parasitics -placement
 
 foreach corner $::env(CORNERS) {
   foreach side {max min} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
     utl::info FLW 952 [format "%s %s worst slack %.1f ps" $corner $side [sta::time_sta_ui [$path slack]]]
   }
 }
