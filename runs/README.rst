@@ -227,3 +227,36 @@ sign-off run of each level and is written by ``signoff run --record``.
      - 0 (global route)
      - 28,091 after the first pass of detailed routing, 5,229 after the second
      - 324.9 x 616.4 um
+   * - 2026-12-21 top sign-off on run 11
+     - ECO (3,459 threshold swaps), final stage, GDS, full sign-off
+     - -347.3 (sign-off, SS)
+     - -192,400 (sign-off, SS)
+     - -189.7 at SS, -201.9 at FF (sign-off)
+     - 0 (global route)
+     - 5,229 after two capped passes; sign-off drc, routing and lvs fail
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top-place 12 (named registers)
+     - synthesis, global and detailed placement, setup and design repair
+     - -21.4
+     - -423
+     - +11.3
+     - not estimated
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top-cts on run 12
+     - clock trees with leaves of 16 within 30 um, gate delays, setup and hold repair
+     - -224.1 (one corner a session)
+     - -68,235
+     - -138.5 at FF (one corner a session); +10.0 after a trial of the hold stage
+     - not run
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-21 top sign-off on run 12
+     - global routing with design repair, two capped passes of detailed routing, ECO (2,881 swaps), GDS, full
+       sign-off, recorded
+     - -230.4 (sign-off, SS)
+     - -82,880 (sign-off, SS)
+     - -127.0 at SS, -144.2 at FF (sign-off)
+     - 0 (global route)
+     - 26,939 after the first pass, 4,761 after the second; sign-off drc, routing and lvs fail
+     - 324.9 x 616.4 um

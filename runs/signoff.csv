@@ -14,3 +14,19 @@ atu_bank,setup_slack_ns,0.009209
 atu_bank,synth_cells,21988
 atu_bank,timed_endpoints,24294
 atu_bank,wire_length_um,259044
+atu_top,bench_cycles,5750
+atu_top,bench_hit_latency_cycles,8
+atu_top,bench_translations_per_kcycle,4000
+atu_top,cell_area_um2,9743.92
+atu_top,core_area_um2,198221
+atu_top,die_area_um2,200249
+atu_top,excepted_endpoints,10
+atu_top,exceptions,10
+atu_top,hold_slack_ns,-0.144172
+atu_top,max_delays_ns,0.85
+atu_top,period_ns,0.909
+atu_top,power_mw,414.702
+atu_top,setup_slack_ns,-0.2304
+atu_top,synth_cells,47772
+atu_top,timed_endpoints,44561
+atu_top,wire_length_um,1.53232e+06
