@@ -280,6 +280,9 @@ times it (``flow/atu_top/hold.tcl``). With both corners loaded the clock stage's
 of run 12 missing hold at FF by up to 138.5 ps, most of them inputs of registers that the tree reaches late, such as
 the configuration packet registers at the north-east corner. On run 12's clock stage database the extra pass added
 5,106 hold buffers in one minute and took the worst hold at FF to +10.0 ps, while setup at SS stayed at -224.1 ps.
+A second session repeats the repair in shift mode (``flow/atu_top/hold_shift.tcl``), where each reset pin is timed
+into its synchronizer as a plain input. On the same database it found two endpoints, the worst at -70.7 ps, and
+mended them with nine buffers.
 
 Until the tree exists, the placement constraints give the bank clock pins the bank's insertion as a negative late
 latency, because with ideal clocks OpenSTA takes a block's insertion off its setup checks but not off its

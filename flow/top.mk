@@ -68,7 +68,7 @@ top-cts: top-place
 
 # hold at the fast corner alone, rewriting 4_cts.odb from the clock stage's 4_1_cts.odb
 top-hold: top-cts
-	$(call run_stage,atu_top,hold,flow/atu_top/hold.tcl,cts,$(TOP_ARGS) RUN_SCRIPT=$(CURDIR)/flow/atu_top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold run,4_cts.odb,,cts)
+	$(call run_stage,atu_top,hold,flow/atu_top/hold.tcl flow/atu_top/hold_shift.tcl,cts,$(TOP_ARGS) RUN_SCRIPT=$(CURDIR)/flow/atu_top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold run,4_cts.odb,,cts)
 
 top-grt: top-hold
 	$(call run_stage,atu_top,grt,flow/atu_top/grt_repair.tcl,hold,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)

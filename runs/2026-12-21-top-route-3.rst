@@ -177,7 +177,11 @@ Run 12's clock stage repaired hold with both corners loaded and left 1,735 endpo
    [INFO RSZ-0032] Inserted 5106 hold buffers.
    worst slack min 9.95
 
-Setup at SS on the result, timed alone, stayed at -224.1 ps, with TNS from -68,235 to -69,137 ps.
+Setup at SS on the result, timed alone, stayed at -224.1 ps, with TNS from -68,235 to -69,137 ps. In shift mode the
+reset pins are timed into their synchronizers, and sign-off's worst shift-mode hold at SS was such a path
+(``core_rst_n`` to ``u_core_reset_sync.first_stage``, -134.7 ps). A second session of the stage
+(``flow/atu_top/hold_shift.tcl``) repairs hold with the shift constraints, and on the same database found two
+endpoints, the worst at -70.7 ps at FF, and mended them with nine buffers (+10.0 ps).
 
 Run 13 was started from the frozen RTL (47,180 cells) with the hold stage, in a build of its own. It reached global
 routing. After its hold stage, timed alone with placement parasitics, setup at SS was -210.5 ps, now on the

@@ -83,6 +83,7 @@ export CTS_CLUSTER_DIAMETER = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock_repair.tcl
 export TOP_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
+export TOP_SHIFT_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.shift.sdc
 export GATE_SKEW_TARGET = 45
 export GATE_SKEW_RESERVE = 100
 # The walker's slot gates took 18 to 20 buffers (about 300 ps) to meet their enables, and hold

@@ -20,5 +20,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
-
 write_db $::env(RESULTS_DIR)/4_cts.odb
+
+# shift mode, in a session of its own, since constraints read later only add to the functional ones
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] hold_shift.tcl] > $::env(LOG_DIR)/4_2_hold_shift.log 2>@1
