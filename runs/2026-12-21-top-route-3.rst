@@ -183,10 +183,53 @@ reset pins are timed into their synchronizers, and sign-off's worst shift-mode h
 (``flow/atu_top/hold_shift.tcl``) repairs hold with the shift constraints, and on the same database found two
 endpoints, the worst at -70.7 ps at FF, and mended them with nine buffers (+10.0 ps).
 
-Run 13 was started from the frozen RTL (47,180 cells) with the hold stage, in a build of its own. It reached global
-routing. After its hold stage, timed alone with placement parasitics, setup at SS was -210.5 ps, now on the
-configuration unit's state register, and hold at FF +10.0 ps. Its detailed routing was stopped in its first pass, because with the sign-off of run 12
-beside it the machine began to swap. It is not recorded further.
+Run 13: the frozen RTL with the hold stage
+------------------------------------------
+
+.. image:: 2026-12-21-top-place-13.png
+   :alt: placed top, run 13: the spine logic again fills the middle rows, a little further west than in run 12
+
+Run 13 was built from the frozen RTL (47,180 cells) with the hold stage in its first form, func mode alone (commit
+6219293, in a build of its own), with ``make top-hold`` (4), ``make top-grt`` (4), ``make top-route`` (10) and
+``make top-final`` (12). After its hold stage, timed alone with placement parasitics, setup at SS was -210.5 ps and
+hold at FF +10.0 ps (4,984 hold buffers for 2,142 endpoints). A first start of its detailed routing was stopped
+beside run 12's sign-off, when the machine began to swap. Run again alone, detailed routing took 60 minutes and
+left 27,790 violations after its first pass and 5,111 after its second. The slack, clocks and electrical groups of
+sign-off (``--only``, -j 10) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - run 13
+   * - setup at SS
+     - -230.4 ps, 1,493 endpoints
+     - -207.6 ps, 1,681 endpoints
+   * - TNS at SS
+     - -82,880 ps
+     - -113,500 ps
+   * - hold at SS
+     - -127.0 ps, 404 endpoints
+     - -20.6 ps, 39 endpoints
+   * - hold at FF
+     - -144.2 ps, 992 endpoints
+     - -62.9 ps, 546 endpoints
+   * - port skew at SS (core_clk)
+     - 114.9 ps, 266 registers over
+     - 88.8 ps, 100 registers over
+   * - clock slew at TT
+     - 113.5 ps, 24 pins
+     - 212.7 ps, 94 pins
+   * - slew over 320 ps at SS
+     - 631 pins
+     - 1,073 pins
+
+The hold stage removed most of the hold misses, but what it repaired on placement parasitics left 546 endpoints at
+FF on the routed wires, the worst again a scan link in the merge (``stored_word[49]`` to ``push_data[53]/SI``).
+Setup now ends in the walker (``u_walker.slot_level[4]`` to ``g_slot[1].stored_ppn[19]``), and its total grew, as
+did the slew misses (worst 578 ps on ``_80746_/B1``) and the clock slew on the ingress entry gates' leaves. The
+remaining groups were not run on run 13, so run 12 stays the recorded sign-off.
 
 Next
 ----

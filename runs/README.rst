@@ -260,3 +260,12 @@ sign-off run of each level and is written by ``signoff run --record``.
      - 0 (global route)
      - 26,939 after the first pass, 4,761 after the second; sign-off drc, routing and lvs fail
      - 324.9 x 616.4 um
+   * - 2026-12-21 top run 13 (frozen RTL, hold stage)
+     - placement, clock trees, hold at FF alone, global routing with design repair, two capped passes of detailed
+       routing, ECO, GDS, sign-off's slack, clocks and electrical groups only
+     - -207.6 (sign-off, SS)
+     - -113,500 (sign-off, SS)
+     - -20.6 at SS, -62.9 at FF (sign-off)
+     - 0 (global route)
+     - 27,790 after the first pass, 5,111 after the second; drc, routing and lvs not run
+     - 324.9 x 616.4 um

@@ -20,8 +20,8 @@ violations. Every figure through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -21.4 ps placed, -230.4 ps routed (sign-off) | bank-eco 2026-12-21, top-route 3 (run 12) |
-| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -127.0 ps at SS and -144.2 ps at FF routed (sign-off), +10.0 ps at FF on run 12's clock stage database after the hold stage | bank-eco 2026-12-21, top-route 3 (run 12) |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -21.4 ps placed, -230.4 ps routed (sign-off, run 12), -207.6 ps routed (sign-off's slack group, run 13) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13) |
+| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -127.0 ps at SS and -144.2 ps at FF routed (sign-off, run 12), -20.6 ps at SS and -62.9 ps at FF routed with the hold stage (sign-off's slack group, run 13) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13) |
 | bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
 | scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation; top's 9 chains of its final netlist shift in simulation, shift-mode hold misses by 144.2 ps at FF | bank-route 2 2026-12-21, top-route 3 (run 12) |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-route 2026-12-21 |
@@ -85,8 +85,10 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   routing, drc and lvs (279 shorts) from the capped detailed routing. Levels failed because the bank's sign-off
   predated the top's RTL changes. `make flat-timing` fails in both modes at both corners (-244.7 ps setup,
   -144.2 ps hold), while `make scan-shift-top` (9 chains, 55,587 flops) and `make check-targets-top` pass.
-- Hold at FF is repaired from run 13 on by a stage with the fast corner alone loaded (`make top-hold`), which took
-  run 12's clock stage database from -138.5 to +10.0 ps. Run 13 has not been routed. The flow's worst-slack lines
+- Hold is repaired from run 13 on by a stage with the fast corner alone loaded (`make top-hold`), which took run
+  12's clock stage database from -138.5 to +10.0 ps at FF. On run 13, routed from the frozen RTL with the stage's
+  first form, sign-off's slack group read -62.9 ps hold at FF on 546 endpoints (run 12: -144.2 ps on 992) and
+  -207.6 ps setup at SS; its other groups were not run. The flow's worst-slack lines
   of the clock and ECO stages took the first path group's worst path before, so the top's flow figures in the
   records of runs 9 to 11 understate its misses.
 - The top's setup misses cross the die to the north-east bank, and its AXI4 and configuration paths cross the
