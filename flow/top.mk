@@ -64,11 +64,11 @@ top-place: top-floorplan
 .PHONY: top-cts top-hold top-grt top-route top-eco top-final
 
 top-cts: top-place
-	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/bank_trunk.tcl flow/atu_bank/gate_skew.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
+	$(call run_stage,atu_top,cts,flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/clock_balance.tcl flow/atu_top/bank_trunk.tcl flow/atu_bank/gate_skew.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
 
 # hold at the fast corner alone, rewriting 4_cts.odb from the clock stage's 4_1_cts.odb
 top-hold: top-cts
-	$(call run_stage,atu_top,hold,flow/atu_top/hold.tcl flow/atu_top/hold_shift.tcl,cts,$(TOP_ARGS) RUN_SCRIPT=$(CURDIR)/flow/atu_top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold run,4_cts.odb,,cts)
+	$(call run_stage,atu_top,hold,flow/atu_top/hold.tcl flow/atu_top/hold_shift.tcl,cts,$(TOP_ARGS) RUN_SCRIPT=$(CURDIR)/flow/atu_top/hold.tcl RUN_LOG_NAME_STEM=4_2_hold run,4_cts.odb,,hold)
 
 top-grt: top-hold
 	$(call run_stage,atu_top,grt,flow/atu_top/grt_repair.tcl,hold,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)

@@ -84,6 +84,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock_repair.tcl
 export TOP_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
 export TOP_SHIFT_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.shift.sdc
+# Register leaves are delayed to the arrival that 90% of the registers reach, a buffer (about 17 ps at
+# SS) at a time (clock_balance.tcl).
+export TOP_CLOCK_BALANCE_PERCENTILE = 90
+export TOP_CLOCK_BALANCE_STEP = 17
 export GATE_SKEW_TARGET = 45
 export GATE_SKEW_RESERVE = 100
 # The walker's slot gates took 18 to 20 buffers (about 300 ps) to meet their enables, and hold
@@ -91,6 +95,12 @@ export GATE_SKEW_RESERVE = 100
 export GATE_SKEW_LIMIT = 3
 export CTS_REPAIR_ITERATIONS = 300
 export HOLD_SLACK_MARGIN = 10
+
+# hold
+# The hold stage times placement estimates. Run 13's 546 endpoints that missed hold at FF once routed had
+# lost 22 ps (median) and 46 ps (90th percentile) of the slack that the stage had left them, so the stage
+# repairs to 30 ps.
+export TOP_HOLD_MARGIN = 30
 
 # grt
 # Design repair runs on global-route parasitics, while timing repair waits for the routed database

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
