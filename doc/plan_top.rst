@@ -270,6 +270,17 @@ mean arrival with the bank pins' and delays the side that is early, a BUFx12f at
 9 the registers arrived at 411.7 ps and the bank pins at 250.4 ps, 54.5 ps short of the lead, and three buffers at
 the registers' root closed that to 4.1 ps.
 
+The tree builder's last level joins up to 19 leaf buffers over about 60 um on one net, and the clock gates hang on
+a tree of their own, so its registers' arrivals spread widely. Before the bank trunk is built, the clock stage
+therefore balances the registers (``flow/atu_top/clock_balance.tcl``). It groups the registers by the buffer or
+clock gate that drives their clock pins, takes as target the arrival at SS that 90% of the registers reach, and
+delays each early group by whole buffers (a BUFx12f, about 17 ps at SS). The delay goes ahead of the driver's input
+where the driver feeds only registers, between the driver and its registers otherwise, and ahead of the buffer above
+where every group under that buffer is early by at least one buffer. A second pass on the legalized buffers corrects
+what the first estimate missed. No register is made earlier, so the late tail stays. On run 13's placement (run 14)
+it took the spread from 348.5 to 472.0 ps (middle 90% 370.4 to 424.5 ps) to 403.6 to 455.4 ps (middle 90% 410.0 to
+425.5 ps) with 1,248 buffers, and the clock stage's setup at SS from -210.5 to -172.9 ps.
+
 The tree builder puts the clock gates on a tree of their own that reaches them ahead of their registers. A gate
 whose enable then misses gets up to three delay buffers ahead of its clock pin while its registers can spare them
 (the bank's procedure). The walker's slot gates needed 18 to 20 for their enables, and the hold repair that followed
@@ -280,7 +291,10 @@ times it (``flow/atu_top/hold.tcl``). With both corners loaded the clock stage's
 of run 12 missing hold at FF by up to 138.5 ps, most of them inputs of registers that the tree reaches late, such as
 the configuration packet registers at the north-east corner. On run 12's clock stage database the extra pass added
 5,106 hold buffers in one minute and took the worst hold at FF to +10.0 ps, while setup at SS stayed at -224.1 ps.
-A second session repeats the repair in shift mode (``flow/atu_top/hold_shift.tcl``), where each reset pin is timed
+The stage times placement estimates, and run 13's 546 endpoints that missed hold at FF once routed had lost 22 ps
+of that slack at the median and 46 ps at the 90th percentile, so from run 14 on it repairs to a margin of 30 ps
+(``TOP_HOLD_MARGIN``). On run 14's clock database that took 15,151 buffers and left the configuration packet
+registers at -31.6 ps. A second session repeats the repair in shift mode (``flow/atu_top/hold_shift.tcl``), where each reset pin is timed
 into its synchronizer as a plain input. On the same database it found two endpoints, the worst at -70.7 ps, and
 mended them with nine buffers.
 
