@@ -21,6 +21,7 @@ help:
 	@echo "reset-xcheck test-reset-xcheck         four-state reset simulation and its failing case"
 	@echo "model model-faults                     Murphi models and their seeded faults"
 	@echo "signoff                                every level to GDS, the sign-off command and the own checks"
+	@echo "handoff                                every level to GDS and the views for the chip top in build/handoff"
 
 # four-state reset check, and its failing case
 .PHONY: reset-xcheck test-reset-xcheck

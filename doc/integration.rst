@@ -234,8 +234,11 @@ it. The specification's static drop of 3% per rail is counted inside the block f
 Hand-off views
 --------------
 
-``make`` builds the hand-off views of each revision from a clean checkout. The target names and file layout are to
-be confirmed.
+``make handoff`` builds every level to GDS from a clean checkout and gathers the views under ``build/handoff``.
+The top's timing models are written each in a session of its own corner, from its final database and parasitics
+and from the functional constraints without their input drivers, so that a model's arcs hold no driving cell of the
+block's own. The SDC files count the port budgets from the registers' mean clock arrival in the layout that is
+timed, through the sign-off command's SDC helper, which a session that reads them must also find.
 
 .. list-table::
    :header-rows: 1
@@ -244,26 +247,26 @@ be confirmed.
      - level
      - content
    * - GDS
-     - atu_top, with the banks
+     - atu_top, with the banks (``atu_top.gds``), and atu_bank (``atu_bank.gds``)
      - final layout
    * - LEF
-     - atu_top
+     - atu_top (``atu_top.lef``) and atu_bank (``atu_bank.lef``)
      - abstract with outline, pins and obstructions
    * - Liberty
-     - atu_top
+     - atu_top (``atu_top_slow.lib``, ``atu_top_fast.lib``) and atu_bank (``atu_bank_slow.lib``, ``atu_bank_fast.lib``)
      - timing models at the slow and the fast corner, each written with one corner loaded
    * - Verilog netlist
-     - atu_top and atu_bank
+     - atu_top (``atu_top.v``) and atu_bank (``atu_bank.v``)
      - final netlists
    * - SPEF
-     - atu_top and atu_bank
-     - extracted parasitics
+     - atu_top (``atu_top.spef``) and atu_bank (``atu_bank.spef``)
+     - parasitics extracted by the flow's final stage
    * - SDC
-     - atu_top
+     - atu_top (``atu_top.func.sdc``, ``atu_top.shift.sdc``)
      - constraints of the func and shift modes
    * - pin placement
-     - atu_top
-     - place and layer of every pin
+     - atu_top (``atu_top.pins.csv``)
+     - direction, layer and centre of every pin shape, in um
 
 Narrowed revision
 -----------------

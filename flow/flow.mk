@@ -90,7 +90,7 @@ bank-final: bank-eco
 # abstract and timing models for the top, each timing model in a session of its own corner
 bank-views: bank-final
 	@mkdir -p $(BANK_VIEWS)
-	@key=$$($(call stage_key,flow/atu_bank/views.tcl $(BANK_SDC),final,atu_bank,views,views)) ; \
+	@key=$$($(call stage_key,flow/atu_bank/views.tcl flow/model_constraints.tcl $(BANK_SDC),final,atu_bank,views,views)) ; \
 	if [ -f $(BUILD)/atu_bank/views.key ] && [ "$$(cat $(BUILD)/atu_bank/views.key)" = "$$key" ] ; then \
 	  echo "atu_bank views: inputs unchanged ($$key)" ; \
 	else \

@@ -111,3 +111,24 @@ TOP_IMAGE ?= 3_place
 top-image:
 	DB=$(BUILD)/atu_top/$(TOP_IMAGE).odb SHAPES=$(BUILD)/atu_top/$(TOP_IMAGE).shapes $(OPENROAD) -exit -no_splash flow/layout_shapes.tcl
 	$(KLAYOUT_PYTHON) flow/layout_image.py $(BUILD)/atu_top/$(TOP_IMAGE).shapes $(BUILD)/atu_top/$(TOP_IMAGE).png 700
+
+# hand-off views for the chip top, each timing model written in a session of its own corner
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: top-final
+	@mkdir -p $(HANDOFF)
+	@for view in lef slow fast ; do \
+	  TOP_VIEW=$$view RESULTS=$(BUILD)/atu_top BANK_VIEWS=$(TOP_VIEWS) HANDOFF=$(HANDOFF) TOP_SDC=$(TOP_SDC) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/atu_top/handoff.tcl > $(HANDOFF)/$$view.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$$view.log ; exit 1 ; } ; \
+	done
+	cp $(BUILD)/atu_top/6_final.gds $(HANDOFF)/atu_top.gds
+	cp $(BUILD)/atu_top/6_final.v $(HANDOFF)/atu_top.v
+	cp $(BUILD)/atu_top/6_final.spef $(HANDOFF)/atu_top.spef
+	cp $(BUILD)/atu_bank/6_final.gds $(HANDOFF)/atu_bank.gds
+	cp $(BUILD)/atu_bank/6_final.v $(HANDOFF)/atu_bank.v
+	cp $(BUILD)/atu_bank/6_final.spef $(HANDOFF)/atu_bank.spef
+	cp $(BANK_VIEWS)/atu_bank.lef $(BANK_VIEWS)/atu_bank_slow.lib $(BANK_VIEWS)/atu_bank_fast.lib $(HANDOFF)/
+	cp constraints/atu_top.func.sdc constraints/atu_top.shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)

@@ -16,21 +16,8 @@ foreach sram {fakeram7_256x34 fakeram_256x64 fakeram7_128x64} {
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$sram.lib
 }
 
-# constraints without input drivers
-# write_timing_model would count the driving cell into every arc (about 25 ps), which hides hold
-# at the top, so the bank's own constraints are read less their set_driving_cell.
-set constraints [open $::env(BANK_SDC)]
-set kept [lsearch -all -inline -not -glob [split [read $constraints] "\n"] "set_driving_cell *"]
-close $constraints
-set filtered $::env(VIEWS)/atu_bank.views.sdc
-set out [open $filtered w]
-puts $out [join $kept "\n"]
-close $out
-
-read_db $::env(RESULTS)/6_final.odb
-read_spef $::env(RESULTS)/6_final.spef
-set ::clock_tree_built 1
-read_sdc $filtered
+source [file join [file dirname [info script]] .. model_constraints.tcl]
+read_model_design $::env(RESULTS) $::env(BANK_SDC) $::env(VIEWS)/atu_bank.views.sdc
 
 write_timing_model -library_name atu_bank_$::env(BANK_VIEW) -cell_name atu_bank \
   $::env(VIEWS)/atu_bank_$::env(BANK_VIEW).lib
