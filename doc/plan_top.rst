@@ -311,7 +311,7 @@ Power grid and IR drop
 ----------------------
 
 The top's grid runs M1 and M2 rails under its own rows, M5 and M6 straps every 10.8 um in the spine, channels and
-strips, M7 straps 0.544 um wide every 21.6 um over the whole die, and M8 and M9 straps 1.6 um wide with a pair every
+strips, M7 straps 0.544 um wide every 21.6 um over the whole die and every 5.4 um over the banks, and M8 and M9 straps 1.6 um wide with a pair every
 8 um, their centres on multiples of 4 um from the die's origin. Over
 each bank the M7 straps connect down to the bank's M6 power pins through a macro grid. The M6 to M7 vias are set 0.34
 by 0.08 um apart, because pdngen's own spacing of 34 nm breaks the 45 nm rule of the deck, and the M8 to M9 arrays at
@@ -332,6 +332,14 @@ the SRAMs at full rate take 164 mW and the logic the rest. At a 40 um pitch the 
 the M7 to M6 connection of each bank. The power figure is an estimate until the sustained workload has run on the final
 netlist. ``flow/atu_top/bumps.tcl`` writes the feed points from the grid of the floorplan database into the
 ``[power]`` table of the top's sign-off configuration.
+
+That estimate left out how a bank's current reaches the top. The bank's M6 power pins meet the top only where M7
+crosses them, and a pin 0.288 um wide spreads current poorly along its length, so a bank's 47.5 mW (run 12's power
+figure) gathers in the few crossings near where it enters. With M7 every 21.6 um, sign-off read 3.46% at the banks
+of the west column in run 12. The bank's macro grid therefore adds M7 straps of its own every 5.4 um over each bank,
+tied to the M8 straps above, which gives four times the crossings. An own drop analysis of the floorplan with the
+banks' power alone and the same bump feed points read 3.46% with the old grid, as sign-off did, and 1.23% with the
+new one (record Top run 14). M7 over the banks then carries power on a fifth of its tracks.
 
 Constraints
 -----------

@@ -32,5 +32,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # banks, whose own grid ends in M6 pins under the top's M7 straps
+# The M6 pins reach the top only where M7 crosses them, so a bank's current gathers in the few crossings
+# near where it enters. M7 over the banks every 5.4 um takes the bank's drop from 3.46% to 1.23% where
+# the straps every 21.6 um alone gave (exploration on run 14's floorplan, 47.5 mW a bank).
 define_pdn_grid -name bank -macro -cells atu_bank -halo {2.0 1.08 2.0 1.08} -voltage_domains CORE
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid bank -layers {M7 M8}
