@@ -3,13 +3,32 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 NUM_CORES ?= 4
+
+# The narrowed revision gives up the east strip and builds under build/narrow, so that both revisions
+# can stand in one checkout. Its ORFS arguments carry the revision, and a block with a narrow.mk is
+# configured by that file, which includes config.mk and sets what differs. The full-width revision
+# passes neither, so its stage keys are those of a build made before the revisions existed.
+REVISION ?= full
+ifeq ($(REVISION),full)
 BUILD := build
+REVISION_ARGS :=
+else ifeq ($(REVISION),narrow)
+BUILD := build/narrow
+# Each bank gives up half of what 6 um of spine leave of 5% of the full-width die (324.864 um), on
+# the 0.432 um grid of the bank's width: 12 steps.
+BANK_NARROW_UM := 5.184
+REVISION_ARGS := REVISION=narrow BANK_NARROW_UM=$(BANK_NARROW_UM)
+SIGNOFF_REVISION := -D revision=narrow
+else
+$(error REVISION is full or narrow, not $(REVISION))
+endif
 
 # Orfs stages are rerun only when the content of their inputs changes, never for a newer date. A stage
 # reads its own section of the block's config.mk, the lines under a one-word label such as "# floorplan",
-# with the lines above the first label.
+# with the lines above the first label, and the whole of the revision's narrow.mk where there is one.
 define stage_key
 { cat $(1) ; awk -v stage=$(5) '/^# [a-z]+$$/ { section = $$2 } section == "" || section == stage' flow/$(3)/config.mk ; \
+  $(if $(wildcard flow/$(3)/$(REVISION).mk),cat flow/$(3)/$(REVISION).mk ;) \
   $(if $(2),cat $(BUILD)/$(3)/$(2).key ;) echo '$(4)' ; } | sha256sum | cut -c1-16
 endef
 
@@ -26,7 +45,7 @@ define run_stage
 	fi
 endef
 
-orfs_dirs = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+orfs_dirs = DESIGN_CONFIG=$(CURDIR)/$(firstword $(wildcard flow/$(1)/$(REVISION).mk) flow/$(1)/config.mk) FLOW_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) \
   RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1) LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects
 
@@ -38,8 +57,8 @@ BANK_SDC := constraints/atu_bank.func.sdc
 BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # synthesis maps to LVT alone, and floorplan repair swaps in SLVT only on paths that need it
-BANK_SYNTH_ARGS := BANK_RTL='$(BANK_RTL)' DONT_USE_CELLS='$(BANK_DONT_USE) *_ASAP7_75t_SL'
-BANK_ARGS := BANK_RTL='$(BANK_RTL)' DONT_USE_CELLS='$(BANK_DONT_USE)'
+BANK_SYNTH_ARGS := BANK_RTL='$(BANK_RTL)' DONT_USE_CELLS='$(BANK_DONT_USE) *_ASAP7_75t_SL'$(if $(REVISION_ARGS), $(REVISION_ARGS))
+BANK_ARGS := BANK_RTL='$(BANK_RTL)' DONT_USE_CELLS='$(BANK_DONT_USE)'$(if $(REVISION_ARGS), $(REVISION_ARGS))
 
 BANK_SYNTH_INPUTS := $(BANK_RTL)
 BANK_NETLIST_INPUTS := $(BANK_SDC) flow/scan_swap.tcl
@@ -119,16 +138,16 @@ bank-image: bank-place
 	$(KLAYOUT_PYTHON) flow/layout_image.py $(BUILD)/atu_bank/$(BANK_IMAGE).shapes $(BUILD)/atu_bank/$(BANK_IMAGE).png 440
 
 bank-early: bank-place
-	signoff run signoff/atu_bank.toml --early $(BUILD)/atu_bank/3_place.odb --out $(BUILD)/signoff/atu_bank.early
+	signoff run signoff/atu_bank.toml $(SIGNOFF_REVISION) --early $(BUILD)/atu_bank/3_place.odb --out $(BUILD)/signoff/atu_bank.early
 
 # floorplan and scan targets
 .PHONY: check-floorplan test-floorplan
 check-floorplan: bank-place
-	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py $(BUILD)/atu_bank/3_place.odb flow/atu_bank/config.mk
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py $(BUILD)/atu_bank/3_place.odb flow/atu_bank/config.mk $(REVISION_ARGS)
 
 test-floorplan: bank-place
 	@for case in tests/cases/floorplan_*.mk ; do \
-	  if $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py $(BUILD)/atu_bank/3_place.odb $$case ; then \
+	  if $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py $(BUILD)/atu_bank/3_place.odb $$case $(REVISION_ARGS) ; then \
 	    echo "$$case: passed, but it must fail" ; exit 1 ; \
 	  else echo "$$case: failed as it must" ; fi ; \
 	done

@@ -5,13 +5,14 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_VIEWS := $(BUILD)/atu_top/bank
 
 # synthesis maps to LVT alone, and later repair swaps in SLVT only on paths that need it
-TOP_SYNTH_ARGS := TOP_RTL='$(TOP_RTL)' DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL'
-TOP_ARGS := TOP_RTL='$(TOP_RTL)' DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_SYNTH_ARGS := TOP_RTL='$(TOP_RTL)' DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL'$(if $(REVISION_ARGS), $(REVISION_ARGS))
+TOP_ARGS := TOP_RTL='$(TOP_RTL)' DONT_USE_CELLS='$(TOP_DONT_USE)'$(if $(REVISION_ARGS), $(REVISION_ARGS))
 
 TOP_VIEW_INPUTS := flow/atu_top/bank_views.tcl constraints/atu_bank.func.sdc
 TOP_YOSYS_INPUTS = $(TOP_RTL) flow/atu_top/synth_canonicalize.tcl
 TOP_NETLIST_INPUTS = $(TOP_SDC) flow/scan_swap.tcl $(wildcard $(TOP_VIEWS)/atu_bank*.l*)
-TOP_FLOORPLAN_INPUTS := flow/atu_top/outline.tcl flow/atu_top/pins.tcl flow/atu_top/floorplan.tcl flow/atu_top/pdn.tcl
+TOP_FLOORPLAN_INPUTS := flow/atu_top/outline.tcl flow/atu_top/pins.tcl flow/atu_top/floorplan.tcl flow/atu_top/pdn.tcl \
+  $(if $(filter narrow,$(REVISION)),flow/atu_top/narrow.tcl)
 
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-early
 
@@ -89,7 +90,7 @@ top-timing: top-place
 	@grep -A4 '^== summary' $(BUILD)/atu_top/timing.txt
 
 top-early: top-synth
-	signoff run signoff/atu_top.toml --early $(BUILD)/atu_top/1_2_yosys.v --out $(BUILD)/signoff/atu_top.early
+	signoff run signoff/atu_top.toml $(SIGNOFF_REVISION) --early $(BUILD)/atu_top/1_2_yosys.v --out $(BUILD)/signoff/atu_top.early
 
 # flat timing of the whole block, one corner and mode a session
 .PHONY: flat-timing

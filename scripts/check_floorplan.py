@@ -4,8 +4,10 @@ Run under OpenROAD's Python:
 
     openroad -python -exit scripts/check_floorplan.py build/atu_bank/3_place.odb flow/atu_bank/config.mk
 
-The floorplan database that placement started from is read from beside the placed one
-(2_floorplan.odb). Every failed target is printed, and the exit status is 1 if any failed.
+Settings given after the file as NAME=VALUE stand over the file's, as on make's command line, so
+that the narrowed bank is checked with its BANK_NARROW_UM. The floorplan database that placement
+started from is read from beside the placed one (2_floorplan.odb). Every failed target is printed,
+and the exit status is 1 if any failed.
 """
 
 import collections
@@ -324,10 +326,11 @@ def check_scan(check, block, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: check_floorplan.py PLACED.odb SETTINGS.mk")
-    placed_path, settings_path = sys.argv[1:]
+    if len(sys.argv) < 3 or not all("=" in argument for argument in sys.argv[3:]):
+        raise SystemExit("usage: check_floorplan.py PLACED.odb SETTINGS.mk [NAME=VALUE ...]")
+    placed_path, settings_path = sys.argv[1:3]
     settings = read_settings(settings_path)
+    settings.update(argument.split("=", 1) for argument in sys.argv[3:])
     floorplan_path = os.path.join(os.path.dirname(placed_path), "2_floorplan.odb")
     _, floorplan_block = read_block(floorplan_path)
     _, placed_block = read_block(placed_path)
