@@ -1,10 +1,9 @@
-include = "signoff/atu_bank.limits.toml"
+# The revision's file gives the built files, and the narrowed one also the name (-D revision=narrow).
+include = ["signoff/atu_bank.limits.toml", "signoff/atu_bank.$revision.toml"]
 design = "designs/atu_bank.json"
 
-[files]
-synth = "build/atu_bank/1_2_yosys.v"
-odb = "build/atu_bank/6_final.odb"
-gds = "build/atu_bank/6_final.gds"
+[vars]
+revision = "full"
 
 [[macro]]
 name = "fakeram7_256x34"

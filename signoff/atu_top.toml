@@ -1,17 +1,11 @@
-include = "signoff/atu_top.limits.toml"
+# The revision's file gives the built files and the bank's views, and the narrowed one also the name
+# (-D revision=narrow). Both dies put the bumps below in the same places.
+include = ["signoff/atu_top.limits.toml", "signoff/atu_top.$revision.toml"]
 design = "designs/atu_top.json"
 patience = 4
 
-[files]
-synth = "build/atu_top/1_2_yosys.v"
-odb = "build/atu_top/6_final.odb"
-gds = "build/atu_top/6_final.gds"
-
-[[macro]]
-name = "atu_bank"
-lef = "build/atu_top/bank/atu_bank.lef"
-gds = "build/atu_bank/6_final.gds"
-lib = { slow = "build/atu_top/bank/atu_bank_slow.lib", typical = "build/atu_top/bank/atu_bank_typical.lib", fast = "build/atu_top/bank/atu_bank_fast.lib" }
+[vars]
+revision = "full"
 
 [[macro]]
 name = "fakeram7_256x34"
