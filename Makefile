@@ -20,7 +20,9 @@ help:
 	@echo "test-scan-shift test-targets           the failing cases of those checks"
 	@echo "reset-xcheck test-reset-xcheck         four-state reset simulation and its failing case"
 	@echo "model model-faults                     Murphi models and their seeded faults"
+	@echo "check-pins test-pins                   pins of the two revisions' tops compared, and the failing cases"
 	@echo "signoff                                every level to GDS, the sign-off command and the own checks"
+	@echo "REVISION=narrow                        any of these for the narrowed revision, built under build/narrow"
 
 # four-state reset check, and its failing case
 .PHONY: reset-xcheck test-reset-xcheck
@@ -34,15 +36,18 @@ test-reset-xcheck:
 
 # every level to GDS, the sign-off command on each, and the project's own checks; every step runs
 # and the target fails if any of them failed
+# The narrowed revision's pins are compared with the full-width top's final database, which must
+# have been built in the same checkout.
 .PHONY: signoff
 signoff:
 	@status=0 ; \
 	$(MAKE) --no-print-directory bank-views NUM_CORES=$(NUM_CORES) || status=1 ; \
 	$(MAKE) --no-print-directory top-final NUM_CORES=$(NUM_CORES) || status=1 ; \
-	signoff run signoff/atu_bank.toml -j $(NUM_CORES) --out $(BUILD)/signoff/atu_bank || status=1 ; \
-	signoff run signoff/atu_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/atu_top || status=1 ; \
+	signoff run signoff/atu_bank.toml $(SIGNOFF_REVISION) -j $(NUM_CORES) --out $(BUILD)/signoff/atu_bank || status=1 ; \
+	signoff run signoff/atu_top.toml $(SIGNOFF_REVISION) -j $(NUM_CORES) --out $(BUILD)/signoff/atu_top || status=1 ; \
 	for check in flat-timing scan-shift-bank scan-shift-top check-targets-bank reset-xcheck ; do \
 	  $(MAKE) --no-print-directory $$check NUM_CORES=$(NUM_CORES) || status=1 ; \
 	done ; \
 	$(MAKE) --no-print-directory check-targets-top TARGETS_BENCH_LOG='$(BUILD)/signoff/atu_top/bench/run.test=latency.log' || status=1 ; \
+	$(if $(filter narrow,$(REVISION)),$(MAKE) --no-print-directory check-pins PINS_STAGE=6_final || status=1 ;) \
 	exit $$status

@@ -5,6 +5,7 @@ TARGETS_BANK_START ?= $(BUILD)/atu_bank/2_floorplan.odb
 TARGETS_BANK_FINAL ?= $(BUILD)/atu_bank/6_final.odb
 TARGETS_TOP_FINAL ?= $(BUILD)/atu_top/6_final.odb
 TARGETS_BENCH_LOG ?= $(BUILD)/ci/top/bench/run.test=latency.log
+TARGETS_BANK_ARGS ?= $(if $(filter narrow,$(REVISION)),--narrowed)
 CASES := $(BUILD)/cases
 
 # A failing case must fail for the reason on its first line ("# expect: REGEX"), not for any other.
@@ -66,3 +67,24 @@ test-targets:
 	  $(OPENROAD) -python -exit -no_splash scripts/check_targets.py top $(CASES)/targets_top_pin_side.odb)
 	$(call must_fail,targets_latency_ten,tests/cases/targets_latency_ten.log,\
 	  $(OPENROAD) -python -exit -no_splash scripts/check_targets.py latency tests/cases/targets_latency_ten.log)
+
+# pins of the two revisions' tops, compared at one stage
+PINS_STAGE ?= 3_place
+PINS_FULL ?= build/atu_top/$(PINS_STAGE).odb
+PINS_NARROW ?= build/narrow/atu_top/$(PINS_STAGE).odb
+
+.PHONY: check-pins test-pins
+check-pins:
+	$(OPENROAD) -python -exit -no_splash scripts/check_pins.py $(PINS_FULL) $(PINS_NARROW)
+
+# each case is a script that spoils a copy of the narrowed top
+test-pins:
+	@mkdir -p $(CASES)
+	@for case in pins_bus_pin_moved pins_east_swapped ; do \
+	  CASE_INPUT=$(PINS_NARROW) CASE_OUTPUT=$(CASES)/$$case.odb \
+	    $(OPENROAD) -exit -no_splash tests/cases/$$case.tcl > $(CASES)/$$case.tcl.log 2>&1 || exit 1 ; \
+	done
+	$(call must_fail,pins_bus_pin_moved,tests/cases/pins_bus_pin_moved.tcl,\
+	  $(OPENROAD) -python -exit -no_splash scripts/check_pins.py $(PINS_FULL) $(CASES)/pins_bus_pin_moved.odb)
+	$(call must_fail,pins_east_swapped,tests/cases/pins_east_swapped.tcl,\
+	  $(OPENROAD) -python -exit -no_splash scripts/check_pins.py $(PINS_FULL) $(CASES)/pins_east_swapped.odb)
