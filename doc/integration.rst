@@ -2,8 +2,8 @@ Aldabra-ATU integration notes
 =============================
 
 Aldabra-ATU is delivered to the chip top as the hard block ``atu_top``, in two revisions of one frozen netlist.
-The full-width revision is about 300 by 614 um. The narrowed revision gives up a strip of 15 um along the east
-edge to the egress scheduler and is about 285 by 614 um. Both are signed off against the same limits. Behaviour at
+The full-width revision is 324.864 by 616.41 um. The narrowed revision gives up a strip of 16.362 um along the east
+edge to the egress scheduler and is 308.502 by 616.41 um. Both are signed off against the same limits. Behaviour at
 the ports is specified in the Aldabra-ATU interface specification, and the floorplan in the Aldabra-ATU
 implementation plan, section Floorplan. These notes give what the chip top connects, ties and times.
 
@@ -268,7 +268,8 @@ be confirmed.
 Narrowed revision
 -----------------
 
-West, north and south pins keep their locations and layers in both revisions, and a pin comparison of the two
-revisions shows those edges unchanged. No pin lies in the 15 um strip that the narrowed revision gives up. East pins
-keep their order, layer and height and move 15 um west with the edge. The chip top can therefore take either
-revision until the chip's floorplan review, changing only the east connections and the outline.
+West, north and south pins keep their locations and layers in both revisions. The pin comparison of the two
+revisions' tops finds all 1,706 of them (678 west, 513 north and 515 south) unchanged, and none lies in the 16.362 um
+strip that the narrowed revision gives up. The 266 east pins keep their order, layer and height and move 16.362 um
+west with the edge. Both revisions take power at the same bump sites. The chip top can therefore take either revision
+until the chip's floorplan review, changing only the east connections and the outline.

@@ -839,39 +839,43 @@ testbench, the models, the constraints and the flow are not frozen.
 Narrowed revision
 -----------------
 
-The block gives up a strip of 15 um along its east edge, 5% of its width. The netlists stay frozen and are proved
-equivalent. Each bank is rehardened 4.5 um narrower and the spine 6 um narrower, and the spine moves west. A bank
-then starts near 52.5% utilization against the limit of 56%.
+The block gives up a strip along its east edge of at least 5% of its width. The netlists stay frozen: the narrowed
+revision is built from the same RTL with the same synthesis settings, and the bank's synthesized netlist is the
+full-width one line for line (only the source paths in its attributes differ). Each bank is rehardened narrower, the
+spine loses 6 um and moves west, and the west column stays where it is. A bank gives up half of what the 6 um of
+spine leave of the strip, rounded up to the 0.432 um step of its width. For the full-width die of 324.864 um that is
+(16.243 - 6) / 2 = 5.122 um, so 12 steps or 5.184 um (``BANK_NARROW_UM``). The narrowed die is rounded up to the
+0.054 um grid like the full-width one, which leaves a strip of 16.362 um, 5.04% of the width. The figure must be
+derived again if the full-width bank changes its width.
 
-.. list-table::
+.. list-table:: Outlines as built
    :header-rows: 1
 
    * - figure
      - full width
      - narrowed
-   * - die width
-     - 300 um
-     - 285 um
+   * - die
+     - 324.864 x 616.41 um
+     - 308.502 x 616.41 um
    * - bank outline
-     - 96 x 140 um
-     - 91.5 x 140 um
-   * - bank utilization at the start
-     - 50.0%
-     - 52.5%
-   * - standard-cell growth allowed up to 56%
+     - 108.432 x 140.4 um
+     - 103.248 x 140.4 um
+   * - bank utilization at the start of placement
+     - 49.55%
+     - 52.09%
+   * - standard-cell area that may still be added up to 56%
      -
-     - 13%
-   * - spine width
-     - 80 um
-     - 74 um
-   * - spine x range
-     - 110 to 190 um
-     - 105.5 to 179.5 um
+     - 546 um\ :sup:`2`, 14% of its standard-cell area
+   * - spine
+     - 80 um, x 122.432 to 202.432 um
+     - 74.006 um, x 117.248 to 191.254 um
    * - share of spine tracks taken at mid-height
      - 58%
      - 63%
 
 West, north and south pins keep their locations and layers, so no pin lies in the strip in either revision. The bus
-pins lie where the two spine positions overlap. East pins keep their order, layer and height, and move 15 um west
-with the edge. Both revisions are signed off against the same limits, through a variant of each level's
-configuration, and a pin comparison shows the west, north and south edges unchanged.
+pins and the two bus stages are centred on x = 156.871 um in both revisions, inside the part of the spine that both
+share (122.432 to 191.254 um). East pins keep their order, layer and height, and move 16.362 um west with the edge.
+Both revisions are signed off against the same limits, through a variant of each level's configuration, and the pin
+comparison (``make check-pins``) holds the west, north and south edges unchanged. The narrowed bank's sign-off and
+the narrowed top's placement are recorded in the run record Narrowed bank and top placement.

@@ -63,8 +63,7 @@ The planned 96 um came from a budget of 3,454 um\ :sup:`2` for standard cells an
 where the budget assumed about 3,100, and its standard cells take 4,020 um\ :sup:`2`, so the bank comes out 13 um
 wider than planned. The outline follows the netlist, and the figures above change with it. At the planned
 MISS_DEPTH of 32 the same netlist held 27,193 cells and gave a die of 122.256 x 140.4 um. The narrowed revision
-(BANK_NARROW_UM = 4.5) takes ten 0.432 um steps, 4.32 um, off the width and starts near 52% against the limit of
-56%.
+takes BANK_NARROW_UM, twelve 0.432 um steps or 5.184 um, off the width (section Narrowed revision).
 
 Macros
 ------

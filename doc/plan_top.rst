@@ -218,11 +218,8 @@ places on M4 and 75 on M6. A pin script places every pin by name from these rule
      - 513
      - M5, straight above the south pins
 
-The narrowed revision gives up 5% of the die's width, 17.5 um at this die. The spine gives up 6 um and each bank
-5.7 um, which takes a bank from 50% to 52.5% utilization at the start of placement, and the west column stays in
-place, so the narrowed spine ends 11.7 um further west. The bus pins are centred on x = 168.7 um, the middle of the
-68.3 um that both spine positions share (134.528 to 202.802 um), and keep their place in both revisions. West pins do
-not move, because the channel heights do not change, and east pins keep their order.
+The narrowed revision keeps every west, north and south pin in place and the east pins in their order (section
+Narrowed revision).
 
 Egress bus stages
 -----------------
@@ -372,3 +369,61 @@ neighbouring logic, and each clock by BUFx8, the last stage of the chip's tree. 
 register input (about 0.6 fF) plus its wire at the platform's 0.17 fF per um: 20 um on the west and north edges,
 4 fF, and 55 um across the interconnect's port strip on the east edge, 10 fF. The top's sign-off configuration
 carries the same drivers, loads and shift budgets, so that the constraints are held to them.
+
+Narrowed revision
+-----------------
+
+``make REVISION=narrow`` builds the narrowed top under ``build/narrow/atu_top`` from ``flow/atu_top/narrow.mk``,
+which includes ``config.mk`` and changes three things: the bank views and GDS come from the narrowed bank, the
+spine is 74 um wide, and ``flow/atu_top/narrow.tcl`` runs before the pin and macro scripts. The outline is derived
+from the narrowed bank's abstract as before, so the west column stays in place, the spine's west edge moves 5.184 um
+west, and its east edge and the east column move 11.178 um. Heights are unchanged, so the channels and every west
+and east pin keep their height.
+
+.. list-table:: Widths of the narrowed top, west to east (um)
+   :header-rows: 1
+
+   * - part
+     - width
+     - x at its west edge
+   * - west port strip
+     - 8
+     - 0
+   * - west column (banks 0 to 3, R0)
+     - 103.248
+     - 8
+   * - pin-access gap
+     - 6
+     - 111.248
+   * - spine
+     - 74.006
+     - 117.248
+   * - pin-access gap
+     - 6
+     - 191.254
+   * - east column (banks 4 to 7, MY)
+     - 103.248
+     - 197.254
+   * - east port strip
+     - 8
+     - 300.502
+   * - die
+     - 308.502
+     -
+
+The die is rounded up to the 0.054 um grid, which adds 6 nm to the spine, and gives up 16.362 um (5.04%) of the
+full-width die's 324.864 um. ``outline.tcl`` centres the bus between the spine's west edge and an east end 2.5% of
+the die's width plus 3 um inside the spine, which on the full-width die is x = 156.871 um, inside the 68.8 um that
+both spines share (122.432 to 191.254 um). Run on the narrowed die, the same rule would put the bus 7.98 um further
+west. ``narrow.tcl`` therefore sizes the full-width die from the narrowed bank and BANK_NARROW_UM and replaces the
+east end each time ``outline.tcl`` sets it, so that the bus pins and both stage fences keep their full-width places.
+The fences then leave 15.6 um of spine open on their west side and 10.4 um on their east side. The bump feed points
+written from the narrowed floorplan are those of the full-width one, so both revisions share the ``[power]`` table of
+the sign-off configuration.
+
+``make check-pins`` compares the two revisions' tops at the stage that PINS_STAGE names (``3_place`` unless set). It
+fails unless every west, north and south pin keeps its name, layer and location, no such pin reaches into the strip,
+the east pins keep their order from south to north and the strip is at least 5% of the full width. ``make
+test-pins`` runs it on two spoiled copies of the narrowed top, one with a bus pin moved by one track and one with two
+east pins swapped, each of which must fail.
+
