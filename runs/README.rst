@@ -269,3 +269,19 @@ sign-off run of each level and is written by ``signoff run --record``.
      - 0 (global route)
      - 27,790 after the first pass, 5,111 after the second; drc, routing and lvs not run
      - 324.9 x 616.4 um
+   * - 2026-12-22 narrowed bank (BANK_NARROW_UM 5.184 um)
+     - placement, clock tree, routing, ECO (50 swaps), GDS, views, full sign-off, recorded
+     - +15.3 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +6.8 (sign-off)
+     - 0 (global route)
+     - 11,770 after the first pass, none after the sixth; sign-off drc passes, clocks fails on clock slew
+     - 103.2 x 140.4 um, 52.09%
+   * - 2026-12-22 narrowed top-place
+     - netlist stage, floorplan, global and detailed placement, setup and design repair, on the narrowed bank's views
+     - -47.1
+     - -1,886
+     - +11.3
+     - not estimated
+     - not run
+     - 308.5 x 616.4 um
