@@ -348,3 +348,57 @@ chain of keys.
 ``make check-floorplan`` holds the placed bank and the settings to the targets above (utilization, halos and
 channels, pin edge and layers, macro orientation and grid, chains, routing layers), and ``make test-floorplan`` runs
 it on the settings in ``tests/cases/floorplan_*.mk``, each of which must fail.
+
+Narrowed revision
+-----------------
+
+``make bank-views REVISION=narrow`` builds the narrowed bank under ``build/narrow/atu_bank`` from the same RTL,
+constraints and settings, with BANK_NARROW_UM (5.184 um) taken off the width by the outline script. The synthesized
+netlist is the full-width bank's, line for line. Macro rows, halos, channels, port strip, pin edge and pin layers
+follow from the outline as in the full-width bank, and the 440 pins keep their heights on the east edge.
+
+.. list-table:: Narrowed bank against the full-width bank
+   :header-rows: 1
+
+   * - figure
+     - full width
+     - narrowed
+   * - die
+     - 108.432 x 140.4 um
+     - 103.248 x 140.4 um
+   * - utilization at the start of placement (limit 56% narrowed, 50% full width)
+     - 49.55%
+     - 52.09%
+   * - utilization of the final database, fill cells left out
+     - 51.99%
+     - 54.63%
+   * - detailed routing
+     - 12,183 violations after the first pass, none after the sixth
+     - 11,770 after the first pass, none after the sixth
+   * - routed wire length
+     - 259,043 um
+     - 262,020 um
+   * - setup at SS after the ECO, sign-off
+     - +9.2 ps
+     - +15.3 ps (50 swaps)
+   * - hold at FF, sign-off
+     - +4.9 ps
+     - +6.8 ps
+   * - clock slew at TT, sign-off (limit 60 ps)
+     - 42.6 ps
+     - 64.2 ps on 7 of 5,740 clock pins
+   * - clock insertion at SS in the slow view
+     - 215.8 ps
+     - 214.6 ps
+   * - SLVT cells
+     - 0.9%
+     - 0.9% (226 of 24,246)
+
+Sign-off of the narrowed bank (``signoff run signoff/atu_bank.toml -D revision=narrow``) ends SIGNOFF OPEN: every
+group passes but clocks and the bank's own draw of mutants, which is the full-width bank's open item. The clock slew misses on two
+leaves of the gated clocks of miss entries 18 and 14. The placer spread the 15 registers of the worst leaf over 17.6
+by 30 um, where the full-width bank kept the same leaf within 5.4 by 27 um, and the wire of that leaf sets the slew:
+an SLVT leaf buffer takes it only to 63.0 ps. The same pins read at most 34.6 ps on placement parasitics, so the
+clock stage cannot see the miss, and leaves of 20 um instead of 30 um left these gated subtrees unchanged. The miss
+stands in the pending list with its figure.
+

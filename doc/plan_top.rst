@@ -421,6 +421,10 @@ The fences then leave 15.6 um of spine open on their west side and 10.4 um on th
 written from the narrowed floorplan are those of the full-width one, so both revisions share the ``[power]`` table of
 the sign-off configuration.
 
+Placed on the narrowed bank's views, the narrowed top misses setup at SS by 47.1 ps with ideal clocks (TNS -1,886
+ps), where run 13's full-width placement misses by 90.1 ps (TNS -44,245 ps) under the same script, and holds at
++11.3 ps. Its clock trees and routing have not been run.
+
 ``make check-pins`` compares the two revisions' tops at the stage that PINS_STAGE names (``3_place`` unless set). It
 fails unless every west, north and south pin keeps its name, layer and location, no such pin reaches into the strip,
 the east pins keep their order from south to north and the strip is at least 5% of the full width. ``make

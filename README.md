@@ -4,7 +4,8 @@ Aldabra-ATU is the address translation and fault containment unit of a scale-up 
 virtual addresses of four request streams through eight cached translation banks and a shared page-table walker on
 an AXI4 read master, fences the pages of failed walks and invalidations, and carries the egress block's 512-bit bus
 through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened bank (`atu_bank`) placed eight times
-around a spine (`atu_top`). The narrowed revision is not built yet.
+around a spine (`atu_top`). The narrowed revision, 16.362 um narrower, has its bank built and run through `signoff`
+with one miss of its own, and its top placed.
 
 ![placed top, 2026-12-21 run 12](runs/2026-12-21-top-place-12.png)
 
@@ -36,11 +37,11 @@ violations. Every figure through an SRAM rests on its typical-only view.
 | translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
 | size | about 208,000 cells and 56 macros | 223,684 cells after synthesis (8 x 21,988 + 47,780) and 56 macros | bank-eco 2026-12-21, top-route 3 (run 12) |
-| narrowed revision, east strip given up | 5% of the width | not built | none |
-| narrowed revision, partition utilization | 56% at most | not built | none |
-| narrowed revision, netlist | equivalent to the frozen one | not built | none |
-| narrowed revision, west, north and south pins | unchanged | not built | none |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw pending (25 of 30), signed off again on the frozen RTL; top: SIGNOFF FAIL on run 12, 20 groups passed, failing slack, clocks, electrical, ir, routing, drc, lvs, and levels (the bank's report predated the RTL changes) | bank-eco 2026-12-21, top-route 3 (run 12) |
+| narrowed revision, east strip given up | 5% of the width | 16.362 um of 324.864 um, 5.04% | narrowed 2026-12-22 |
+| narrowed revision, partition utilization | 56% at most | 52.09% at the start of placement | narrowed 2026-12-22 |
+| narrowed revision, netlist | equivalent to the frozen one | synthesized netlists of bank and top identical to the full-width ones; bank's final netlist equivalent (sign-off); top not routed | narrowed 2026-12-22 |
+| narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw pending (25 of 30), signed off again on the frozen RTL; top: SIGNOFF FAIL on run 12, 20 groups passed, failing slack, clocks, electrical, ir, routing, drc, lvs, and levels (the bank's report predated the RTL changes); narrowed bank: SIGNOFF OPEN, 26 groups passed, open clocks (clock slew 64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank-eco 2026-12-21, top-route 3 (run 12), narrowed 2026-12-22 |
 
 Test command: `bash .ci/run`
 
@@ -67,7 +68,9 @@ rebuilds every level to GDS and runs `signoff` and the project's own checks (`ma
 own checks are the scan shift simulation (`make scan-shift-bank`, `make scan-shift-top`), the four-state reset check
 (`make reset-xcheck`), flat timing (`make flat-timing`), and the targets that `signoff` does not measure
 (`make check-floorplan`, `make check-targets-bank`, `make check-targets-top`). Each of them has a case that must fail.
-`make model` runs the protocol models.
+`make model` runs the protocol models. Every target takes `REVISION=narrow` for the narrowed revision, which is
+built under `build/narrow` beside the full-width one, and `make check-pins` compares the two revisions' tops
+(`make test-pins` runs its failing cases).
 
 ## Not signed off
 
@@ -97,4 +100,7 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 - The top's mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
-- The narrowed revision has not been started.
+- The narrowed revision (`REVISION=narrow`, record Narrowed bank and top placement) has a routed and repaired bank,
+  whose sign-off is OPEN on clocks (clock slew 64.2 ps at TT against 60 ps on 7 of 5,740 clock pins, listed in
+  `signoff/pending`) and the full-width bank's mutant draw, and a placed top at -47.1 ps setup. Its top has
+  not been taken through clock trees and routing, because the full-width top was being routed on the same machine.
