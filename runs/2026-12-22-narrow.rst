@@ -56,7 +56,12 @@ bank's rows of ``runs/signoff.csv``::
    SIGNOFF FAIL atu_bank-narrow (not signed off): 25 passed; failed: clocks; open: mutants
 
 Equivalence, LVS, DRC, routing, IR drop, slack in both modes and corners, and the bench through the level above all
-pass. The mutants are the full-width bank's open item, under its pending row.
+pass. The mutants are the full-width bank's open item, under its pending row. Both scan chains of the final netlist
+shift in simulation (``make scan-shift-bank REVISION=narrow``)::
+
+   chain 0: 2870 flops, not inverting, 3635 cells simulated, PASS, first known value after 2870 clocks
+   chain 1: 2870 flops, not inverting, 3536 cells simulated, PASS, first known value after 2870 clocks
+   SCAN SHIFT PASS atu_bank, 14 s
 
 The clock slew misses on the leaves of two gated clocks of the miss queue, entries 18 and 14, 5 and 2 pins. The worst
 leaf drives 15 registers that the placer spread over 17.6 by 30 um (x 57.1 to 74.7, y 108.5 to 138.5 um). The
@@ -130,5 +135,5 @@ Not run
 -------
 
 The narrowed top's clock trees, hold stage, routing, ECO, GDS and sign-off were not run, so its timing, IR drop,
-DRC and LVS are unknown, and ``make signoff REVISION=narrow`` has not been run as a whole. Flat timing, the scan shift
+DRC and LVS are unknown, and ``make signoff REVISION=narrow`` has not been run as a whole. Flat timing, the top's scan shift
 simulation and the latency check of the narrowed revision need its final top and were not run either.
