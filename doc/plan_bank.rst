@@ -399,6 +399,8 @@ group passes but clocks and the bank's own draw of mutants, which is the full-wi
 leaves of the gated clocks of miss entries 18 and 14. The placer spread the 15 registers of the worst leaf over 17.6
 by 30 um, where the full-width bank kept the same leaf within 5.4 by 27 um, and the wire of that leaf sets the slew:
 an SLVT leaf buffer takes it only to 63.0 ps. The same pins read at most 34.6 ps on placement parasitics, so the
-clock stage cannot see the miss, and leaves of 20 um instead of 30 um left these gated subtrees unchanged. The miss
-stands in the pending list with its figure.
+clock stage cannot see the miss. The gate's 100 registers span 101 um of the bank's height, and the tree builder cuts
+such a gated net into leaves of up to 15 registers whatever its clustering and characterization settings, so the
+fix lies in keeping each gate's registers together in placement. The miss stands in the pending list with its
+figure.
 

@@ -77,9 +77,18 @@ buffer, sets this slew: timed on sign-off's own TT parasitics, the leaf buffer s
 On placement parasitics at TT the worst clock pin of the bank reads 34.6 ps, and these leaves less, so nothing
 before routing sees the miss: the routed leaf wires give almost twice the estimate here. Splitting long clock wires
 at 20 um on the clock stage's database (``repair_clock_nets -max_wire_length 20``, tried outside the flow) added 732
-buffers and left the estimate at 34.0 ps, so it was not taken into the flow either. The miss stands in
-``signoff/pending`` as ``atu_bank-narrow:clocks``. A fix has to judge the clock slew on the routed bank, for
-example by keeping each gate's registers together in placement. With that row in place, a second sign-off run of
+buffers and left the estimate at 34.0 ps, so it was not taken into the flow either.
+
+The cause lies in placement. The 100 registers of entry 18's request gate span 26.8 by 101 um of the narrowed bank,
+and the tree builder splits a gated net by its H-tree into leaves of up to 15 registers::
+
+   [INFO CTS-0026]     Height: 101.0081.
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+Clock stages run alone on the placed bank with a clustering size of 8, or with ``configure_cts_characterization
+-max_cap 5`` or ``-max_slew 100``, stopped at the same 15 registers a leaf, so no setting of the tree builder makes
+these leaves smaller. The miss stands in ``signoff/pending`` as ``atu_bank-narrow:clocks``, and a fix has to keep
+each gate's registers together in placement. With that row in place, a second sign-off run of
 the same database, without ``--record``, ended::
 
    OPEN  clocks       8 of 10 items passed
