@@ -285,3 +285,21 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not estimated
      - not run
      - 308.5 x 616.4 um
+   * - 2026-12-22 top run 14 (balanced register clocks, hold margin 30 ps)
+     - run 13's placement, clock trees with the register balance, hold at FF alone to 30 ps, global routing with
+       design repair, two capped passes of detailed routing, ECO, GDS, sign-off's slack, clocks and electrical groups
+       only
+     - -198.1 (sign-off, SS)
+     - -88,920 (sign-off, SS)
+     - -14.9 at SS, -59.0 at FF (sign-off)
+     - 0 (global route)
+     - 28,645 after the first pass, 5,397 after the second; drc, routing and lvs not run
+     - 324.9 x 616.4 um
+   * - 2026-12-22 top run 15 (M7 over the banks)
+     - run 14's settings with the bank macro grid's M7 straps, through global routing
+     - as run 14 through the hold stage (the same balance and hold lines in its logs)
+     - as run 14
+     - as run 14
+     - 0 (global route), M7 at 17.9%
+     - not run
+     - 324.9 x 616.4 um

@@ -21,8 +21,8 @@ violations. Every figure through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -21.4 ps placed, -230.4 ps routed (sign-off, run 12), -207.6 ps routed (sign-off's slack group, run 13) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13) |
-| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -127.0 ps at SS and -144.2 ps at FF routed (sign-off, run 12), -20.6 ps at SS and -62.9 ps at FF routed with the hold stage (sign-off's slack group, run 13) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13) |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -21.4 ps placed, -230.4 ps routed (sign-off, run 12), -207.6 ps routed (sign-off's slack group, run 13), -198.1 ps routed with balanced register clocks (sign-off's slack group, run 14) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13), top-route 4 2026-12-22 (run 14) |
+| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -127.0 ps at SS and -144.2 ps at FF routed (sign-off, run 12), -20.6 ps at SS and -62.9 ps at FF routed with the hold stage (sign-off's slack group, run 13), -14.9 ps at SS and -59.0 ps at FF (run 14) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13), top-route 4 2026-12-22 (run 14) |
 | bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
 | scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation; top's 9 chains of its final netlist shift in simulation, shift-mode hold misses by 144.2 ps at FF | bank-route 2 2026-12-21, top-route 3 (run 12) |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-route 2026-12-21 |
@@ -33,7 +33,7 @@ violations. Every figure through an SRAM rests on its typical-only view.
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired), top 9.1% of its own cells (routed and repaired) | bank-eco 2026-12-21, top-route 3 (run 12) |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7 in two capped passes of detailed routing, 4,761 violations left, routing check fails | bank-route 2 2026-12-21, top-route 3 (run 12) |
-| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 3.46% on VDD and 3.44% on VSS from the bumps (sign-off) | bank-route 2 2026-12-21, top-route 3 (run 12) |
+| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 3.46% on VDD and 3.44% on VSS from the bumps (sign-off, run 12); with M7 over the banks 1.23% on VDD in an own analysis of the floorplan with the banks' power alone, not yet through sign-off | bank-route 2 2026-12-21, top-route 3 (run 12), top-route 4 2026-12-22 (run 15) |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
 | size | about 208,000 cells and 56 macros | 223,684 cells after synthesis (8 x 21,988 + 47,780) and 56 macros | bank-eco 2026-12-21, top-route 3 (run 12) |
@@ -68,9 +68,10 @@ rebuilds every level to GDS and runs `signoff` and the project's own checks (`ma
 own checks are the scan shift simulation (`make scan-shift-bank`, `make scan-shift-top`), the four-state reset check
 (`make reset-xcheck`), flat timing (`make flat-timing`), and the targets that `signoff` does not measure
 (`make check-floorplan`, `make check-targets-bank`, `make check-targets-top`). Each of them has a case that must fail.
-`make model` runs the protocol models. Every target takes `REVISION=narrow` for the narrowed revision, which is
-built under `build/narrow` beside the full-width one, and `make check-pins` compares the two revisions' tops
-(`make test-pins` runs its failing cases).
+`make model` runs the protocol models. `make handoff` gathers the views for the chip top (GDS, LEF, Liberty,
+netlists, SPEF, SDC and pin placement) under `build/handoff`, as the integration notes describe. Every target takes
+`REVISION=narrow` for the narrowed revision, which is built under `build/narrow` beside the full-width one, and
+`make check-pins` compares the two revisions' tops (`make test-pins` runs its failing cases).
 
 ## Not signed off
 
@@ -94,9 +95,16 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   -207.6 ps setup at SS; its other groups were not run. The flow's worst-slack lines
   of the clock and ECO stages took the first path group's worst path before, so the top's flow figures in the
   records of runs 9 to 11 understate its misses.
-- The top's setup misses cross the die to the north-east bank, and its AXI4 and configuration paths cross the
-  east bank column. Both need a register stage or drivers near the spine's north end, and the register tree the
-  plan's trunk with a tap per row, so that the registers near the pins are not reached through long branches.
+- Run 14 (record Top run 14) balanced the spine's register clocks at the clock stage and repaired hold to a 30 ps
+  margin. Sign-off's slack, clocks and electrical groups read -198.1 ps setup at SS (1,522 endpoints), -59.0 ps
+  hold at FF (390 endpoints), port skew within its bound but on 5 registers at FF (45.9 ps), and clock slew of
+  256.7 ps at TT on 105 pins under the ingress entries' clock gates, whose leaves the tree builder spreads over up
+  to 150 um. Its other groups were not run, so run 12 stays the recorded sign-off. The worst setup paths are about
+  1 ns of logic and wire in a 909 ps cycle (the merge's push select, the dispatch to the north-east bank, the
+  walker's beat checks), two of them also launched 75 to 88 ps late by the register tree's late tail, which the
+  balance does not raise yet.
+- The top's grid now has M7 straps every 5.4 um over the banks (run 15, through global routing), which an own
+  drop analysis puts at 1.23% where sign-off read 3.46%; its routing and sign-off are next.
 - The top's mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
