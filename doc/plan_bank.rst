@@ -61,7 +61,8 @@ the 0.432 um step that is common to the placement sites and the M5 tracks.
 
 The planned 96 um came from a budget of 3,454 um\ :sup:`2` for standard cells and taps. The netlist holds 5,679 flops
 where the budget assumed about 3,100, and its standard cells take 4,020 um\ :sup:`2`, so the bank comes out 13 um
-wider than planned. The outline follows the netlist, and the figures above change with it. At the planned
+wider than planned. The outline follows the netlist, and the figures above change with it. The frozen RTL's netlist
+gives a die of 108.432 x 140.4 um by the same rule. At the planned
 MISS_DEPTH of 32 the same netlist held 27,193 cells and gave a die of 122.256 x 140.4 um. The narrowed revision
 takes BANK_NARROW_UM, twelve 0.432 um steps or 5.184 um, off the width (section Narrowed revision).
 

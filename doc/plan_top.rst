@@ -87,25 +87,25 @@ the top's tracks, and the die height carries 0.6 um for that rounding.
      - 8
      - 0
    * - west column (banks 0 to 3, R0)
-     - 109.296
+     - 108.432
      - 8
    * - pin-access gap
      - 6
-     - 117.296
+     - 116.432
    * - spine
      - 80
-     - 123.296
+     - 122.432
    * - pin-access gap
      - 6
-     - 203.296
+     - 202.432
    * - east column (banks 4 to 7, MY)
-     - 109.296
-     - 209.296
+     - 108.432
+     - 208.432
    * - east port strip
      - 8
-     - 318.592
+     - 316.864
    * - die
-     - 326.592
+     - 324.864
      -
 
 .. list-table:: Heights, south to north (um)
@@ -145,9 +145,9 @@ the top's tracks, and the die height carries 0.6 um for that rounding.
      - 616.41
      -
 
-The bank came out at 109.296 by 140.4 um at MISS_DEPTH 24, against the 96 by 140 um that the first plan assumed, so the die is
-327 by 616 um rather than 300 by 614 um. The bank's width has moved with each of its runs (109.3, 122.3, 120.5 and 109.3 um so
-far), and the die follows it without a change to the scripts. The spine, gaps, strips and channels keep their
+The bank came out at 108.432 by 140.4 um from the frozen RTL at MISS_DEPTH 24, against the 96 by 140 um that the first plan
+assumed, so the die is 324.9 by 616.4 um rather than 300 by 614 um. The bank's width has moved with each of its runs (109.3,
+122.3, 120.5, 109.3 and 108.4 um so far), and the die follows it without a change to the scripts. The spine, gaps, strips and channels keep their
 planned sizes, and every channel stays within the specification's 12 um. A bank script finds the eight instances by their master, reads the index from
 the end of the instance name, and takes the bank's pin side from its abstract, so the orientations follow the
 abstract if the bank's port edge moves.
