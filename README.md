@@ -7,10 +7,11 @@ through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened ban
 around a spine (`atu_top`). The narrowed revision, 16.362 um narrower, has its bank built and run through `signoff`
 with one miss of its own, and its top placed.
 
-![placed top, 2026-12-21 run 12](runs/2026-12-21-top-place-12.png)
+![final top, 2026-12-22 run 14](runs/2026-12-22-top-final-14.png)
 
-The picture is the placed top (run 12 of 2026-12-21): the eight banks in grey in two columns, the spine logic
-between them, and the two fenced bus stages over the bus pins, each about 150 um from its edge of the die.
+The picture is the final top of run 14 (2026-12-22): the eight banks in grey in two columns, the spine logic and its
+hold buffers between them, and the two fenced bus stages over the bus pins, each about 150 um from its edge of the
+die.
 
 ## Targets
 
