@@ -114,7 +114,8 @@ routed layout have not run yet, and their rows say so.
      - The bank outline is set at 50% from the scan-inserted netlist. The narrowed revision takes 4.5 um from each
        bank and 6 um from the spine, and a bank starts near 52.5%.
      - ``scripts/check_floorplan.py`` on both revisions
-     - full width: 49.60% at the start of placement (bank, 2026-12-20, run 3); the narrowed revision is not built yet
+     - full width: 49.60% at the start of placement (bank, 2026-12-20, run 3); narrowed, 5.184 um off the bank: 52.09% at
+       the start of placement against 56% (record Narrowed bank and top placement)
    * - DR12
      - The bus segments were sized for 433 ps, but the 25 ps of setup uncertainty leaves 408 ps after the 400 ps
        budget.
