@@ -336,7 +336,9 @@ figure) gathers in the few crossings near where it enters. With M7 every 21.6 um
 of the west column in run 12. The bank's macro grid therefore adds M7 straps of its own every 5.4 um over each bank,
 tied to the M8 straps above, which gives four times the crossings. An own drop analysis of the floorplan with the
 banks' power alone and the same bump feed points read 3.46% with the old grid, as sign-off did, and 1.23% with the
-new one (record Top run 14). M7 over the banks then carries power on a fifth of its tracks.
+new one (record Top run 14). Routed with the new grid (run 15), sign-off's ir group read 2.02% on VDD, no longer at
+the banks but in the spine's middle rows, and VSS within its bound. M7 over the banks carries power on a fifth of
+its tracks.
 
 Constraints
 -----------

@@ -175,10 +175,50 @@ Run 12's ir group read 3.46% at bank 3, where the top may take 2%. Its drop sits
 where M7 crosses them, every 21.6 um. An own drop analysis of run 14's floorplan (``analyze_power_grid`` with the
 banks' power alone and the bump feed points of the sign-off configuration) read the same 3.46% (24.2 mV), and with
 M7 straps every 5.4 um over each bank in the bank's macro grid, tied to M8, it read 1.23% (8.6 mV). Commit 0a459df
-adds those straps, and run 15 (that commit, otherwise run 14's settings) took them through placement, the clock and
-hold stages (identical figures to run 14, since the straps touch no row) and global routing, which ended without
-overflow with M7 at 17.9% against 17.5%. Its detailed routing and sign-off did not run in this session, so the ir
-pending row keeps run 12's figure.
+adds those straps, and run 15 was built from it with run 14's settings: ``make top-cts`` (4), ``make top-grt`` (4),
+``make top-route`` (10) and ``make top-final`` (10). Its placement, clock and hold stages gave the same lines as
+run 14's, since the straps touch no row, and global routing ended without overflow with M7 at 17.9% (run 14:
+17.5%). Detailed routing took 71 minutes at a peak of 46.0 GB and left 28,315 violations after the first pass and
+5,496 after the second. ``signoff run --only ir,slack,clocks,electrical`` (-j 10) read::
+
+   OPEN  ir           1 of 2 items passed, 915 s
+         fail drop/VDD: 2.0169 % (at most 2), 14.1 mV at clkbuf_skew_42238424 (205.794, 464.67)
+
+The drop at the banks is gone, VSS passes, and the worst VDD drop, 2.02% against 2%, now lies in the spine's
+middle rows, at one of the balance's clock buffers, where the spine's own straps (M5 and M6 every 10.8 um, M7
+every 21.6 um) feed the densest logic. The other groups read much as run 14's, the routing differing in its thread
+count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 15
+   * - setup at SS
+     - -198.1 ps, 1,522 endpoints
+     - -203.0 ps, 1,427 endpoints
+   * - TNS at SS
+     - -88,920 ps
+     - -88,390 ps
+   * - hold at SS
+     - -14.9 ps, 34 endpoints
+     - -17.7 ps, 111 endpoints
+   * - hold at FF
+     - -59.0 ps, 390 endpoints
+     - -47.4 ps, 495 endpoints
+   * - slew over 320 ps at SS
+     - 872 pins
+     - 890 pins
+   * - core_clk port skew (bound 45.5 ps)
+     - 45.9 ps at FF on 5 registers
+     - passes
+   * - bus_clk port skew (bound 41.7 ps)
+     - passes
+     - 51.8 ps at SS on 2 registers (the bus reset synchronizer)
+   * - clock slew at TT
+     - 256.7 ps, 105 pins
+     - 226.9 ps, 108 pins
 
 Next
 ----
@@ -190,4 +230,4 @@ that the balance then absorbs, judged on routed clocks rather than on placement 
 cost 15,151 buffers (run 13: 4,984 at 10 ps), and the misses at FF fell only from 546 to 390 endpoints, with the
 balance's share in that. The worst setup paths need logic
 changes: the merge's push select and the walker's good-entry enable on 224 page-number registers are each about
-1 ns in a 909 ps cycle. Run 15 is to be routed to the end and signed off with the new grid.
+1 ns in a 909 ps cycle. The spine's grid needs denser straps in its middle rows, where run 15 missed the top's share of the drop by 0.02%.

@@ -296,10 +296,11 @@ sign-off run of each level and is written by ``signoff run --record``.
      - 28,645 after the first pass, 5,397 after the second; drc, routing and lvs not run
      - 324.9 x 616.4 um
    * - 2026-12-22 top run 15 (M7 over the banks)
-     - run 14's settings with the bank macro grid's M7 straps, through global routing
-     - as run 14 through the hold stage (the same balance and hold lines in its logs)
-     - as run 14
-     - as run 14
+     - run 14's settings with the bank macro grid's M7 straps, two capped passes of detailed routing, ECO, GDS,
+       sign-off's ir, slack, clocks and electrical groups only
+     - -203.0 (sign-off, SS)
+     - -88,390 (sign-off, SS)
+     - -17.7 at SS, -47.4 at FF (sign-off)
      - 0 (global route), M7 at 17.9%
-     - not run
+     - 28,315 after the first pass, 5,496 after the second; drc, routing and lvs not run; ir 2.02% on VDD
      - 324.9 x 616.4 um

@@ -34,7 +34,7 @@ violations. Every figure through an SRAM rests on its typical-only view.
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired), top 9.1% of its own cells (routed and repaired) | bank-eco 2026-12-21, top-route 3 (run 12) |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7 in two capped passes of detailed routing, 4,761 violations left, routing check fails | bank-route 2 2026-12-21, top-route 3 (run 12) |
-| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 3.46% on VDD and 3.44% on VSS from the bumps (sign-off, run 12); with M7 over the banks 1.23% on VDD in an own analysis of the floorplan with the banks' power alone, not yet through sign-off | bank-route 2 2026-12-21, top-route 3 (run 12), top-route 4 2026-12-22 (run 15) |
+| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 3.46% on VDD and 3.44% on VSS from the bumps (sign-off, run 12); with M7 over the banks 2.02% on VDD, at the spine's middle rows, and VSS within its bound (sign-off's ir group, run 15) | bank-route 2 2026-12-21, top-route 3 (run 12), top-route 4 2026-12-22 (run 15) |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
 | size | about 208,000 cells and 56 macros | 223,684 cells after synthesis (8 x 21,988 + 47,780) and 56 macros | bank-eco 2026-12-21, top-route 3 (run 12) |
@@ -104,8 +104,10 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   1 ns of logic and wire in a 909 ps cycle (the merge's push select, the dispatch to the north-east bank, the
   walker's beat checks), two of them also launched 75 to 88 ps late by the register tree's late tail, which the
   balance does not raise yet.
-- The top's grid now has M7 straps every 5.4 um over the banks (run 15, through global routing), which an own
-  drop analysis puts at 1.23% where sign-off read 3.46%; its routing and sign-off are next.
+- The top's grid now has M7 straps every 5.4 um over the banks. Run 15, routed with it, read 2.02% on VDD in
+  sign-off's ir group, no longer at the banks (run 12: 3.46%) but in the spine's middle rows, 0.02% over the top's
+  share; VSS passes. Its slack, clocks and electrical groups read as run 14's (setup -203.0 ps, hold -47.4 ps at
+  FF), with core_clk port skew now within its bound at every corner.
 - The top's mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
