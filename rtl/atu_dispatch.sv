@@ -21,7 +21,9 @@ module atu_dispatch (
 );
 
   logic [7:0][2:0]  credit;
-  logic [7:0]   credit_ok;
+  // bank_open is a copy of credit_ok for the four ingress units, so that neither drives both loads
+  (* keep *) logic [7:0] credit_ok;
+  logic [7:0]   granted;
   logic [127:0] beats;
   logic [31:0][4:0] slot;
   logic [3:0]   request [8];
@@ -73,22 +75,37 @@ module atu_dispatch (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_req_valid[b] = |grant[b];
-      bank_req_source[2*b +: 2] = winner[b];
-      bank_req_slot[5*b +: 5] = slot[4*b + winner[b]];
-      bank_req_seq[6*b +: 6] = chosen[b][101:96];
-      bank_req_len[16*b +: 16] = chosen[b][95:80];
-      bank_req_op[4*b +: 4] = chosen[b][79:76];
-      bank_req_tag[20*b +: 20] = chosen[b][75:56];
-      bank_req_ctx[8*b +: 8] = chosen[b][55:48];
-      bank_req_page[36*b +: 36] = chosen[b][47:12];
-      bank_req_offset[12*b +: 12] = chosen[b][11:0];
+      granted[b] = |grant[b];
     end
   end
 
-  assign bank_open = credit_ok;
+  // Every bank's request is registered in the spine before it crosses to the bank. The arbitration and
+  // the wire to a far bank do not fit one cycle together, and the hit latency has one cycle to spare.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_req_valid <= '0;
+    end else begin
+      bank_req_valid <= granted;
+    end
+  end
 
-  // credits, four per bank, and a returned credit is usable from the next cycle.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      bank_req_source[2*b +: 2] <= winner[b];
+      bank_req_slot[5*b +: 5] <= slot[4*b + winner[b]];
+      bank_req_seq[6*b +: 6] <= chosen[b][101:96];
+      bank_req_len[16*b +: 16] <= chosen[b][95:80];
+      bank_req_op[4*b +: 4] <= chosen[b][79:76];
+      bank_req_tag[20*b +: 20] <= chosen[b][75:56];
+      bank_req_ctx[8*b +: 8] <= chosen[b][55:48];
+      bank_req_page[36*b +: 36] <= chosen[b][47:12];
+      bank_req_offset[12*b +: 12] <= chosen[b][11:0];
+    end
+  end
+
+  // Credits, four per bank, and a returned credit is usable from the next cycle. A grant reaches the bank's
+  // input one cycle later through the request register, so a credit takes four cycles to come back, and
+  // four credits still let a bank take a request in every cycle.
   // beats[16*b + 4*s + t]: stream t wins bank b over stream s, and a winner drops below every other stream.
   // A stream's headers reach a bank in arrival order, so slots are counted here per bank and source.
   always_ff @(posedge clk) begin
@@ -96,6 +113,7 @@ module atu_dispatch (
       if (rst) begin
         credit[b] <= 3'd4;
         credit_ok[b] <= 1'b1;
+        bank_open[b] <= 1'b1;
         for (int s = 0; s < 4; s++) begin
           slot[4*b + s] <= '0;
           for (int t = 0; t < 4; t++) begin
@@ -103,12 +121,13 @@ module atu_dispatch (
           end
         end
       end else begin
-        if (bank_req_valid[b] && !bank_req_credit[b]) begin
+        if (granted[b] && !bank_req_credit[b]) begin
           credit[b] <= credit[b] - 3'd1;
-        end else if (!bank_req_valid[b] && bank_req_credit[b]) begin
+        end else if (!granted[b] && bank_req_credit[b]) begin
           credit[b] <= credit[b] + 3'd1;
         end
-        credit_ok[b] <= bank_req_credit[b] || credit[b] > 3'd1 || (credit[b] == 3'd1 && !bank_req_valid[b]);
+        credit_ok[b] <= bank_req_credit[b] || credit[b] > 3'd1 || (credit[b] == 3'd1 && !granted[b]);
+        bank_open[b] <= bank_req_credit[b] || credit[b] > 3'd1 || (credit[b] == 3'd1 && !granted[b]);
         for (int s = 0; s < 4; s++) begin
           if (grant[b][s]) begin
             slot[4*b + s] <= slot[4*b + s] + 5'd1;
@@ -128,6 +147,7 @@ module atu_dispatch (
   for (genvar b = 0; b < 8; b++) begin : g_credit_check
     assert property (@(posedge clk) rst || credit[b] <= 3'd4);
     assert property (@(posedge clk) rst || $onehot0(grant[b]));
+    assert property (@(posedge clk) rst || bank_open[b] == credit_ok[b]);
   end
 
 endmodule
