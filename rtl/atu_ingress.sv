@@ -22,13 +22,15 @@ module atu_ingress (
 
   logic        offer_valid;
   logic [3:0]  entry_valid;
-  logic [3:0]  entry_new;
+  logic [3:0]  present;
+  logic [3:0]  fresh;
   logic [3:0]  entry_clk;
   logic [95:0] header [4];
   logic [5:0]  seq [4];
   logic [2:0]  bank [4];
   logic [2:0]  gap [4][4];
   logic [3:0]  older [4];
+  logic [3:0]  older_kept [4];
   logic [3:0]  offered;
   logic [3:0]  granted_pick;
   logic [3:0]  refused_pick;
@@ -42,13 +44,20 @@ module atu_ingress (
   logic [7:0]  offer_crowded;
   logic [3:0]  capture;
   logic        accept;
-  logic [3:0]  arrived;
+  logic        arrival;
+  logic        ready_last;
+  logic        landed;
+  logic [3:0]  capture_last;
+  logic        bypass_last;
+  logic [3:0]  kept_last;
   logic [3:0]  taken;
   logic [3:0]  kept;
   logic        bypass;
-  logic        direct_pass;
+  logic [3:0]  direct_pick;
   logic [7:0]  direct_target;
   logic [7:0]  planned_target;
+  logic [5:0]  seq_count;
+  logic [5:0]  seq_following;
   logic [5:0]  next_seq;
   logic [7:0][5:0] bank_count;
   logic [7:0]  bank_commit;
@@ -73,21 +82,45 @@ module atu_ingress (
     return {distance[5:2] != 4'd0, distance[1:0]};
   endfunction
 
-  // the lowest free entry takes the next transfer straight from the pins
-  assign capture[0] = ~entry_valid[0];
-  assign capture[1] = entry_valid[0] & ~entry_valid[1];
-  assign capture[2] = &entry_valid[1:0] & ~entry_valid[2];
-  assign capture[3] = &entry_valid[2:0] & ~entry_valid[3];
-  assign accept = req_valid & req_ready;
-  assign arrived = capture & {4{accept}};
+  // Port capture. req_valid is only registered here and a transfer counts from the next cycle, because
+  // the pins leave no time for logic after the wire from the west edge.
+  always_ff @(posedge clk) begin
+    arrival <= req_valid;
+  end
 
-  // An entry is written in place, together with its bank, seq and distance to the entries before it.
-  // The lowest free entry loads in every cycle, transfer or not, because req_valid arrives from the
-  // west pins too late for the gate. What a free entry holds is never used, and the entry stops
-  // loading at the edge that accepts a transfer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_last <= 1'b0;
+      bypass_last <= 1'b1;
+    end else begin
+      ready_last <= req_ready;
+      bypass_last <= bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_last <= capture;
+    kept_last <= kept;
+  end
+
+  // the entry written at the last edge holds a header if that edge took a transfer
+  assign accept = req_valid & req_ready;
+  assign landed = arrival & ready_last;
+  assign fresh = capture_last & {4{landed}};
+  assign present = entry_valid | fresh;
+
+  // the lowest free entry takes the next transfer straight from the pins
+  assign capture[0] = ~present[0];
+  assign capture[1] = present[0] & ~present[1];
+  assign capture[2] = &present[1:0] & ~present[2];
+  assign capture[3] = &present[2:0] & ~present[3];
+
+  // An entry is written in place, together with its seq and distance to the entries before it, and its
+  // bank is hashed from the stored header. The lowest free entry loads in every cycle, transfer or not,
+  // because req_valid arrives from the west pins too late for the gate. What a free entry holds is never
+  // used, and the entry stops loading at the edge that accepts a transfer.
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic [95:0] stored_header;
-    logic [2:0]  stored_bank;
     logic [5:0]  stored_seq;
 
     atu_clock_gate u_gate (
@@ -99,7 +132,6 @@ module atu_ingress (
 
     always_ff @(posedge entry_clk[i]) begin
       stored_header <= req_hdr;
-      stored_bank <= page_bank(req_hdr);
       stored_seq <= next_seq;
     end
 
@@ -118,7 +150,7 @@ module atu_ingress (
     end
 
     assign header[i] = stored_header;
-    assign bank[i] = stored_bank;
+    assign bank[i] = page_bank(stored_header);
     assign seq[i] = stored_seq;
   end
 
@@ -163,10 +195,10 @@ module atu_ingress (
   always_comb begin
     offered = {3'd0, offer_valid} << offer_entry;
     taken = offered & {4{offer_taken}};
-    kept = entry_valid & ~taken;
+    kept = present & ~taken;
     offer_crowded = bank_crowded & ~offer_target;
-    granted_pick = plan(entry_valid & ~offered, bank_crowded);
-    refused_pick = plan(entry_valid, offer_crowded);
+    granted_pick = plan(present & ~offered, bank_crowded);
+    refused_pick = plan(present, offer_crowded);
     granted_entry = encode(granted_pick);
     refused_entry = encode(refused_pick);
     granted_target = '0;
@@ -175,8 +207,8 @@ module atu_ingress (
       granted_target = granted_target | ({8{granted_pick[i]}} & (8'd1 << bank[i]));
       refused_target = refused_target | ({8{refused_pick[i]}} & (8'd1 << bank[i]));
     end
-    granted_bypass = (entry_valid & ~offered) == 4'd0;
-    refused_bypass = entry_valid == 4'd0;
+    granted_bypass = (present & ~offered) == 4'd0;
+    refused_bypass = present == 4'd0;
     bypass = offer_taken ? granted_bypass : refused_bypass;
   end
 
@@ -192,19 +224,24 @@ module atu_ingress (
     end
   end
 
-  // The offer's bank, one-hot and zero without an offer, so that dispatch starts from registers. A header
-  // offered straight from the pins and an entry offered from the window set separate registers, because
-  // the header arrives late from the west pins and its bank compare must meet nothing but its enable.
-  assign direct_pass = bypass & accept;
+  // The offer's bank, one-hot and zero without an offer. An entry offered from the window has its bank
+  // planned in a register, so that dispatch starts from registers. A header offered in the cycle after
+  // its transfer is hashed from its entry in front of dispatch, because the west pins leave no time for
+  // the hash before the entry.
+  assign offer_valid = ~bypass_last | landed;
+  assign direct_pick = capture_last & {4{bypass_last & landed}};
+
+  always_comb begin
+    direct_target = '0;
+    for (int i = 0; i < 4; i++) begin
+      direct_target = direct_target | ({8{direct_pick[i]}} & (8'd1 << bank[i]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      direct_target <= '0;
       planned_target <= '0;
     end else begin
-      for (int b = 0; b < 8; b++) begin
-        direct_target[b] <= direct_pass && page_bank(req_hdr) == 3'(b);
-      end
       if (bypass) begin
         planned_target <= '0;
       end else if (offer_taken) begin
@@ -222,12 +259,10 @@ module atu_ingress (
 
   // sequence number and bank of the entry accepted at the last edge, in arrival order
   always_comb begin
-    commit_valid = |entry_new;
+    commit_valid = |fresh;
     commit_bank = '0;
     for (int i = 0; i < 4; i++) begin
-      if (entry_new[i]) begin
-        commit_bank = bank[i];
-      end
+      commit_bank = commit_bank | (bank[i] & {3{fresh[i]}});
     end
     for (int b = 0; b < 8; b++) begin
       bank_commit[b] = commit_valid && commit_bank == 3'(b);
@@ -235,56 +270,63 @@ module atu_ingress (
     end
   end
 
-  // ready for the next cycle: the transfer of this cycle is counted, and the next one is assumed to
-  // come and to go to any bank
+  // Ready for the next cycle. A transfer is assumed in this cycle whenever ready is high, because
+  // req_valid is not seen before the edge, and the next one is assumed to come and to go to any bank.
   always_comb begin
     kept_three = (kept[0] & kept[1] & (kept[2] | kept[3])) | (kept[2] & kept[3] & (kept[0] | kept[1]));
-    window_ok = !kept_three || (kept != 4'b1111 && !accept);
-    outstanding_ok = outstanding < 7'd47 || (outstanding == 7'd47 && !accept);
+    window_ok = !kept_three || (kept != 4'b1111 && !req_ready);
+    outstanding_ok = outstanding + 7'(landed) + 7'(req_ready) < 7'd48;
     for (int b = 0; b < 8; b++) begin
       bank_ok[b] = bank_count[b] < 6'd30
-                   || (bank_count[b] == 6'd30 && !(bank_commit[b] && accept))
-                   || (bank_count[b] == 6'd31 && !bank_commit[b] && !accept);
+                   || (bank_count[b] == 6'd30 && !(bank_commit[b] && req_ready))
+                   || (bank_count[b] == 6'd31 && !bank_commit[b] && !req_ready);
     end
   end
+
+  // seq of the next transfer, with the last edge's transfer counted
+  assign next_seq = landed ? seq_following : seq_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_ready <= 1'b0;
-      offer_valid <= 1'b0;
       entry_valid <= '0;
-      entry_new <= '0;
-      next_seq <= '0;
+      seq_count <= '0;
+      seq_following <= 6'd1;
       outstanding <= '0;
       for (int b = 0; b < 8; b++) begin
         bank_count[b] <= '0;
       end
     end else begin
       req_ready <= all_swept & ~pull_stop & window_ok & outstanding_ok & (&bank_ok);
-      offer_valid <= !bypass || accept;
-      entry_valid <= kept | arrived;
-      entry_new <= arrived;
-      if (accept) begin
-        next_seq <= next_seq == 6'd47 ? 6'd0 : next_seq + 6'd1;
+      entry_valid <= kept;
+      if (landed) begin
+        seq_count <= seq_following;
+        seq_following <= seq_following == 6'd47 ? 6'd0 : seq_following + 6'd1;
       end
-      outstanding <= outstanding + 7'(accept) - 7'(release_valid);
+      outstanding <= outstanding + 7'(landed) - 7'(release_valid);
       for (int b = 0; b < 8; b++) begin
         bank_count[b] <= bank_count[b] + 6'(bank_commit[b]) - 6'(bank_release[b]);
       end
     end
   end
 
-  // age order: a new entry is younger than every entry that stays
+  // age order: a new entry is younger than every entry that stayed at its transfer
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      older[i] = fresh[i] ? kept_last : older_kept[i] & ~fresh;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      older[i] <= arrived[i] ? kept : older[i] & ~arrived;
+      older_kept[i] <= older[i];
     end
   end
 
   // invariants
   assert property (@(posedge clk) rst || !accept || capture != 4'b0000);
-  assert property (@(posedge clk) rst || !offer_taken || (offer_valid && entry_valid[offer_entry]));
+  assert property (@(posedge clk) rst || !offer_taken || (offer_valid && present[offer_entry]));
   assert property (@(posedge clk) rst || offer_target == (offer_valid ? 8'd1 << bank[offer_entry] : 8'd0));
-  assert property (@(posedge clk) rst || outstanding <= 7'd48);
+  assert property (@(posedge clk) rst || outstanding + 7'(landed) <= 7'd48);
 
 endmodule
