@@ -62,11 +62,14 @@ module atu_merge_source (
   logic [5:0]  drain_remaining;
 
   logic [7:0]  push_valid;
-  logic [7:0]  head_row_match;
-  logic [7:0]  next_row_match;
-  logic        row_turn;
-  logic [7:0]  row_head;
-  logic [7:0]  row_next;
+  logic [1:0]  following_index;
+  logic [3:0]  following_head_row;
+  logic [7:0]  head_now;
+  logic [7:0]  head_following;
+  logic [7:0]  window_now;
+  logic [7:0]  window_following;
+  (* keep *) logic [7:0] head_pick;
+  logic [63:0] head_word;
   logic [5:0]  window_seq [4];
   logic [2:0]  window_bank [4];
   logic [3:0]  window_notice;
@@ -111,36 +114,40 @@ module atu_merge_source (
     end
   end
 
-  // Each completion's row is compared with the head rows as it is registered. When the head moves on
-  // to the next row in that cycle, the match with the old next row is the match with the new head row.
-  // The new next row is then never compared, because the head index is zero and no position lies
-  // before it.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      push_valid <= '0;
-      row_turn <= 1'b0;
-    end else begin
-      push_valid <= cpl_valid;
-      row_turn <= deliver && head_index == 2'd3;
+  // Each completion is compared with the head and the window as it is registered, both for the head
+  // that stays and for the head that a delivery in this cycle moves on, and the delivery picks one.
+  // The push select then starts from registers. When the head moves on to the next row, the new next
+  // row is never compared, because the head index is zero and no position lies before it.
+  always_comb begin
+    following_index = head_index + 2'd1;
+    following_head_row = head_index == 2'd3 ? head_row_next : head_row;
+    for (int b = 0; b < 8; b++) begin
+      head_now[b] = cpl_seq[6*b +: 6] == {head_row, head_index};
+      head_following[b] = cpl_seq[6*b +: 6] == {following_head_row, following_index};
+      window_now[b] = cpl_seq[6*b+2 +: 4] == (cpl_seq[6*b +: 2] < head_index ? head_row_next : head_row);
+      window_following[b] = cpl_seq[6*b+2 +: 4]
+                            == (cpl_seq[6*b +: 2] < following_index ? head_row_next : following_head_row);
     end
   end
 
+  // head_pick is a copy of at_head for the 64-bit word select alone
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      head_row_match[b] <= cpl_seq[6*b+2 +: 4] == head_row;
-      next_row_match[b] <= cpl_seq[6*b+2 +: 4] == head_row_next;
+    if (rst) begin
+      push_valid <= '0;
+      at_head <= '0;
+      head_pick <= '0;
+      in_window <= '0;
+    end else begin
+      push_valid <= cpl_valid;
+      at_head <= cpl_valid & (deliver ? head_following : head_now);
+      head_pick <= cpl_valid & (deliver ? head_following : head_now);
+      in_window <= cpl_valid & (deliver ? window_following : window_now);
     end
   end
 
   // One push a cycle is captured, the head's if it came, else the lowest bank's in the window.
   // The rest become notices and are pulled from the bank.
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      row_head[b] = row_turn ? next_row_match[b] : head_row_match[b];
-      row_next[b] = next_row_match[b];
-      in_window[b] = push_valid[b] && (push_seq[6*b +: 2] < head_index ? row_next[b] : row_head[b]);
-      at_head[b] = push_valid[b] && push_seq[6*b +: 2] == head_index && row_head[b];
-    end
     select = at_head != 8'd0 ? at_head : in_window & ~(in_window - 8'd1);
     capture_valid = select != 8'd0;
     head_captured = at_head != 8'd0;
@@ -148,6 +155,7 @@ module atu_merge_source (
     capture_bank = '0;
     head_bank = '0;
     capture_data = '0;
+    head_word = '0;
     late_notice = '0;
     for (int b = 0; b < 8; b++) begin
       capture_index = capture_index | (push_seq[6*b +: 2] & {2{select[b]}});
@@ -158,6 +166,7 @@ module atu_merge_source (
         head_bank = head_bank | 3'(b);
       end
       capture_data = capture_data | (push_word[64*b +: 64] & {64{select[b]}});
+      head_word = head_word | (push_word[64*b +: 64] & {64{head_pick[b]}});
       if (in_window[b] && !select[b]) begin
         late_notice[push_seq[6*b +: 2]] = 1'b1;
       end
@@ -355,7 +364,7 @@ module atu_merge_source (
   );
 
   always_comb begin
-    delivered_word = capture_data & {64{~from_buffer}};
+    delivered_word = head_word & {64{~from_buffer}};
     for (int i = 0; i < 4; i++) begin
       delivered_word = delivered_word | (buffer_data[i] & {64{from_buffer & head_index == 2'(i)}});
     end
@@ -368,7 +377,7 @@ module atu_merge_source (
 
   // output select, one-hot from registers and the head's capture
   always_comb begin
-    rsp_word = (skid_word & {64{skid_valid}}) | (capture_data & {64{~skid_valid & ~from_buffer}});
+    rsp_word = (skid_word & {64{skid_valid}}) | (head_word & {64{~skid_valid & ~from_buffer}});
     for (int i = 0; i < 4; i++) begin
       rsp_word = rsp_word | (buffer_data[i] & {64{~skid_valid & from_buffer & head_index == 2'(i)}});
     end
@@ -463,6 +472,7 @@ module atu_merge_source (
     assert property (@(posedge clk) rst || !held_taken[b] || held_seq[6*b +: 6] == window_seq[held_seq[6*b +: 2]]);
   end
 
+  assert property (@(posedge clk) rst || head_pick == at_head);
   for (genvar b = 0; b < 8; b++) begin : g_match_check
     assert property (@(posedge clk) rst || at_head[b] == (push_valid[b] && push_seq[6*b +: 6] == {head_row, head_index}));
     assert property (@(posedge clk) rst || in_window[b] == (push_valid[b] && push_seq[6*b +: 6] == window_seq[push_seq[6*b +: 2]]));
