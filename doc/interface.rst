@@ -378,7 +378,7 @@ Performance
    * - hit latency
      - one request that hits, with no other traffic and rsp_ready high, counted in core_clk edges from the edge of
        the request transfer to the edge of the response transfer
-     - 9 at most, 8 by design
+     - 9 at most, 9 by design
    * - sustained throughput
      - all four streams valid in every cycle, every request a hit, rsp_ready high, and the four requests of each
        cycle on four different banks with every bank used equally (for example stream ``s`` in its ``n``-th

@@ -162,13 +162,13 @@ chains invert, because ASAP7's SDFH has only QN. Clock gates take their test ena
 Pipeline
 --------
 
-A hit without contention takes eight cycles. Cycle 1 ends at the edge of the request transfer, and the response port
-register is loaded at the end of cycle 8. The response transfer therefore comes eight core_clk edges after the
-request transfer, one fewer than the nine that the specification allows.
+A hit without contention takes nine cycles, the most that the specification allows. Cycle 1 ends at the edge of the
+request transfer, and the response port register is loaded at the end of cycle 9. The response transfer therefore
+comes nine core_clk edges after the request transfer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 52 30
+   :widths: 8 12 50 30
 
    * - cycle
      - place
@@ -176,41 +176,56 @@ request transfer, one fewer than the nine that the specification allows.
      - register at its end
    * - 1
      - spine
-     - header at the pins, page hash, sequence number
-     - window entry and offer index
+     - header and valid at the pins
+     - window entry and port valid, with no logic in front
    * - 2
      - spine
-     - offer select, dispatch arbitration, slot
-     - bank input register
+     - page hash, offer select, dispatch arbitration, slot
+     - dispatch request register, one per bank
    * - 3
+     - spine to bank
+     - request on its way to the bank
+     - bank input register
+   * - 4
      - bank
      - SRAM address, miss-queue reservation
      - tag and data SRAM read
-   * - 4
+   * - 5
      - bank
      - SRAM read data, fence and miss-queue compare
      - read data and compare results
-   * - 5
+   * - 6
      - bank
      - tag compare, way select
      - selected way
-   * - 6
+   * - 7
      - bank
      - permission and length check
      - response register, pending SRAM write
-   * - 7
-     - spine
-     - completion on its way to the merge
-     - merge input register
    * - 8
      - spine
-     - order check
+     - completion on its way to the merge, compared with the head and the window
+     - merge input register
+   * - 9
+     - spine
+     - order check, output select
      - response port register
+
+The bank's own stages keep the names cycle 3 to cycle 6 everywhere else in this plan and in the bank's RTL, counted
+from the bank's input register. On the hit path they are cycles 4 to 7.
+
+Cycle 3 carries nothing but wire. The wire from the spine to a far bank takes 350 to 400 ps at SS, and together
+with the arbitration and the grant select of cycle 2 it missed the 909 ps cycle by up to 166 ps, so each bank's
+request (valid, source, slot and the 102-bit payload) is registered in the spine after dispatch. The register set of
+each bank is placed beside that bank's pins. Cycle 1 spends its budget on the wire from the west pins, about 250 ps
+of the 522 ps that the 360 ps input delay and the uncertainty leave, so the window entries and the port valid are
+written with no logic in front. The page hash, the sequence number and the counts of cycle 1 work from those
+registers in cycle 2, ahead of dispatch, in the time that the wire to the bank used to take.
 
 The bank's ``req_*``, ``pull_*``, ``walk_rsp_*`` and ``fence_*`` inputs go straight into flops, and its ``cpl_*``
 and ``pulled_*`` outputs are flop outputs. Every path across the bank boundary is therefore a register-to-register
-path with only wire between, except that the merge compares the row of each completion's sequence number with the
-head rows of the four sources on its way into the merge input register.
+path with only wire between, except that the merge compares each completion's sequence number with the head and
+the window of its source on its way into the merge input register.
 
 Dispatch and ordering
 ---------------------
@@ -221,17 +236,18 @@ stream's order queue. Sequence numbers count from 0 to 2 x MISS_DEPTH - 1 and wr
 per source in its pending SRAM.
 
 Each stream keeps its four oldest undispatched headers in a window. The entries are written in place straight from
-the pins, with no logic in front but the clock enable, and the page hash, the sequence number and the distance in
-sequence numbers to every older entry are registered beside the header. Every cycle the stream sets a two-bit offer
-index, and its offer in the next cycle is the indexed entry, read through a four-input select. The offer's bank is
-registered beside the index as one bit per bank, so dispatch starts from registers. A header offered in the cycle it
-is written and an entry offered from the window load separate bank registers, which dispatch ORs, because the header
-comes late from the west pins and only its bank compare may lie between the pins and a register. Each bank takes at
-most one of the four offers that hash to it, from the stream that it has served longest ago, through a four-input
-select, while it has an input credit. A header that arrives while the window holds nothing else is indexed in the
-cycle it is written, so a hit loses no cycle in the window. The bank's slot counter for that source gives the slot.
-A stream's headers of one bank are dispatched in arrival order, so slots are taken in order for each source and bank
-and freed in the same order, and the merge counts them itself.
+the pins, with no logic in front but the clock enable, and the sequence number and the distance in sequence numbers
+to every older entry are registered beside the header. The page hash is taken from the stored header. The lowest
+free entry loads in every cycle, and ``req_valid`` is only registered at the port, so a transfer is counted one cycle
+after its edge: the entry written at that edge then holds a header, and the sequence number, the age order and the
+counts of outstanding requests take it in. Every cycle the stream sets a two-bit offer index, and its offer in the
+next cycle is the indexed entry, read through a four-input select. The bank of an entry offered from the window is
+registered beside the index as one bit per bank. A header that arrives while the window holds nothing else is
+indexed in the cycle it is written and offered in the next cycle, with its bank hashed from the entry in front of
+dispatch, so a hit loses no cycle in the window. Each bank takes at most one of the four offers that hash to it,
+from the stream that it has served longest ago, through a four-input select, while it has an input credit. The
+bank's slot counter for that source gives the slot. A stream's headers of one bank are dispatched in arrival order,
+so slots are taken in order for each source and bank and freed in the same order, and the merge counts them itself.
 
 The offer is chosen among the entries that have no older entry of the same bank in the window, oldest first. An
 entry whose bank has no credit is passed over, so a header for a full bank does not hold up the headers of other
@@ -241,7 +257,11 @@ numbers, less the responses that the merge already holds in its reorder buffer, 
 the reorder window. The next offer is prepared from registers for both outcomes of the current one, granted or
 refused, and the grant only selects between the two. A stream dispatches at most one header a cycle, so every loss
 of arbitration costs throughput when pages hash independently. Each bank has an input buffer of four entries and
-returns a credit for each entry freed, and dispatch starts with four credits per bank.
+returns a credit for each entry freed, and dispatch starts with four credits per bank. A credit is spent at the grant
+and comes back four cycles later: the dispatch request register, the bank's input register, the pop of the entry and
+the bank's registered credit return. Four credits therefore let a bank take a request in every cycle, and more would
+overrun the bank's input. Dispatch keeps a separate register copy of each bank's credit flag for the four ingress
+units.
 
 A bank completes requests in any order. Every completion writes its 64-bit response into its slot in the pending
 SRAM and is also pushed to the merge. For each source the merge keeps a reorder buffer of four entries, indexed by
@@ -253,8 +273,11 @@ only what cannot be derived: the bank of each request and whether its response h
 follows from the number of responses of that bank already delivered and the older requests of the same bank in the
 window. Pulls are issued back to back into the reorder buffer, at most four outstanding per bank. A source with
 pulls outstanding takes no new header until they have returned, so it always comes back to delivery from pushes.
-Captured pushes never stop acceptance. Each source compares the row of every push with its head row and the row
-after it as the push is registered, so the window check takes only the push's index from the merge input register.
+Captured pushes never stop acceptance. Each source compares the sequence number of every push with its head and its
+window as the push is registered, once for the head as it stands and once for the head that a delivery in the same
+cycle moves on, and the delivery selects between the two. Whether a push is the head and whether it lies in the
+window are therefore registers. The delivered word is selected by a separate register copy of the head flags, so
+the window's priority select only feeds the reorder buffer.
 
 Each stream's response leaves from an output register that is backed by one skid entry. The merge decides from the
 skid entry's valid flop alone, so ``rsp_ready`` only loads the output register and clears the skid entry, and never
@@ -265,7 +288,9 @@ requests follow the response transfer by one cycle.
 The pending SRAM has one port for completions, pulls and walk completions. To avoid starving any client, one that
 has waited two cycles for the port holds the bank's input for one cycle. A stream's acceptance also stops when its
 window is full, when its order queue is full, or when the slots of any bank for that source are nearly used up,
-because the bank of the next header is not known until the cycle after its transfer.
+because the bank of the next header is not known until the cycle after its transfer. ``req_ready`` is decided
+before ``req_valid`` of the same cycle is seen, so a transfer is assumed whenever ``req_ready`` is high. An idle
+stream at one of these limits can therefore see ``req_ready`` low for a cycle that it would not have needed.
 
 Misses
 ------
@@ -316,6 +341,18 @@ of the next request to be accepted. The invalidation is acknowledged on ``cfg_ac
 finished their scans and each source has delivered the responses of all requests accepted before that point. Any
 response that carries a translation removed by the invalidation has therefore left its port before the
 acknowledgement, and no later response with status OK carries one.
+
+A request held in a dispatch request register when the banks compare a range is not among the lookups of cycles 3
+to 6, and it needs no compare of its own. If the range is compared in cycle t, that request enters the bank's
+input buffer at the end of cycle t, enters cycle 3 in cycle t + 1 at the earliest, and reads the fence table in
+cycle 4, at t + 2, one cycle after the table has taken the fence at the end of cycle t. It therefore completes as a
+new request inside a held fence. A full-table invalidation that takes no entry holds the bank's input until its scan
+ends, so the request waits in the input buffer and looks up after its set has been cleared. The register changes
+only when a request reaches the bank's pins, which arbitration and credits could already delay by any number of
+cycles, so the bank sees no order of requests and broadcasts that it could not see before. The request was
+accepted and committed before it was dispatched, so a drain that starts while it is in the register waits for its
+response. The testbench's race run covers this case. With all eight fence entries held, it sends requests to a page back to
+back across a one-page or a 512-page invalidation of that page, once in each bank.
 
 The walker marks each walk in flight whose page lies in a broadcast range of its context, of either kind, including
 a walk accepted in the cycle of the broadcast. The banks mark the miss entries that wait on it. A marked walk takes

@@ -35,7 +35,7 @@ violations. Every figure through an SRAM rests on its typical-only view.
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired), top 9.1% of its own cells (routed and repaired) | bank-eco 2026-12-21, top-route 3 (run 12) |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7 in two capped passes of detailed routing, 4,761 violations left, routing check fails | bank-route 2 2026-12-21, top-route 3 (run 12) |
 | static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 3.46% on VDD and 3.44% on VSS from the bumps (sign-off, run 12); with M7 over the banks 2.02% on VDD, at the spine's middle rows, and VSS within its bound (sign-off's ir group, run 15) | bank-route 2 2026-12-21, top-route 3 (run 12), top-route 4 2026-12-22 (run 15) |
-| translation hit latency, west pins to west pins | 9 core cycles at most | 8 | bench `test=latency` |
+| translation hit latency, west pins to west pins | 9 core cycles at most | 9 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
 | size | about 208,000 cells and 56 macros | 223,684 cells after synthesis (8 x 21,988 + 47,780) and 56 macros | bank-eco 2026-12-21, top-route 3 (run 12) |
 | narrowed revision, east strip given up | 5% of the width | 16.362 um of 324.864 um, 5.04% | narrowed 2026-12-22 |
