@@ -21,8 +21,10 @@ module atu_dispatch (
 );
 
   logic [7:0][2:0]  credit;
-  // bank_open is a copy of credit_ok for the four ingress units, so that neither drives both loads
-  (* keep *) logic [7:0] credit_ok;
+  // Bank_closed holds credit_ok inverted for the four ingress units, so that neither register drives both
+  // loads. Synthesis merges equal registers, and an inverted copy is not equal.
+  logic [7:0]   credit_ok;
+  logic [7:0]   bank_closed;
   logic [7:0]   granted;
   logic [127:0] beats;
   logic [31:0][4:0] slot;
@@ -113,7 +115,7 @@ module atu_dispatch (
       if (rst) begin
         credit[b] <= 3'd4;
         credit_ok[b] <= 1'b1;
-        bank_open[b] <= 1'b1;
+        bank_closed[b] <= 1'b0;
         for (int s = 0; s < 4; s++) begin
           slot[4*b + s] <= '0;
           for (int t = 0; t < 4; t++) begin
@@ -127,7 +129,7 @@ module atu_dispatch (
           credit[b] <= credit[b] + 3'd1;
         end
         credit_ok[b] <= bank_req_credit[b] || credit[b] > 3'd1 || (credit[b] == 3'd1 && !granted[b]);
-        bank_open[b] <= bank_req_credit[b] || credit[b] > 3'd1 || (credit[b] == 3'd1 && !granted[b]);
+        bank_closed[b] <= !bank_req_credit[b] && credit[b] <= 3'd1 && (credit[b] != 3'd1 || granted[b]);
         for (int s = 0; s < 4; s++) begin
           if (grant[b][s]) begin
             slot[4*b + s] <= slot[4*b + s] + 5'd1;
@@ -142,6 +144,8 @@ module atu_dispatch (
       end
     end
   end
+
+  assign bank_open = ~bank_closed;
 
   // invariants
   for (genvar b = 0; b < 8; b++) begin : g_credit_check

@@ -68,7 +68,8 @@ module atu_merge_source (
   logic [7:0]  head_following;
   logic [7:0]  window_now;
   logic [7:0]  window_following;
-  (* keep *) logic [7:0] head_pick;
+  logic [7:0]  head_pick;
+  logic [7:0]  head_skip;
   logic [63:0] head_word;
   logic [5:0]  window_seq [4];
   logic [2:0]  window_bank [4];
@@ -130,20 +131,22 @@ module atu_merge_source (
     end
   end
 
-  // head_pick is a copy of at_head for the 64-bit word select alone
+  // head_skip holds at_head inverted for the 64-bit word select alone, so that synthesis keeps it apart
   always_ff @(posedge clk) begin
     if (rst) begin
       push_valid <= '0;
       at_head <= '0;
-      head_pick <= '0;
+      head_skip <= '1;
       in_window <= '0;
     end else begin
       push_valid <= cpl_valid;
       at_head <= cpl_valid & (deliver ? head_following : head_now);
-      head_pick <= cpl_valid & (deliver ? head_following : head_now);
+      head_skip <= ~(cpl_valid & (deliver ? head_following : head_now));
       in_window <= cpl_valid & (deliver ? window_following : window_now);
     end
   end
+
+  assign head_pick = ~head_skip;
 
   // One push a cycle is captured, the head's if it came, else the lowest bank's in the window.
   // The rest become notices and are pulled from the bank.
