@@ -366,6 +366,14 @@ rsp_ready, or while earlier responses of the stream are being fetched back from 
 never falls for the state of another stream, except through the shared capacity of a bank (its input, its miss
 queue of 24 entries, and its response store). Requests are never dropped.
 
+A request is transferred only at an edge at which both req_valid and req_ready are high. req_valid held high while
+req_ready is low, through a core reset and the clearing after it as well, transfers nothing. The block decides
+req_ready before it sees req_valid of the same cycle, so it counts a request against its limits in every cycle in
+which req_ready is high, and keeps one request in reserve. While a stream has 47 requests outstanding, or 31 in one
+bank, and neither sends a request nor takes a response, its req_ready alternates high and low from cycle to cycle. A
+transfer in a cycle in which it is high takes the stream to the limit. A response transfer frees its place from the second edge after it,
+when req_ready held low by that limit rises again.
+
 Performance
 ~~~~~~~~~~~
 
@@ -475,10 +483,12 @@ Invalidations
 
 An INVALIDATE removes the context's cached translations in its range in every bank. While it is carried out, a
 request of that context inside the range, whether new, queued or in flight, gets INVALIDATED or a translation. The
-invalidation takes effect in every bank and in the walker in the same cycle, some cycles after the packet is
-accepted. The acknowledgement is sent when the removal has ended in every bank and every request accepted up to the
-cycle in which it took effect has had its response transferred. So after the acknowledgement no response with status
-OK carries a translation that the invalidation removed, and every translation returned after the acknowledgement was
+invalidation takes effect in every bank and in the walker in the same cycle. That is at the earliest the cycle that
+ends at the fourth core_clk edge after the packet's transfer, and later when the fence of a failed walk goes first.
+The acknowledgement is sent when the removal has ended in every bank and every request transferred at the edge that
+ends that cycle, or at an earlier one, has had its response transferred. A request transferred at the packet's edge or
+up to four edges after it is therefore always among them. So after the acknowledgement no response with status OK
+carries a translation that the invalidation removed, and every translation returned after the acknowledgement was
 read from the tables after the invalidation took effect. Software therefore changes the tables before it sends the
 invalidation. The fence of an invalidation is released in every bank together, when the last bank has ended its
 removal. An invalidation inside a walk fence takes an entry of its own. With all eight entries held by walk fences,

@@ -27,12 +27,13 @@ The top instantiates the banks as ``u_bank_0`` to ``u_bank_7``. Every other unit
    * - ingress
      - atu_ingress
      - 4
-     - window of the four oldest headers, written straight from the pins, page hash and sequence number at
-       acceptance, offer index
+     - window of the four oldest headers, written straight from the pins, sequence number and counts of each
+       transfer a cycle later, page hash of each stored header, offer index
    * - dispatch
      - atu_dispatch
      - 1
-     - one of the four stream offers for each bank, slot counters, input credits per bank
+     - one of the four stream offers for each bank, slot counters, input credits per bank, request register per
+       bank
    * - merge
      - atu_merge
      - 1
@@ -180,11 +181,11 @@ comes nine core_clk edges after the request transfer.
      - window entry and port valid, with no logic in front
    * - 2
      - spine
-     - page hash, offer select, dispatch arbitration, slot
+     - page hash, offer select, dispatch arbitration, slot, first part of the wire to the bank
      - dispatch request register, one per bank
    * - 3
      - spine to bank
-     - request on its way to the bank
+     - rest of the wire to the bank
      - bank input register
    * - 4
      - bank
@@ -214,13 +215,52 @@ comes nine core_clk edges after the request transfer.
 The bank's own stages keep the names cycle 3 to cycle 6 everywhere else in this plan and in the bank's RTL, counted
 from the bank's input register. On the hit path they are cycles 4 to 7.
 
-Cycle 3 carries nothing but wire. The wire from the spine to a far bank takes 350 to 400 ps at SS, and together
-with the arbitration and the grant select of cycle 2 it missed the 909 ps cycle by up to 166 ps, so each bank's
-request (valid, source, slot and the 102-bit payload) is registered in the spine after dispatch. The register set of
-each bank is placed beside that bank's pins. Cycle 1 spends its budget on the wire from the west pins, about 250 ps
-of the 522 ps that the 360 ps input delay and the uncertainty leave, so the window entries and the port valid are
-written with no logic in front. The page hash, the sequence number and the counts of cycle 1 work from those
-registers in cycle 2, ahead of dispatch, in the time that the wire to the bank used to take.
+Cycle 1 carries only the wire from the west pins. The placer puts the window entries and the port valid near
+dispatch at the spine centre (in top run 14, registers of stream 0's fourth entry lay between y 241 and 396 um), so
+the header of stream 0 or 3 runs about 465 um from its channel. In top run 15 that wire took about 250 ps of the
+522 ps that the 360 ps input delay and the uncertainty leave, so the window entries and the port valid are written
+with no logic in front. The page hash, the sequence number and the counts work from those registers in cycle 2,
+ahead of dispatch.
+
+The wire from the spine centre to a far bank takes 350 to 400 ps at SS. Together with the arbitration and the grant
+select it missed the 909 ps cycle by up to 166 ps in top run 15, so each bank's request (valid, source, slot and the
+102-bit payload) is registered after dispatch. The placer puts each bank's request register on the path between
+dispatch and that bank's pins, and the wire is split between cycles 2 and 3 where the register lands. The estimate
+below takes the cell figures of the partition's port budgets at SS (75 ps from clock to QN, 40 ps a gate or port
+buffer, 30 ps of setup) and run 15's 250 ps for the arbitration and grant select from the offer registers, the
+wire from ingress to dispatch included. Cycle 3 has the spine's 600 ps of the bank's ``req_*`` budget.
+
+.. list-table:: Cycle budgets at SS (ps)
+   :header-rows: 1
+   :widths: 8 50 18 10 14
+
+   * - cycle
+     - path
+     - estimate
+     - budget
+     - left for wire
+   * - 1
+     - port buffer, wire from the channel, setup
+     - 40 + 250 + 30 = 320
+     - 522
+     - 202 spare
+   * - 2
+     - clock to QN, page hash (two XOR levels), bank decode and OR with the planned target, arbitration and grant
+       select, setup
+     - 75 + 80 + 120 + 250 + 30 = 555
+     - 882
+     - 327
+   * - 3
+     - clock to QN
+     - 75
+     - 600
+     - 525
+
+The two cycles leave about 850 ps for 350 to 400 ps of wire. With the register beside a far bank's pins, cycle 2
+would need 905 to 955 ps and fail. At dispatch's outputs, cycle 3 keeps 125 to 175 ps. Where both cycles keep the
+same slack, about 230 to 250 ps each, cycle 2 takes 75 to 100 ps of the wire, about a quarter of the way to a far
+bank. An offer planned from the window starts at its target register and skips the hash and the decode, 200 ps.
+The placed figures are to be measured.
 
 The bank's ``req_*``, ``pull_*``, ``walk_rsp_*`` and ``fence_*`` inputs go straight into flops, and its ``cpl_*``
 and ``pulled_*`` outputs are flop outputs. Every path across the bank boundary is therefore a register-to-register
@@ -237,10 +277,13 @@ per source in its pending SRAM.
 
 Each stream keeps its four oldest undispatched headers in a window. The entries are written in place straight from
 the pins, with no logic in front but the clock enable, and the sequence number and the distance in sequence numbers
-to every older entry are registered beside the header. The page hash is taken from the stored header. The lowest
-free entry loads in every cycle, and ``req_valid`` is only registered at the port, so a transfer is counted one cycle
-after its edge: the entry written at that edge then holds a header, and the sequence number, the age order and the
-counts of outstanding requests take it in. Every cycle the stream sets a two-bit offer index, and its offer in the
+to every older entry are registered beside the header. The page hash of every entry is taken from its stored
+header in every cycle. The lowest free entry loads in every cycle, and ``req_valid`` is only registered at the port,
+so a transfer is counted one cycle after its edge, from the registered ``req_valid`` and a registered copy of
+``req_ready`` from the same edge. The copy is reset, so a ``req_valid`` held high through a core reset and the sweep
+counts nothing. In the cycle after its edge the entry holds a header, the sequence number, the age order and the
+counts of outstanding requests take it in, and the offers that are prepared for the next cycle already include it
+with its bank. Every cycle the stream sets a two-bit offer index, and its offer in the
 next cycle is the indexed entry, read through a four-input select. The bank of an entry offered from the window is
 registered beside the index as one bit per bank. A header that arrives while the window holds nothing else is
 indexed in the cycle it is written and offered in the next cycle, with its bank hashed from the entry in front of
@@ -287,10 +330,12 @@ requests follow the response transfer by one cycle.
 
 The pending SRAM has one port for completions, pulls and walk completions. To avoid starving any client, one that
 has waited two cycles for the port holds the bank's input for one cycle. A stream's acceptance also stops when its
-window is full, when its order queue is full, or when the slots of any bank for that source are nearly used up,
-because the bank of the next header is not known until the cycle after its transfer. ``req_ready`` is decided
-before ``req_valid`` of the same cycle is seen, so a transfer is assumed whenever ``req_ready`` is high. An idle
-stream at one of these limits can therefore see ``req_ready`` low for a cycle that it would not have needed.
+window is full, when its order queue is full, or when the slots of any bank for that source are nearly used up.
+``req_ready`` is decided before ``req_valid`` of the same cycle is seen, so a transfer is assumed whenever
+``req_ready`` is high, and its bank is not known until the cycle after. Ready for the next cycle counts that
+transfer against every limit. It is high only while the outstanding requests with the assumed one stay below 48,
+and while the committed requests of every bank with the assumed one stay at 31 or fewer, which leaves that bank a
+slot for the next transfer.
 
 Misses
 ------
@@ -335,10 +380,12 @@ The walker's copy of the range, the ready of the walker's fence request and the 
 from the configuration unit's own registers, one cycle after the broadcast register. The broadcast therefore reaches
 the banks' range compare, the walker and the merge in the same cycle. The walker sees the ready of a fence request
 two cycles after the configuration unit takes it, and the configuration unit takes no request in the cycle in which
-the walker compares a broadcast, so the walker can still withdraw a request that the range covers. In the cycle in
-which the banks compare an invalidation, the merge starts its drain, which notes for each source the sequence number
-of the next request to be accepted. The invalidation is acknowledged on ``cfg_ack`` only when all banks have
-finished their scans and each source has delivered the responses of all requests accepted before that point. Any
+the walker compares a broadcast, so the walker can still withdraw a request that the range covers. In the cycle t
+in which the banks compare an invalidation, the merge starts its drain. A request transferred at the edge that ends
+cycle t or earlier is committed by cycle t + 1, and in cycle t + 2 each source notes how many of its requests are
+outstanding. The drain therefore covers exactly the requests transferred up to the edge that ends cycle t. The
+invalidation is acknowledged on ``cfg_ack`` only when all banks have finished their scans and each source has
+delivered the responses of all those requests. Any
 response that carries a translation removed by the invalidation has therefore left its port before the
 acknowledgement, and no later response with status OK carries one.
 
@@ -578,9 +625,10 @@ Spine width
 
 The spine's width comes from its vertical track count at mid-height on M3, M5 and M7, not from its cell area. The
 top's own 16,000 cells take about 2,300 um\ :sup:`2` at the bank's mean cell area, about 5% of the spine. The count
-assumes that dispatch, merge, walker and configuration unit sit at the spine centre and that the port registers of
-each stream sit at its channel. Streams 2 and 3 then cross mid-height as registered headers and responses. The east
-signals end at the walker and the configuration unit near the centre and are not counted.
+assumes that the ingress windows, dispatch, merge, walker and configuration unit sit at the spine centre, where the
+placer puts them. The pin wires of streams 0 and 1 then run up from the south channels and those of streams 2 and 3
+down from the north, and a cut beside mid-height meets those of one pair. The east signals end at the walker and
+the configuration unit near the centre and are not counted.
 
 .. list-table:: Signals crossing mid-height
    :header-rows: 1
@@ -617,7 +665,7 @@ signals end at the walker and the configuration unit near the centre and are not
      -
      -
      - 513
-   * - streams 2 and 3
+   * - streams 0 and 1, or 2 and 3
      -
      -
      - 328
@@ -760,8 +808,8 @@ without drivers. The figures after placement are to be measured.
      - 360
      - 27
      - 522
-     - 110 um
-     - 23 ps on M4
+     - up to 465 um
+     - 415 ps on M4
    * - AXI4 and configuration
      - 909
      - 450
@@ -791,9 +839,11 @@ without drivers. The figures after placement are to be measured.
      - 154 um
      - 39 ps on M5
 
-Every port of the west and east edges is registered in the spine at its channel, with no logic between the port
-register and the pin other than the port buffers. The request header meets only a clock gate's enable on its way to
-the window entries, and its page hash, two levels of XOR, is registered beside it.
+Every port of the west and east edges meets a register with no logic between them other than the port buffers and
+repeaters. The east ports are registered in the spine at their channels, and the west request ports near dispatch
+at the spine centre, as the pipeline derives. The header meets only a clock gate's enable on its way to the window
+entries, ``req_valid`` goes into a plain register, and the page hash, two levels of XOR, works from the stored
+header in cycle 2.
 
 Egress bus stages
 ~~~~~~~~~~~~~~~~~
