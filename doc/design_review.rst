@@ -4,7 +4,11 @@ Aldabra-ATU design review
 The implementation plan was reviewed before any design work, with only the block implementation specification
 beside it. Each finding below was shown by a concrete failing case and fixed in the plan. Findings DR1 to DR12 come
 from the first review. A second review of the fixed plan found the six cases D1 to D6, which the plan settles in
-its sections on ordering, fences and invalidations and the egress bus.
+its sections on ordering, fences and invalidations and the egress bus. A third review, of the plan after the hit-path
+change (the dispatch request register, the plain capture at the west pins and the merge's compare before its input
+register), gave E1 to E8. Each was answered against the RTL of that change. A row is fixed where the plan or the
+specification changed, holds where the RTL already does what the finding asks, and open where a test is still
+missing, with what that test needs.
 
 Tests are named as runs of the top-level testbench (``test=NAME``), as the two Murphi models (the messages model
 and the bank pipeline model, see Aldabra-ATU model checking), as the project's scripts, or as a stage of the flow.
@@ -179,3 +183,91 @@ routed layout have not run yet, and their rows say so.
        banks only through it.
      - ``test=faults``: fences and releases spread over all eight banks, and the messages model
      - passes
+
+   * - E1
+     - The plan placed each bank's dispatch request register beside that bank's pins and also said that cycle 3
+       carries only wire. A register there leaves cycle 2 with the page hash, the arbitration, the grant select and
+       350 to 400 ps of wire to a far bank, more than the 882 ps that the cycle leaves. Port budgets, Spine width
+       and the units table still put the window at each stream's channel and the page hash at acceptance.
+     - serious
+     - The placer puts each request register on the path between dispatch and its bank, and the wire splits between
+       cycles 2 and 3 where it lands. The plan derives both budgets: cycle 2 needs about 555 ps before any wire and
+       has 327 ps left, cycle 3 has 525 ps for the wire, and a register beside a far bank would need 905 to 955 ps in
+       cycle 2. The windows sit near dispatch at the spine centre, up to 465 um from a stream's channel, and the
+       stale passages now say so. The RTL is unchanged.
+     - placed and routed timing of the top at SS, from the window entries to the request registers and from these
+       to the bank pins
+     - plan fixed; timing open, because the top has not been placed with this RTL
+   * - E2
+     - The port's registered req_valid has no logic in front and takes no reset. Counted alone, a req_valid held
+       high through a core reset and the sweep while req_ready is low would take the same header again in every
+       cycle.
+     - moderate
+     - None in the RTL, which already counts a transfer only when the registered req_valid and a registered copy of
+       req_ready from the same edge are both high (``landed`` in the ingress), and resets the copy. The interface
+       specification now gives the rule, the reserve of one request, and the req_ready that alternates while a
+       stream has 47 requests outstanding or 31 in one bank.
+     - ``test=core_reset``: requests held valid at the ports through the reset and the sweep are each served once
+     - holds; the alternating req_ready is checked by no run yet, which needs an idle stream held at 47
+       outstanding and at 31 in one bank
+   * - E3
+     - If the next offer were planned from registered bank bits alone, a stream would offer nothing in the cycle
+       after a refusal followed by a grant, and every lost arbitration would cost two dispatch cycles.
+     - moderate
+     - None in the RTL. Every entry's bank is hashed from its stored header in every cycle, and both planned
+       offers, after a grant and after a refusal, include the entry written at the last edge. A header that finds
+       the window empty is offered in the next cycle with its bank hashed in front of dispatch. ``test=hashed``
+       gives 3,350 translations per 1,000 cycles with the dispatch request register alone and still 3,350 with the
+       hash from the stored header, so the 37 below the earlier 3,387 came with the register.
+     - ``test=workload`` (the pattern of the specification, 4000), ``test=hashed`` (pages hashed independently, so
+       streams meet on banks, 3350)
+     - holds
+   * - E4
+     - Fences and invalidations were found to hold for a request in a dispatch request register. The race run holds
+       all eight fence entries, so it reaches only the path through fence_hold. The review also took transfers to
+       be committed a cycle later, which would move the drain boundary.
+     - minor
+     - The commit still comes in the cycle after the transfer, as before the change, and the drain counts every
+       request transferred up to the edge that ends the compare cycle. The interface specification states that
+       boundary and that it falls at the fourth edge after the packet's transfer at the earliest. The reference
+       model has no cycles, and its check that no OK response after the acknowledgement carries a removed
+       translation holds for any boundary, so it is unchanged.
+     - ``test=races``, ``test=invalidate``, and the messages model
+     - holds; open are a race run with fewer than eight fence entries held, so that the request reads the fence
+       table, and a check that requests transferred up to four edges after an INVALIDATE are answered before its
+       acknowledgement
+   * - E5
+     - A request left in a dispatch request register at a core reset could reach a bank that had already left
+       reset, while dispatch starts again with four credits, so five requests could meet a four-entry buffer.
+     - minor
+     - None in the RTL. ``bank_req_valid`` is reset with the spine, which enters reset from the synchronizer two
+       edges ahead of the banks and leaves it through the reset tree's spine register in the same cycle as the
+       banks' row registers. At release every request register is empty, credits are four and the bank inputs are
+       empty. A request that reaches a bank in the two cycles before the bank enters reset is dropped by that reset.
+     - ``test=core_reset`` resets during random traffic, but its reset need not find the request registers full
+     - holds; open is a reset in sustained traffic whose first reset edge finds every dispatch request register
+       full, where the bank input's overflow assertion would catch a fifth request
+   * - E6
+     - The merge compares each completion with the head and the window. With sequence numbers modulo 48, a plain
+       6-bit difference would misplace a completion across the wrap.
+     - minor
+     - None in the RTL. The sequence number is a row of four (twelve rows) and an index, ``head_row`` and
+       ``head_row_next`` are registers that wrap from row 11 to row 0, and every compare is an equality with a
+       window position's row and index, with no difference taken.
+     - every bench run, through the merge source's assertions that the registered head and window flags equal the
+       compare with the window's sequence numbers; each run wraps the sequence numbers many times
+     - holds
+   * - E7
+     - No finding: a hit takes nine cycles, the most allowed, and a credit spent at a grant is usable again four
+       cycles later, so four credits give a bank a request in every cycle without overrunning its input.
+     - none
+     - none
+     - ``test=latency`` (9), ``test=workload`` (4000)
+     - holds
+   * - E8
+     - No finding on the walker, the miss joins or the scan. The request registers add about 880 flops to the top,
+       110 for each bank, and about 6% to the top's cells.
+     - none
+     - none
+     - the top's next synthesis and scan insertion
+     - holds; the cell count is to be measured
