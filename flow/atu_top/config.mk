@@ -107,6 +107,7 @@ export TOP_HOLD_MARGIN = 30
 # (grt_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/atu_top/grt_repair.tcl
+export TOP_GRT_LOWER_ADJUSTMENT = 0.3
 
 # route
 # Detailed routing stops after two passes (the router counts from 0), which carries the top through GDS

@@ -12,7 +12,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# M5 every 5.4 um, so that no cell sits more than 2.7 um of M1 and M2 rail from a via stack. Run 15's
+# worst drop (2.02% against the top's 2%) lay in the spine's densest rows with M5 every 10.8 um.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 
 # upper mesh over the whole die, fed at the bumps
