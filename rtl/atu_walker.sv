@@ -49,20 +49,19 @@ module atu_walker (
   localparam logic [1:0] STATUS_PAGE_FAULT = 2'd1;
   localparam logic [1:0] STATUS_BUS_ERROR = 2'd2;
 
+  // lowest request, each grant bit decided in parallel
+  function automatic logic [7:0] first_one(input logic [7:0] field);
+    logic [7:0] grant;
+    for (int i = 0; i < 8; i++)
+      grant[i] = field[i] && (field & ((8'd1 << i) - 8'd1)) == 8'd0;
+    return grant;
+  endfunction
+
   // one-hot grant to the first requester after the last winner
   function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] last);
     logic [7:0] above;
-    logic [7:0] field;
-    logic [7:0] grant;
-    logic       seen;
     above = request & ~((8'd2 << last) - 8'd1);
-    field = above != 8'd0 ? above : request;
-    seen = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      grant[i] = field[i] && !seen;
-      seen = seen || field[i];
-    end
-    return grant;
+    return above != 8'd0 ? first_one(above) : first_one(request);
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] onehot);
