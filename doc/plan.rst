@@ -333,9 +333,10 @@ map 4 KB pages. A walk reads one 16-byte beat per level, the context entry first
 previous beat has returned, with its walk slot (0 to 7) as the AXI ID. Up to eight walks are in flight. A read
 response other than OKAY, a beat with RLAST low, or an entry with V clear or a reserved bit set fails the walk. The
 walker takes requests from the eight banks through ready signals that are flop outputs, and returns results one bank
-at a time on a shared bus with a valid per bank. The read address leaves from a register that is backed by one skid
-entry, as the responses do. A read is taken from its walk slot while the skid entry is empty, so ``m_axi_arready``
-only loads the address register and never reaches the selection of the walk slot.
+at a time on a shared bus with a valid per bank. A read address waits in one of two entries, and the channel shows
+the older one. A read is taken from its walk slot while the next entry to be filled is empty, so ``m_axi_arready``
+only clears an entry's valid flop and moves the output pointer, and never reaches an address register or the
+selection of the walk slot. A read still leaves in the cycle after it is taken, as with an output register.
 
 Model checking
 --------------

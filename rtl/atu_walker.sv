@@ -264,20 +264,18 @@ module atu_walker (
   assign walk_req_ready = request_ready;
 
   // read address channel
-  logic        read_valid;
-  logic [39:0] read_addr;
-  logic [2:0]  read_id;
-  logic [2:0]  read_last;
-  logic [7:0]  read_request;
-  logic [7:0]  read_pick;
-  logic        read_waiting;
-  logic        read_take;
-  logic        read_open;
-  logic        read_clk;
-  logic        skid_valid;
-  logic        skid_clk;
-  logic [35:0] skid_line;
-  logic [2:0]  skid_id;
+  logic [7:0]       read_request;
+  logic [7:0]       read_pick;
+  logic [2:0]       read_last;
+  logic             read_waiting;
+  logic             read_take;
+  logic [35:0]      read_line;
+  logic [1:0]       queue_valid;
+  logic [1:0][35:0] queue_line;
+  logic [1:0][2:0]  queue_id;
+  logic             queue_in;
+  logic             queue_out;
+  logic             queue_pop;
 
   always_comb begin
     for (int s = 0; s < 8; s++)
@@ -285,28 +283,6 @@ module atu_walker (
     read_pick = round_robin(read_request, read_last);
     read_waiting = read_request != 8'd0;
   end
-
-  // A read is taken while the skid entry is empty, which is known from a register. m_axi_arready from
-  // the east pins reaches register inputs only, so the read gate opens for any waiting address and the
-  // address register holds its value until the channel opens.
-  assign read_take = !skid_valid && read_waiting;
-  assign read_open = !read_valid || m_axi_arready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      read_last <= 3'd7;
-    end else begin
-      if (read_open)
-        read_valid <= skid_valid || read_take;
-      skid_valid <= read_valid && !m_axi_arready && (skid_valid || read_take);
-      if (read_take)
-        read_last <= encode(read_pick);
-    end
-  end
-
-  logic [35:0] read_line;
 
   always_comb begin
     read_line = 36'd0;
@@ -316,35 +292,57 @@ module atu_walker (
     end
   end
 
-  atu_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (read_take),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  // Addresses wait in two entries and the channel shows the older one. m_axi_arready from the east
+  // pins reaches only the entry valid bits and the output pointer, so it steers no address register.
+  assign read_take = !queue_valid[queue_in] && read_waiting;
+  assign queue_pop = queue_valid[queue_out] && m_axi_arready;
 
-  always_ff @(posedge skid_clk) begin
-    skid_line <= read_line;
-    skid_id <= encode(read_pick);
-  end
-
-  atu_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (skid_valid || read_waiting),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    if (read_open) begin
-      read_addr <= {skid_valid ? skid_line : read_line, 4'd0};
-      read_id <= skid_valid ? skid_id : encode(read_pick);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= 2'b00;
+      queue_in <= 1'b0;
+      queue_out <= 1'b0;
+      read_last <= 3'd7;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (read_take && queue_in == 1'(e))
+          queue_valid[e] <= 1'b1;
+        else if (queue_pop && queue_out == 1'(e))
+          queue_valid[e] <= 1'b0;
+      end
+      if (read_take) begin
+        queue_in <= !queue_in;
+        read_last <= encode(read_pick);
+      end
+      if (queue_pop)
+        queue_out <= !queue_out;
     end
   end
 
-  assign m_axi_arvalid = read_valid;
-  assign m_axi_araddr = read_addr;
-  assign m_axi_arid = read_id;
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic        load_clk;
+    logic [35:0] stored_line;
+    logic [2:0]  stored_id;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_take && queue_in == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      stored_line <= read_line;
+      stored_id <= encode(read_pick);
+    end
+
+    assign queue_line[e] = stored_line;
+    assign queue_id[e] = stored_id;
+  end
+
+  assign m_axi_arvalid = queue_valid[queue_out];
+  assign m_axi_araddr = {queue_line[queue_out], 4'd0};
+  assign m_axi_arid = queue_id[queue_out];
 
   // read data, registered at the pins
   logic         data_ready;
