@@ -338,6 +338,12 @@ the older one. A read is taken from its walk slot while the next entry to be fil
 only clears an entry's valid flop and moves the output pointer, and never reaches an address register or the
 selection of the walk slot. A read still leaves in the cycle after it is taken, as with an output register.
 
+A beat is registered at the pins, its entry is checked in the next cycle, and the outcome reaches the walk slot in
+the cycle after that, so the next level's read is on the AR channel four cycles after the beat's RVALID when the
+channel is free. Every beat loads the slot's table address, good or not. A failed walk issues no further read, and
+the banks make no fill and return a zero address for a failed result, so the failing entry's page number is never
+used.
+
 Model checking
 --------------
 

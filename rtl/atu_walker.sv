@@ -99,6 +99,12 @@ module atu_walker (
     return index;
   endfunction
 
+  function automatic logic entry_half(input logic [2:0] level, input logic [7:0] ctx, input logic [35:0] page);
+    logic [8:0] index;
+    index = entry_index(level, ctx, page);
+    return index[0];
+  endfunction
+
   // pages kept when a level fails, as log2 of the fenced size
   function automatic logic [5:0] level_size(input logic [2:0] level);
     logic [5:0] size;
@@ -148,15 +154,19 @@ module atu_walker (
 
   logic [7:0][35:0] slot_line;
   logic [7:0]       slot_high;
+  logic [7:0]       slot_half;
+  logic [7:0]       next_half;
   logic [7:0]       slot_free;
   logic [8:0]       next_index;
 
-  // 16-byte line of the next read, and which half of it holds the entry
+  // 16-byte line of the next read, and which half of it holds the entry; the entry check reads the
+  // half from slot_half, a register loaded with the level, rather than through the level decode
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       next_index = entry_index(slot_level[s], slot_ctx[s], slot_page[s]);
       slot_line[s] = {slot_ppn[s], next_index[8:1]};
       slot_high[s] = next_index[0];
+      next_half[s] = entry_half(slot_level[s] - 3'd1, slot_ctx[s], slot_page[s]);
       slot_free[s] = slot_state[s] == SLOT_FREE;
     end
   end
@@ -373,42 +383,45 @@ module atu_walker (
   assign m_axi_rready = data_ready;
 
   // entry check
+  logic        beat_high;
   logic [63:0] beat_entry;
-  logic        beat_bus_error;
   logic        beat_fault;
-  logic        beat_leaf;
   logic [1:0]  beat_status;
-  logic [2:0]  beat_state;
-
-  logic       beat_high;
-  logic [2:0] beat_level;
 
   always_comb begin
     beat_high = 1'b0;
-    beat_level = 3'd0;
     for (int s = 0; s < 8; s++) begin
-      if (beat_id == 3'(s)) begin
-        beat_high = beat_high | slot_high[s];
-        beat_level = beat_level | slot_level[s];
-      end
+      if (beat_id == 3'(s))
+        beat_high = beat_high | slot_half[s];
     end
-  end
-
-  always_comb begin
     beat_entry = beat_high ? beat_data[127:64] : beat_data[63:0];
-    beat_bus_error = beat_resp != 2'b00 || !beat_last;
     beat_fault = !beat_entry[0] || beat_entry[11:5] != 7'd0 || beat_entry[63:40] != 24'd0;
-    beat_leaf = beat_level == 3'd0;
-    if (beat_bus_error)
+    if (beat_resp != 2'b00 || !beat_last)
       beat_status = STATUS_BUS_ERROR;
     else if (beat_fault)
       beat_status = STATUS_PAGE_FAULT;
     else
       beat_status = STATUS_GOOD;
-    if (beat_status == STATUS_GOOD && !beat_leaf)
-      beat_state = SLOT_READ;
+  end
+
+  // The checked beat reaches its slot a cycle later, as if the read had taken a cycle longer. The slot
+  // waits meanwhile, so a marked result in that cycle sends it to drain the beat as before.
+  logic [7:0]  check_slot;
+  logic [1:0]  check_status;
+  logic [27:0] check_ppn;
+  logic [3:0]  check_perm;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      check_slot <= 8'd0;
     else
-      beat_state = SLOT_DONE;
+      check_slot <= beat_valid ? decode(beat_id) : 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    check_status <= beat_status;
+    check_ppn <= beat_entry[39:12];
+    check_perm <= beat_entry[4:1];
   end
 
   // fence requests of failed walks
@@ -563,9 +576,9 @@ module atu_walker (
               slot_state[s] <= SLOT_FREE;
           SLOT_WAIT:
             if (result_pick[s])
-              slot_state[s] <= (beat_valid && beat_id == 3'(s)) ? SLOT_FREE : SLOT_DRAIN;
-            else if (beat_valid && beat_id == 3'(s))
-              slot_state[s] <= beat_state;
+              slot_state[s] <= check_slot[s] ? SLOT_FREE : SLOT_DRAIN;
+            else if (check_slot[s])
+              slot_state[s] <= (check_status == STATUS_GOOD && slot_level[s] != 3'd0) ? SLOT_READ : SLOT_DONE;
           SLOT_DONE:
             if (fence_take && fence_pick[s])
               slot_state[s] <= SLOT_FENCE;
@@ -580,7 +593,7 @@ module atu_walker (
             if (result_pick[s])
               slot_state[s] <= SLOT_FREE;
           SLOT_DRAIN:
-            if (beat_valid && beat_id == 3'(s))
+            if (check_slot[s])
               slot_state[s] <= SLOT_FREE;
           default:
             slot_state[s] <= SLOT_FREE;
@@ -593,7 +606,6 @@ module atu_walker (
   logic [7:0] slot_load;
   logic [7:0] slot_claim;
   logic [7:0] slot_beat;
-  logic [7:0] slot_step;
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic        load_clk;
@@ -606,8 +618,7 @@ module atu_walker (
 
     assign slot_load[s] = request_take && request_slot == 3'(s) && slot_free[s];
     assign slot_claim[s] = request_ready != 8'd0 && request_slot == 3'(s);
-    assign slot_beat[s] = beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT;
-    assign slot_step[s] = slot_beat[s] && beat_status == STATUS_GOOD;
+    assign slot_beat[s] = check_slot[s] && slot_state[s] == SLOT_WAIT;
 
     atu_clock_gate u_load_gate (
       .clk         (clk),
@@ -628,9 +639,9 @@ module atu_walker (
     assign slot_ctx[s] = stored_ctx;
     assign slot_page[s] = stored_page;
 
-    // The step gate opens for any granted request and any beat to this slot, both known from registers,
-    // and the register holds its value unless the request is taken or the entry is good. The entry
-    // check is too deep for the gate, which the clock tree places ahead of the register.
+    // The gate opens for any granted request and any beat to this slot, both known from registers.
+    // Every beat loads the table address, good or not, because a failed slot reads no further and its
+    // result reaches the banks with a failed status, for which no fill is made and the address is zero.
     atu_clock_gate u_step_gate (
       .clk         (clk),
       .enable      (slot_claim[s] | slot_beat[s]),
@@ -641,8 +652,8 @@ module atu_walker (
     always_ff @(posedge step_clk) begin
       if (slot_load[s])
         stored_ppn <= context_base;
-      else if (slot_step[s])
-        stored_ppn <= beat_entry[39:12];
+      else if (slot_beat[s])
+        stored_ppn <= check_ppn;
     end
 
     assign slot_ppn[s] = stored_ppn;
@@ -653,15 +664,16 @@ module atu_walker (
       if (slot_load[s]) begin
         slot_marked[s] <= take_marked;
         slot_level[s] <= LEVEL_CONTEXT;
+        slot_half[s] <= take_ctx[0];
       end else begin
         if (slot_hit[s])
           slot_marked[s] <= 1'b1;
-        if (beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT) begin
-          slot_status[s] <= beat_status;
-          if (beat_status == STATUS_GOOD) begin
-            slot_perm[s] <= beat_entry[4:1];
-            if (!beat_leaf)
-              slot_level[s] <= beat_level - 3'd1;
+        if (slot_beat[s]) begin
+          slot_status[s] <= check_status;
+          slot_perm[s] <= check_perm;
+          if (check_status == STATUS_GOOD && slot_level[s] != 3'd0) begin
+            slot_level[s] <= slot_level[s] - 3'd1;
+            slot_half[s] <= next_half[s];
           end
         end
       end
@@ -670,16 +682,23 @@ module atu_walker (
 
   // invariants
   logic [7:0] fence_slots;
+  logic [7:0] slot_waiting;
+  logic [7:0] slot_draining;
 
   always_comb begin
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < 8; s++) begin
       fence_slots[s] = slot_state[s] == SLOT_FENCE;
+      slot_waiting[s] = slot_state[s] == SLOT_WAIT;
+      slot_draining[s] = slot_state[s] == SLOT_DRAIN;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       beat_to_waiting_slot: assert (!beat_valid || slot_state[beat_id] == SLOT_WAIT || slot_state[beat_id] == SLOT_DRAIN);
       one_result: assert ((result_valid & (result_valid - 8'd1)) == 8'd0);
+      checked_beat_to_waiting_slot: assert ((check_slot & ~(slot_waiting | slot_draining)) == 8'd0);
+      half_follows_level: assert (((slot_half ^ slot_high) & ~slot_free) == 8'd0);
       one_fence_request: assert ((fence_slots & (fence_slots - 8'd1)) == 8'd0 && (fence_slots != 8'd0) == fence_request_valid);
     end
   end
