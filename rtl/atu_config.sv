@@ -296,9 +296,11 @@ module atu_config (
       ack_count <= ack_count + 2'd1;
   end
 
+  // The packet register follows the pins while the unit waits, so cfg_in_valid from the east pins
+  // loads no enable. The beat that is taken is the last one loaded, since the state then leaves idle.
   always_ff @(posedge clk) begin
     ack_status <= ack_status_next;
-    if (state == STATE_IDLE && in_take)
+    if (state == STATE_IDLE && in_ready)
       packet <= cfg_in_data;
   end
 
