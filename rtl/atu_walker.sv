@@ -186,7 +186,7 @@ module atu_walker (
   // bank requests
   logic [7:0] request_ready;
   logic [2:0] request_bank;
-  logic [2:0] request_slot;
+  logic [7:0] request_claim;
   logic [2:0] request_last;
   logic [7:0] request_marked;
   logic [7:0][5:0] request_seen_id;
@@ -200,9 +200,7 @@ module atu_walker (
 
   // a bank in its ready cycle is not granted again, since its valid still belongs to that transfer
   always_comb begin
-    request_open = slot_free;
-    if (|request_ready)
-      request_open[request_slot] = 1'b0;
+    request_open = slot_free & ~request_claim;
     request_slot_pick = 4'd0;
     for (int s = 7; s >= 0; s--) begin
       if (request_open[s])
@@ -237,19 +235,19 @@ module atu_walker (
   always_ff @(posedge clk) begin
     if (rst) begin
       request_ready <= 8'd0;
+      request_claim <= 8'd0;
       request_last <= 3'd7;
     end else begin
       request_ready <= request_grant ? request_pick : 8'd0;
+      request_claim <= request_grant ? decode(request_slot_pick[2:0]) : 8'd0;
       if (request_grant)
         request_last <= encode(request_pick);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_grant) begin
+    if (request_grant)
       request_bank <= encode(request_pick);
-      request_slot <= request_slot_pick[2:0];
-    end
   end
 
   // a broadcast over a request still waiting for ready marks its walk; a bank may withdraw an
@@ -567,7 +565,7 @@ module atu_walker (
       end else begin
         case (slot_state[s])
           SLOT_FREE:
-            if (request_take && request_slot == 3'(s))
+            if (request_take && request_claim[s])
               slot_state[s] <= SLOT_READ;
           SLOT_READ:
             if (read_take && read_pick[s])
@@ -616,13 +614,15 @@ module atu_walker (
     logic [35:0] stored_page;
     logic [27:0] stored_ppn;
 
-    assign slot_load[s] = request_take && request_slot == 3'(s) && slot_free[s];
-    assign slot_claim[s] = request_ready != 8'd0 && request_slot == 3'(s);
+    assign slot_load[s] = request_take && request_claim[s] && slot_free[s];
+    assign slot_claim[s] = request_claim[s];
     assign slot_beat[s] = check_slot[s] && slot_state[s] == SLOT_WAIT;
 
+    // The gate opens on the claim register alone. A claim whose bank has withdrawn its request loads
+    // a free slot, whose fields nothing reads.
     atu_clock_gate u_load_gate (
       .clk         (clk),
-      .enable      (slot_load[s]),
+      .enable      (slot_claim[s]),
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );
@@ -697,6 +697,7 @@ module atu_walker (
     if (!rst) begin
       beat_to_waiting_slot: assert (!beat_valid || slot_state[beat_id] == SLOT_WAIT || slot_state[beat_id] == SLOT_DRAIN);
       one_result: assert ((result_valid & (result_valid - 8'd1)) == 8'd0);
+      claim_free_slot: assert ((request_claim & ~slot_free) == 8'd0 && (request_claim == 8'd0) == (request_ready == 8'd0));
       checked_beat_to_waiting_slot: assert ((check_slot & ~(slot_waiting | slot_draining)) == 8'd0);
       half_follows_level: assert (((slot_half ^ slot_high) & ~slot_free) == 8'd0);
       one_fence_request: assert ((fence_slots & (fence_slots - 8'd1)) == 8'd0 && (fence_slots != 8'd0) == fence_request_valid);
