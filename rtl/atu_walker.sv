@@ -159,8 +159,7 @@ module atu_walker (
   logic [7:0]       slot_free;
   logic [8:0]       next_index;
 
-  // 16-byte line of the next read, and which half of it holds the entry; the entry check reads the
-  // half from slot_half, a register loaded with the level, rather than through the level decode
+  // 16-byte line of the next read, and which half of it holds the entry
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       next_index = entry_index(slot_level[s], slot_ctx[s], slot_page[s]);
@@ -659,6 +658,7 @@ module atu_walker (
     assign slot_ppn[s] = stored_ppn;
   end
 
+  // slot_half follows the level, so that the entry check starts at a register and not at the level decode
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (slot_load[s]) begin
