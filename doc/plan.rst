@@ -290,6 +290,10 @@ same table at all times. Failed walks ask the configuration unit for their fence
 source. A walk fence has priority over a configuration packet for the broadcast. An invalidation covers a context,
 an aligned base page and a power-of-two size. A walk fence covers the range of the table level that failed.
 
+A packet's type and fields are checked in the cycle after it is taken, and the unit acts on the registered outcome
+in the cycle after that. For a SET_CONTEXT_BASE packet, or a one-beat packet found malformed, ``cfg_ack_valid``
+therefore rises three cycles after the cycle in which the packet is taken.
+
 A new fence takes no entry only when it lies inside a held fence of the same kind and context. An invalidation
 inside a walk fence therefore takes an entry of its own, and each fence keeps its own release condition. A walk
 fence is released by a CLEAR_FENCE packet. An invalidation's fence is released in all banks together, once all eight

@@ -42,6 +42,7 @@ module atu_config (
   localparam logic [2:0] STATE_SCAN = 3'd4;
   localparam logic [2:0] STATE_CLEAR = 3'd5;
   localparam logic [2:0] STATE_ACK = 3'd6;
+  localparam logic [2:0] STATE_CHECK = 3'd7;
 
   localparam logic [3:0] TYPE_SET_CONTEXT_BASE = 4'd1;
   localparam logic [3:0] TYPE_INVALIDATE = 4'd2;
@@ -117,6 +118,20 @@ module atu_config (
       default:
         packet_good = 1'b0;
     endcase
+  end
+
+  // The type bits also drive cfg_ack_data at the east pins, so they can be placed far from the state.
+  // The decode is registered in the check cycle after a packet is taken, and the state reads only that.
+  logic decode_set;
+  logic decode_invalidate;
+  logic decode_clear;
+  logic decode_malformed;
+
+  always_ff @(posedge clk) begin
+    decode_set <= packet_good && packet_type == TYPE_SET_CONTEXT_BASE;
+    decode_invalidate <= packet_good && packet_type == TYPE_INVALIDATE;
+    decode_clear <= packet_good && packet_type == TYPE_CLEAR_FENCE;
+    decode_malformed <= !packet_good;
   end
 
   // walk fences
@@ -237,19 +252,21 @@ module atu_config (
     case (state)
       STATE_IDLE:
         if (in_take)
-          state_next = cfg_in_last ? STATE_DECODE : STATE_DISCARD;
+          state_next = cfg_in_last ? STATE_CHECK : STATE_DISCARD;
       STATE_DISCARD:
         if (in_take && cfg_in_last) begin
           state_next = STATE_ACK;
           ack_status_next = ACK_MALFORMED;
         end
+      STATE_CHECK:
+        state_next = STATE_DECODE;
       STATE_DECODE:
-        if (!packet_good) begin
+        if (decode_malformed) begin
           state_next = STATE_ACK;
           ack_status_next = ACK_MALFORMED;
-        end else if (packet_type == TYPE_INVALIDATE) begin
+        end else if (decode_invalidate) begin
           state_next = STATE_INVALIDATE;
-        end else if (packet_type == TYPE_CLEAR_FENCE) begin
+        end else if (decode_clear) begin
           state_next = STATE_CLEAR;
         end else begin
           state_next = STATE_ACK;
@@ -307,7 +324,7 @@ module atu_config (
   always_ff @(posedge clk) begin
     if (rst)
       context_base <= 28'd0;
-    else if (state == STATE_DECODE && packet_good && packet_type == TYPE_SET_CONTEXT_BASE)
+    else if (state == STATE_DECODE && decode_set)
       context_base <= packet[27:0];
   end
 
