@@ -49,20 +49,19 @@ module atu_walker (
   localparam logic [1:0] STATUS_PAGE_FAULT = 2'd1;
   localparam logic [1:0] STATUS_BUS_ERROR = 2'd2;
 
+  // lowest request, each grant bit decided in parallel
+  function automatic logic [7:0] first_one(input logic [7:0] field);
+    logic [7:0] grant;
+    for (int i = 0; i < 8; i++)
+      grant[i] = field[i] && (field & ((8'd1 << i) - 8'd1)) == 8'd0;
+    return grant;
+  endfunction
+
   // one-hot grant to the first requester after the last winner
   function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] last);
     logic [7:0] above;
-    logic [7:0] field;
-    logic [7:0] grant;
-    logic       seen;
     above = request & ~((8'd2 << last) - 8'd1);
-    field = above != 8'd0 ? above : request;
-    seen = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      grant[i] = field[i] && !seen;
-      seen = seen || field[i];
-    end
-    return grant;
+    return above != 8'd0 ? first_one(above) : first_one(request);
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] onehot);
@@ -98,6 +97,12 @@ module atu_walker (
         index = {1'b0, ctx};
     endcase
     return index;
+  endfunction
+
+  function automatic logic entry_half(input logic [2:0] level, input logic [7:0] ctx, input logic [35:0] page);
+    logic [8:0] index;
+    index = entry_index(level, ctx, page);
+    return index[0];
   endfunction
 
   // pages kept when a level fails, as log2 of the fenced size
@@ -149,6 +154,8 @@ module atu_walker (
 
   logic [7:0][35:0] slot_line;
   logic [7:0]       slot_high;
+  logic [7:0]       slot_half;
+  logic [7:0]       next_half;
   logic [7:0]       slot_free;
   logic [8:0]       next_index;
 
@@ -158,6 +165,7 @@ module atu_walker (
       next_index = entry_index(slot_level[s], slot_ctx[s], slot_page[s]);
       slot_line[s] = {slot_ppn[s], next_index[8:1]};
       slot_high[s] = next_index[0];
+      next_half[s] = entry_half(slot_level[s] - 3'd1, slot_ctx[s], slot_page[s]);
       slot_free[s] = slot_state[s] == SLOT_FREE;
     end
   end
@@ -177,7 +185,7 @@ module atu_walker (
   // bank requests
   logic [7:0] request_ready;
   logic [2:0] request_bank;
-  logic [2:0] request_slot;
+  logic [7:0] request_claim;
   logic [2:0] request_last;
   logic [7:0] request_marked;
   logic [7:0][5:0] request_seen_id;
@@ -191,9 +199,7 @@ module atu_walker (
 
   // a bank in its ready cycle is not granted again, since its valid still belongs to that transfer
   always_comb begin
-    request_open = slot_free;
-    if (|request_ready)
-      request_open[request_slot] = 1'b0;
+    request_open = slot_free & ~request_claim;
     request_slot_pick = 4'd0;
     for (int s = 7; s >= 0; s--) begin
       if (request_open[s])
@@ -228,19 +234,19 @@ module atu_walker (
   always_ff @(posedge clk) begin
     if (rst) begin
       request_ready <= 8'd0;
+      request_claim <= 8'd0;
       request_last <= 3'd7;
     end else begin
       request_ready <= request_grant ? request_pick : 8'd0;
+      request_claim <= request_grant ? decode(request_slot_pick[2:0]) : 8'd0;
       if (request_grant)
         request_last <= encode(request_pick);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_grant) begin
+    if (request_grant)
       request_bank <= encode(request_pick);
-      request_slot <= request_slot_pick[2:0];
-    end
   end
 
   // a broadcast over a request still waiting for ready marks its walk; a bank may withdraw an
@@ -265,20 +271,18 @@ module atu_walker (
   assign walk_req_ready = request_ready;
 
   // read address channel
-  logic        read_valid;
-  logic [39:0] read_addr;
-  logic [2:0]  read_id;
-  logic [2:0]  read_last;
-  logic [7:0]  read_request;
-  logic [7:0]  read_pick;
-  logic        read_waiting;
-  logic        read_take;
-  logic        read_open;
-  logic        read_clk;
-  logic        skid_valid;
-  logic        skid_clk;
-  logic [35:0] skid_line;
-  logic [2:0]  skid_id;
+  logic [7:0]       read_request;
+  logic [7:0]       read_pick;
+  logic [2:0]       read_last;
+  logic             read_waiting;
+  logic             read_take;
+  logic [35:0]      read_line;
+  logic [1:0]       queue_valid;
+  logic [1:0][35:0] queue_line;
+  logic [1:0][2:0]  queue_id;
+  logic             queue_in;
+  logic             queue_out;
+  logic             queue_pop;
 
   always_comb begin
     for (int s = 0; s < 8; s++)
@@ -286,28 +290,6 @@ module atu_walker (
     read_pick = round_robin(read_request, read_last);
     read_waiting = read_request != 8'd0;
   end
-
-  // A read is taken while the skid entry is empty, which is known from a register. m_axi_arready from
-  // the east pins reaches register inputs only, so the read gate opens for any waiting address and the
-  // address register holds its value until the channel opens.
-  assign read_take = !skid_valid && read_waiting;
-  assign read_open = !read_valid || m_axi_arready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      read_last <= 3'd7;
-    end else begin
-      if (read_open)
-        read_valid <= skid_valid || read_take;
-      skid_valid <= read_valid && !m_axi_arready && (skid_valid || read_take);
-      if (read_take)
-        read_last <= encode(read_pick);
-    end
-  end
-
-  logic [35:0] read_line;
 
   always_comb begin
     read_line = 36'd0;
@@ -317,35 +299,57 @@ module atu_walker (
     end
   end
 
-  atu_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (read_take),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  // Addresses wait in two entries and the channel shows the older one. m_axi_arready from the east
+  // pins reaches only the entry valid bits and the output pointer, so it steers no address register.
+  assign read_take = !queue_valid[queue_in] && read_waiting;
+  assign queue_pop = queue_valid[queue_out] && m_axi_arready;
 
-  always_ff @(posedge skid_clk) begin
-    skid_line <= read_line;
-    skid_id <= encode(read_pick);
-  end
-
-  atu_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (skid_valid || read_waiting),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    if (read_open) begin
-      read_addr <= {skid_valid ? skid_line : read_line, 4'd0};
-      read_id <= skid_valid ? skid_id : encode(read_pick);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= 2'b00;
+      queue_in <= 1'b0;
+      queue_out <= 1'b0;
+      read_last <= 3'd7;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (read_take && queue_in == 1'(e))
+          queue_valid[e] <= 1'b1;
+        else if (queue_pop && queue_out == 1'(e))
+          queue_valid[e] <= 1'b0;
+      end
+      if (read_take) begin
+        queue_in <= !queue_in;
+        read_last <= encode(read_pick);
+      end
+      if (queue_pop)
+        queue_out <= !queue_out;
     end
   end
 
-  assign m_axi_arvalid = read_valid;
-  assign m_axi_araddr = read_addr;
-  assign m_axi_arid = read_id;
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic        load_clk;
+    logic [35:0] stored_line;
+    logic [2:0]  stored_id;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_take && queue_in == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      stored_line <= read_line;
+      stored_id <= encode(read_pick);
+    end
+
+    assign queue_line[e] = stored_line;
+    assign queue_id[e] = stored_id;
+  end
+
+  assign m_axi_arvalid = queue_valid[queue_out];
+  assign m_axi_araddr = {queue_line[queue_out], 4'd0};
+  assign m_axi_arid = queue_id[queue_out];
 
   // read data, registered at the pins
   logic         data_ready;
@@ -376,42 +380,45 @@ module atu_walker (
   assign m_axi_rready = data_ready;
 
   // entry check
+  logic        beat_high;
   logic [63:0] beat_entry;
-  logic        beat_bus_error;
   logic        beat_fault;
-  logic        beat_leaf;
   logic [1:0]  beat_status;
-  logic [2:0]  beat_state;
-
-  logic       beat_high;
-  logic [2:0] beat_level;
 
   always_comb begin
     beat_high = 1'b0;
-    beat_level = 3'd0;
     for (int s = 0; s < 8; s++) begin
-      if (beat_id == 3'(s)) begin
-        beat_high = beat_high | slot_high[s];
-        beat_level = beat_level | slot_level[s];
-      end
+      if (beat_id == 3'(s))
+        beat_high = beat_high | slot_half[s];
     end
-  end
-
-  always_comb begin
     beat_entry = beat_high ? beat_data[127:64] : beat_data[63:0];
-    beat_bus_error = beat_resp != 2'b00 || !beat_last;
     beat_fault = !beat_entry[0] || beat_entry[11:5] != 7'd0 || beat_entry[63:40] != 24'd0;
-    beat_leaf = beat_level == 3'd0;
-    if (beat_bus_error)
+    if (beat_resp != 2'b00 || !beat_last)
       beat_status = STATUS_BUS_ERROR;
     else if (beat_fault)
       beat_status = STATUS_PAGE_FAULT;
     else
       beat_status = STATUS_GOOD;
-    if (beat_status == STATUS_GOOD && !beat_leaf)
-      beat_state = SLOT_READ;
+  end
+
+  // The checked beat reaches its slot a cycle later, as if the read had taken a cycle longer. The slot
+  // waits meanwhile, so a marked result in that cycle sends it to drain the beat as before.
+  logic [7:0]  check_slot;
+  logic [1:0]  check_status;
+  logic [27:0] check_ppn;
+  logic [3:0]  check_perm;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      check_slot <= 8'd0;
     else
-      beat_state = SLOT_DONE;
+      check_slot <= beat_valid ? decode(beat_id) : 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    check_status <= beat_status;
+    check_ppn <= beat_entry[39:12];
+    check_perm <= beat_entry[4:1];
   end
 
   // fence requests of failed walks
@@ -557,7 +564,7 @@ module atu_walker (
       end else begin
         case (slot_state[s])
           SLOT_FREE:
-            if (request_take && request_slot == 3'(s))
+            if (request_take && request_claim[s])
               slot_state[s] <= SLOT_READ;
           SLOT_READ:
             if (read_take && read_pick[s])
@@ -566,9 +573,9 @@ module atu_walker (
               slot_state[s] <= SLOT_FREE;
           SLOT_WAIT:
             if (result_pick[s])
-              slot_state[s] <= (beat_valid && beat_id == 3'(s)) ? SLOT_FREE : SLOT_DRAIN;
-            else if (beat_valid && beat_id == 3'(s))
-              slot_state[s] <= beat_state;
+              slot_state[s] <= check_slot[s] ? SLOT_FREE : SLOT_DRAIN;
+            else if (check_slot[s])
+              slot_state[s] <= (check_status == STATUS_GOOD && slot_level[s] != 3'd0) ? SLOT_READ : SLOT_DONE;
           SLOT_DONE:
             if (fence_take && fence_pick[s])
               slot_state[s] <= SLOT_FENCE;
@@ -583,7 +590,7 @@ module atu_walker (
             if (result_pick[s])
               slot_state[s] <= SLOT_FREE;
           SLOT_DRAIN:
-            if (beat_valid && beat_id == 3'(s))
+            if (check_slot[s])
               slot_state[s] <= SLOT_FREE;
           default:
             slot_state[s] <= SLOT_FREE;
@@ -596,7 +603,6 @@ module atu_walker (
   logic [7:0] slot_load;
   logic [7:0] slot_claim;
   logic [7:0] slot_beat;
-  logic [7:0] slot_step;
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic        load_clk;
@@ -607,14 +613,15 @@ module atu_walker (
     logic [35:0] stored_page;
     logic [27:0] stored_ppn;
 
-    assign slot_load[s] = request_take && request_slot == 3'(s) && slot_free[s];
-    assign slot_claim[s] = request_ready != 8'd0 && request_slot == 3'(s);
-    assign slot_beat[s] = beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT;
-    assign slot_step[s] = slot_beat[s] && beat_status == STATUS_GOOD;
+    assign slot_load[s] = request_take && request_claim[s] && slot_free[s];
+    assign slot_claim[s] = request_claim[s];
+    assign slot_beat[s] = check_slot[s] && slot_state[s] == SLOT_WAIT;
 
+    // The gate opens on the claim register alone. A claim whose bank has withdrawn its request loads
+    // a free slot, whose fields nothing reads.
     atu_clock_gate u_load_gate (
       .clk         (clk),
-      .enable      (slot_load[s]),
+      .enable      (slot_claim[s]),
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );
@@ -631,9 +638,9 @@ module atu_walker (
     assign slot_ctx[s] = stored_ctx;
     assign slot_page[s] = stored_page;
 
-    // The step gate opens for any granted request and any beat to this slot, both known from registers,
-    // and the register holds its value unless the request is taken or the entry is good. The entry
-    // check is too deep for the gate, which the clock tree places ahead of the register.
+    // The gate opens for any granted request and any beat to this slot, both known from registers.
+    // Every beat loads the table address, good or not, because a failed slot reads no further and its
+    // result reaches the banks with a failed status, for which no fill is made and the address is zero.
     atu_clock_gate u_step_gate (
       .clk         (clk),
       .enable      (slot_claim[s] | slot_beat[s]),
@@ -644,27 +651,29 @@ module atu_walker (
     always_ff @(posedge step_clk) begin
       if (slot_load[s])
         stored_ppn <= context_base;
-      else if (slot_step[s])
-        stored_ppn <= beat_entry[39:12];
+      else if (slot_beat[s])
+        stored_ppn <= check_ppn;
     end
 
     assign slot_ppn[s] = stored_ppn;
   end
 
+  // slot_half follows the level, so that the entry check starts at a register and not at the level decode
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (slot_load[s]) begin
         slot_marked[s] <= take_marked;
         slot_level[s] <= LEVEL_CONTEXT;
+        slot_half[s] <= take_ctx[0];
       end else begin
         if (slot_hit[s])
           slot_marked[s] <= 1'b1;
-        if (beat_valid && beat_id == 3'(s) && slot_state[s] == SLOT_WAIT) begin
-          slot_status[s] <= beat_status;
-          if (beat_status == STATUS_GOOD) begin
-            slot_perm[s] <= beat_entry[4:1];
-            if (!beat_leaf)
-              slot_level[s] <= beat_level - 3'd1;
+        if (slot_beat[s]) begin
+          slot_status[s] <= check_status;
+          slot_perm[s] <= check_perm;
+          if (check_status == STATUS_GOOD && slot_level[s] != 3'd0) begin
+            slot_level[s] <= slot_level[s] - 3'd1;
+            slot_half[s] <= next_half[s];
           end
         end
       end
@@ -673,16 +682,24 @@ module atu_walker (
 
   // invariants
   logic [7:0] fence_slots;
+  logic [7:0] slot_waiting;
+  logic [7:0] slot_draining;
 
   always_comb begin
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < 8; s++) begin
       fence_slots[s] = slot_state[s] == SLOT_FENCE;
+      slot_waiting[s] = slot_state[s] == SLOT_WAIT;
+      slot_draining[s] = slot_state[s] == SLOT_DRAIN;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       beat_to_waiting_slot: assert (!beat_valid || slot_state[beat_id] == SLOT_WAIT || slot_state[beat_id] == SLOT_DRAIN);
       one_result: assert ((result_valid & (result_valid - 8'd1)) == 8'd0);
+      claim_free_slot: assert ((request_claim & ~slot_free) == 8'd0 && (request_claim == 8'd0) == (request_ready == 8'd0));
+      checked_beat_to_waiting_slot: assert ((check_slot & ~(slot_waiting | slot_draining)) == 8'd0);
+      half_follows_level: assert (((slot_half ^ slot_high) & ~slot_free) == 8'd0);
       one_fence_request: assert ((fence_slots & (fence_slots - 8'd1)) == 8'd0 && (fence_slots != 8'd0) == fence_request_valid);
     end
   end
