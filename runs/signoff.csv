@@ -1,6 +1,6 @@
 name,figure,value
-atu_bank,bench_cycles,5750
-atu_bank,bench_hit_latency_cycles,8
+atu_bank,bench_cycles,5888
+atu_bank,bench_hit_latency_cycles,9
 atu_bank,bench_translations_per_kcycle,4000
 atu_bank,cell_area_um2,4308.1
 atu_bank,core_area_um2,14691
@@ -14,8 +14,8 @@ atu_bank,setup_slack_ns,0.009209
 atu_bank,synth_cells,21988
 atu_bank,timed_endpoints,24294
 atu_bank,wire_length_um,259044
-atu_bank-narrow,bench_cycles,5750
-atu_bank-narrow,bench_hit_latency_cycles,8
+atu_bank-narrow,bench_cycles,5888
+atu_bank-narrow,bench_hit_latency_cycles,9
 atu_bank-narrow,bench_translations_per_kcycle,4000
 atu_bank-narrow,cell_area_um2,4304.4
 atu_bank-narrow,core_area_um2,13974.4
@@ -29,8 +29,8 @@ atu_bank-narrow,setup_slack_ns,0.015301
 atu_bank-narrow,synth_cells,21988
 atu_bank-narrow,timed_endpoints,24294
 atu_bank-narrow,wire_length_um,262021
-atu_top,bench_cycles,5750
-atu_top,bench_hit_latency_cycles,8
+atu_top,bench_cycles,5888
+atu_top,bench_hit_latency_cycles,9
 atu_top,bench_translations_per_kcycle,4000
 atu_top,cell_area_um2,9743.92
 atu_top,core_area_um2,198221
@@ -45,3 +45,6 @@ atu_top,setup_slack_ns,-0.2304
 atu_top,synth_cells,47772
 atu_top,timed_endpoints,44561
 atu_top,wire_length_um,1.53232e+06
+atu_top-narrow,bench_cycles,5888
+atu_top-narrow,bench_hit_latency_cycles,9
+atu_top-narrow,bench_translations_per_kcycle,4000
