@@ -304,3 +304,12 @@ sign-off run of each level and is written by ``signoff run --record``.
      - 0 (global route), M7 at 17.9%
      - 28,315 after the first pass, 5,496 after the second; drc, routing and lvs not run; ir 2.02% on VDD
      - 324.9 x 616.4 um
+   * - 2026-12-22 top run 17 (nine-cycle hit path, walker and configuration cycles)
+     - synthesis to the clock stage on the rebuilt bank's routed views, timed with propagated clocks and placement
+       parasitics; not routed
+     - -97.6 placed (ideal clocks), -91.0 after the clock stage's repair (SS)
+     - -20,271 after the clock stage (SS)
+     - -61.0 at SS, -55.0 at FF before the hold stage
+     - not run
+     - not run
+     - 324.9 x 616.4 um

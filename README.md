@@ -108,6 +108,12 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   sign-off's ir group, no longer at the banks (run 12: 3.46%) but in the spine's middle rows, 0.02% over the top's
   share; VSS passes. Its slack, clocks and electrical groups read as run 14's (setup -203.0 ps, hold -47.4 ps at
   FF), with core_clk port skew now within its bound at every corner.
+- Run 17 (record Top run 17) carries the nine-cycle hit path and the walker's and configuration unit's extra
+  cycles. It read -97.6 ps setup placed with ideal clocks and -91.0 ps at SS after the clock stage, where the
+  register arrivals after the balance span 417.8 to 464.5 ps. That is twice the 45 ps at which detailed routing
+  starts, so it was not routed, and run 15 stays the latest routed top.
+- The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
+  (setup +9.2 ps, hold +4.9 ps). Its sign-off is OPEN on the mutants check alone.
 - The top's mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
