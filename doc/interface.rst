@@ -339,13 +339,35 @@ Cache and walks
 A page's translation is cached in one of eight banks after a good walk. A request that misses starts a walk,
 unless a walk for the same context and page is already in flight and unmarked, in which case it waits for that
 walk. Only good walks fill the cache. Failed walks are not cached, so a later request to the page walks again
-unless a fence refuses it. Which cached translation a full set evicts is free. A set fills its invalid ways
-first, so a set that held no translation keeps the first four pages filled into it until they are invalidated or
-a fifth page of that set is filled. A test may rely on a hit only in that case.
+unless a fence refuses it. A set fills its invalid ways first, so a set that held no translation keeps the first
+four pages filled into it until they are invalidated or a fifth page of that set is filled. Which pages a full set
+keeps after that follows from the replacement and fill order rules below.
 
 The bank and set of a page follow from ``x = vpn[10:0] ^ vpn[21:11] ^ ctx``, where ctx is zero-extended to
 11 bits. The bank is ``x[2:0]`` and the set ``x[10:3]``. Consecutive pages of one context therefore fall on
 consecutive banks.
+
+Replacement and fill order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each set has four ways, numbered 0 to 3. A fill writes the lowest-numbered invalid way of its set. When all four
+ways are valid, it replaces the way named by the bank's victim pointer, and the pointer then advances by one,
+from 3 back to 0. Each bank has one pointer for all of its 256 sets. The pointer is 0 after a core reset and moves
+only with fills that find their set full. Hits, lookups and invalidations leave it as it is. A fill that an
+invalidation or a walk fence drops may or may not have advanced it. The ways that an invalidation removes become
+invalid, so the next fills of their sets take them first.
+
+A bank writes one fill at a time, so when several walks of a bank return close together their fills can be due
+at once. The order is set by the bank's miss queue of 24 entries, numbered 0 to 23. A lookup that misses takes
+the lowest free entry, unless it is answered at once (by a fence, an invalidation, or a walk result that has
+already arrived). A request that joins a walk in flight takes an entry of its own, which is freed once its
+response has left the bank. The request that started the walk keeps its entry until the walk's fill has been
+written as well. The fill is due from the cycle in which the walk's result reaches the bank, and a fill that is
+alone is started at once. Among fills that are due together, the bank starts the one whose entry comes next
+after the entry of the last fill it started, counting upward from that entry and wrapping from 23 to 0. After a
+core reset the last fill counts as entry 0. Walk results of one bank that return one after another in that
+upward order are therefore written in that order whatever their timing. Together with the victim pointer, the
+order decides which pages a full set keeps, and so which later requests walk again and read the tables.
 
 Checks of a translation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +531,7 @@ Cases where requests meet
    * - requests of two streams to one page
      - one walk serves both; the order between the two streams is free
    * - more than four pages of one set of one bank
-     - every response is correct; which translation is evicted is free
+     - every response is correct; the way each fill replaces follows the victim pointer and the fill order
    * - a request to a page whose walk is returning
      - the request gets that walk's result or a hit on its fill, never a second walk at once, and is never lost
    * - an invalidation against a fill of a page in its range

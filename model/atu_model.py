@@ -34,6 +34,7 @@ LAST_LOW = 4
 FENCE_ENTRIES = 8
 SET_WAYS = 4
 WALK_SLOTS = 8
+BANKS = 8
 
 # miss-queue entries of a bank, and requests a stream may have outstanding
 MISS_DEPTH = 24
@@ -281,6 +282,7 @@ class Walk:
     waiting: list = field(default_factory=list)
     marked: bool = False
     marked_by: object = None
+    entry: int = None
 
     @property
     def started(self):
@@ -325,6 +327,124 @@ class CacheLine:
     refill: WalkResult = None
 
 
+@dataclass
+class Fill:
+    """A fill written into its set, or one that may or may not be written."""
+    set_index: int
+    key: tuple
+    certain: bool
+    in_turn: bool = False
+
+
+class BankWays:
+    """What a bank's sets hold, way by way, where the replacement rule makes it known.
+
+    A fill takes the lowest invalid way of its set. In a full set it replaces the way named by the bank's
+    victim pointer, which then advances. Fills whose order the ports do not fix wait in pending until a sync
+    point, and a set or pointer that such a batch leaves open becomes unknown (None) until the next core reset.
+    """
+
+    def __init__(self):
+        self.sets = {}
+        self.unknown = set()
+        self.victim = 0
+        self.last_fill = 0
+        self.pending = []
+        self.entries = [None] * MISS_DEPTH
+        self.entries_known = True
+
+    def ways(self, set_index):
+        if set_index in self.unknown:
+            return None
+        return self.sets.setdefault(set_index, [None] * SET_WAYS)
+
+    def presence(self, set_index, key):
+        """True or False where the set is known and no pending fill can change it, else None."""
+        ways = self.ways(set_index)
+        if ways is None or any(fill.set_index == set_index for fill in self.pending):
+            return None
+        return key in ways
+
+    def forget(self, set_index):
+        self.unknown.add(set_index)
+        self.sets.pop(set_index, None)
+
+    def write(self, set_index, key):
+        """One fill, in its turn."""
+        ways = self.ways(set_index)
+        if ways is None:
+            self.victim = None
+            return
+        if key in ways:
+            return
+        if None in ways:
+            ways[ways.index(None)] = key
+            return
+        if self.victim is None:
+            self.forget(set_index)
+            return
+        ways[self.victim] = key
+        self.victim = (self.victim + 1) % SET_WAYS
+
+    def apply_pending(self):
+        """Write the pending fills once all of them have ended."""
+        batch, self.pending = self.pending, []
+        if all(fill.certain and fill.in_turn for fill in batch):
+            for fill in batch:
+                self.write(fill.set_index, fill.key)
+            return
+        by_set = {}
+        for fill in batch:
+            by_set.setdefault(fill.set_index, []).append(fill)
+        replacing = 0
+        for set_index, fills in by_set.items():
+            ways = self.ways(set_index)
+            if ways is None or not all(fill.certain for fill in fills):
+                self.forget(set_index)
+                self.victim = None
+                continue
+            keys = list(dict.fromkeys(fill.key for fill in fills if fill.key not in ways))
+            free = ways.count(None)
+            if len(keys) > free:
+                replacing += len(keys) - free
+        lone = replacing <= 1
+        for set_index, fills in by_set.items():
+            ways = self.ways(set_index)
+            if ways is None:
+                continue
+            keys = list(dict.fromkeys(fill.key for fill in fills if fill.key not in ways))
+            if len(keys) == 1 and (lone or None in ways):
+                self.write(set_index, keys[0])
+            elif keys:
+                # the order of these fills is free, so is the way each one took
+                full = len(keys) > ways.count(None)
+                self.forget(set_index)
+                if full and self.victim is not None:
+                    self.victim = (self.victim + len(keys) - ways.count(None)) % SET_WAYS
+
+    def doubt_pending(self, covers):
+        for fill in self.pending:
+            if covers(fill.key):
+                fill.certain = False
+
+    def allocate(self, owner):
+        """The lowest free miss-queue entry, or None where it is not known."""
+        if not self.entries_known or None not in self.entries:
+            self.entries_known = False
+            return None
+        index = self.entries.index(None)
+        self.entries[index] = owner
+        return index
+
+    def free_finished(self, walks):
+        """At a sync point every entry is free except those of requests on held walks."""
+        for index, owner in enumerate(self.entries):
+            if owner is not None and owner not in walks:
+                self.entries[index] = None
+        if all(owner is None for owner in self.entries):
+            self.entries_known = True
+
+
 class AtuModel:
     """The block at transaction level."""
 
@@ -350,6 +470,8 @@ class AtuModel:
         self.holds = set()
         self.reads_low = 0
         self.reads_high = 0
+        self.banks = [BankWays() for _ in range(BANKS)]
+        self.in_turn = False
 
     # memory
 
@@ -377,12 +499,29 @@ class AtuModel:
     def _cached(self, ctx, vpn):
         """None, or the line, whose sure is set only where the specification guarantees a hit."""
         line = self.cache.get((ctx, vpn))
+        bank, set_index = page_hash(ctx, vpn)
+        present = self.banks[bank].presence(set_index, (ctx, vpn))
         if line is None:
+            if present:
+                raise AssertionError("a page known to be cached has no line")
             return None
-        sure = line.sure and not line.stale and len(self.filled.get(page_hash(ctx, vpn), [])) <= SET_WAYS
+        sure = line.sure and not line.stale and len(self.filled.get((bank, set_index), [])) <= SET_WAYS
+        if present is not None and not line.stale and not self.invalidations:
+            if sure and not present:
+                raise AssertionError("a page kept by the first four fills of its set was evicted")
+            if not present:
+                # evicted by the replacement rule
+                del self.cache[(ctx, vpn)]
+                return None
+            sure = True
         return CacheLine(line.ppn, line.perm, sure, line.stale)
 
-    def _fill(self, ctx, vpn, result, sure, stale=False):
+    def _fill(self, ctx, vpn, result, sure, stale=False, queued=True):
+        """A fill that is not sure may not be written at all (a hit, a marked walk or a race)."""
+        bank, set_index = page_hash(ctx, vpn)
+        if queued:
+            certain = sure and not stale and not self.invalidations
+            self.banks[bank].pending.append(Fill(set_index, (ctx, vpn), certain, self.in_turn))
         self.cache[(ctx, vpn)] = CacheLine(result.ppn, result.perm, sure, stale)
         where = page_hash(ctx, vpn)
         filled = self.filled.setdefault(where, [])
@@ -418,6 +557,8 @@ class AtuModel:
                 raise ValueError("a walk fails while entries are being released: whether it fences is free")
             return
         self._doubt_fences(fence_range)
+        for bank in self.banks:
+            bank.doubt_pending(lambda key: fence_range.contains(*key))
         self.fences.append(Fence(fence_range, False))
         for request in self.outstanding:
             if not request.settled and request not in answered and fence_range.contains(request.ctx, request.vpn):
@@ -438,6 +579,8 @@ class AtuModel:
             return
         if self._entries_used() >= FENCE_ENTRIES:
             raise ValueError("a fence that may or may not be set with the table full: the entries it leaves are free")
+        for bank in self.banks:
+            bank.doubt_pending(lambda key: fence_range.contains(*key))
         self.fences.append(Fence(fence_range, False, True))
 
     def _mark(self, walk_record, status, invalidation):
@@ -457,6 +600,7 @@ class AtuModel:
         vpn, offset = (va >> 12) & ((1 << PAGE_BITS) - 1), va & 0xFFF
         request = Request(stream, ctx, vpn, offset, op, length, tag, Expectation(set()))
         if self._must_wait(request):
+            self.banks[request.bank].entries_known = False
             request.blocked = True
             request.reads = walk(self.tables, self.context_base, ctx, vpn).reads
             self.blocked.append(request)
@@ -502,9 +646,11 @@ class AtuModel:
                     request.removed_by = min(inval.packet for inval in invalidations)
             request.expect.add(fresh)
             self.reads_high += len(result.reads)
+            self.banks[request.bank].entries_known = False
             if line is not None and line.stale:
                 # the removed line stays until the acknowledgement, and the new one may replace it then
                 line.refill = result
+                self.banks[request.bank].pending.append(Fill(page_hash(ctx, vpn)[1], (ctx, vpn), False))
             else:
                 self._fill(ctx, vpn, result, sure=False)
         else:
@@ -521,8 +667,10 @@ class AtuModel:
     def _lookup(self, request, result, racing):
         """Join, hit or walk; returns bounds on the reads it causes."""
         ctx, vpn = request.ctx, request.vpn
+        bank = self.banks[request.bank]
         joined = next((w for w in self.walks if not w.marked and w.ctx == ctx and w.vpn == vpn), None)
         if joined is not None:
+            bank.allocate(joined)
             joined.waiting.append(request)
             request.walk = joined
             if joined.started:
@@ -538,11 +686,13 @@ class AtuModel:
                 request.reads = []
                 return 0, 0
             request.expect.add(request.outcome(result.status, result.ppn, result.perm))
+            bank.entries_known = False
             if result.status == OK:
                 self._fill(ctx, vpn, result, sure=False)
             return 0, len(result.reads)
         if sum(w.started for w in self.walks) >= WALK_SLOTS:
             walk_record = Walk(ctx, vpn, None, None, [request])
+            walk_record.entry = bank.allocate(walk_record)
             request.walk = walk_record
             request.reads = []
             self.walks.append(walk_record)
@@ -552,10 +702,14 @@ class AtuModel:
         if held is not None:
             self.holds.discard(result.reads[held])
             walk_record = Walk(ctx, vpn, result, held, [request])
+            walk_record.entry = bank.allocate(walk_record)
             request.walk = walk_record
             request.reads = result.reads[held + 1:]
             self.walks.append(walk_record)
             return held + 1, len(result.reads)
+        # the entry is freed when the walk ends, at a time the ports do not fix
+        bank.allocate(request)
+        bank.entries_known = False
         if result.status == OK:
             self._fill(ctx, vpn, result, sure=not racing)
         else:
@@ -588,6 +742,7 @@ class AtuModel:
         self._complete(walk_record, result)
 
     def _complete(self, walk_record, result):
+        self.banks[walk_record.bank].entries_known = False
         for request in walk_record.waiting:
             request.walk = None
         if result.status == OK:
@@ -639,10 +794,62 @@ class AtuModel:
             self._complete(walk_record, result)
         self._advance()
 
+    def release_in_turn(self, beats):
+        """Held leaf reads of one bank's walks return in this order, each after the one before.
+
+        The first walk's fill is the only one due, so it is written at once. The others may be due together
+        when a fill ends, and the fill order rule then picks the entry that comes next after the last one
+        chosen. The order is fixed only if that is the order given here, whatever the timing.
+        """
+        records = []
+        for beat in beats:
+            beat &= ~0xF
+            record = next((w for w in self.walks if w.started and w.result.reads[w.held_level] == beat), None)
+            if record is None or record.marked or record.result.status != OK or record.held_level != READS_PER_WALK - 1:
+                raise ValueError("a walk released in turn must be held at its leaf, unmarked and good")
+            records.append(record)
+        bank = self.banks[records[0].bank]
+        if any(record.bank != records[0].bank for record in records) or bank.pending:
+            raise ValueError("walks released in turn fill one bank that owes no other fill")
+        if any(record.entry is None for record in records) or any(not w.started for w in self.walks) or self.blocked:
+            raise ValueError("the miss-queue entries of walks released in turn must be known")
+        order = [record.entry for record in records]
+        for position in range(1, len(order)):
+            last = order[position - 1]
+            distance = [(entry - last - 1) % MISS_DEPTH for entry in order[position:]]
+            if distance[0] != min(distance):
+                raise ValueError(f"fills due together after entry {last} are not written in the order {order}")
+        self.in_turn = True
+        for beat in beats:
+            self.release(beat)
+        self.in_turn = False
+        bank.last_fill = order[-1]
+
+    def entry_of(self, beat):
+        """The miss-queue entry of the walk held at beat, where it is known."""
+        beat &= ~0xF
+        record = next((w for w in self.walks if w.started and w.result.reads[w.held_level] == beat), None)
+        return None if record is None else record.entry
+
+    def victim(self, bank):
+        return self.banks[bank].victim
+
+    def ways(self, bank, set_index):
+        ways = self.banks[bank].ways(set_index)
+        return None if ways is None else list(ways)
+
     # synchronisation points
 
-    def settle(self):
-        """Every request that waits on no held walk and no full miss queue has completed inside the block."""
+    def settle(self, fills=True):
+        """Every request that waits on no held walk and no full miss queue has completed inside the block.
+
+        With fills, the fills of those walks have been written as well, so the sets they went to are known
+        again where the replacement rule decides them.
+        """
+        if fills:
+            for bank in self.banks:
+                bank.apply_pending()
+                bank.free_finished(self.walks)
         for request in self.outstanding:
             if request.walk is None and not request.blocked:
                 request.settled = True
@@ -655,7 +862,7 @@ class AtuModel:
             raise ValueError("waiting for responses while a walk with waiting requests is held")
         if self.blocked:
             raise ValueError("waiting for responses while requests wait behind a full miss queue")
-        self.settle()
+        self.settle(fills=False)
         self.outstanding = []
 
     def wait_acks(self):
@@ -668,9 +875,15 @@ class AtuModel:
                 where = page_hash(*key)
                 self.present[where].discard(key)
                 if line.refill is not None and line.refill.status == OK:
-                    self._fill(*key, line.refill, sure=False)
+                    self._fill(*key, line.refill, sure=False, queued=False)
                 if not self.present[where]:
                     self.filled[where] = []
+        for inval in self.invalidations:
+            for bank in self.banks:
+                for ways in bank.sets.values():
+                    for way, key in enumerate(ways):
+                        if key is not None and inval.range.contains(*key):
+                            ways[way] = None
         self.invalidations = []
         self.clearing = []
         if self.next_base is not None:
@@ -682,6 +895,7 @@ class AtuModel:
             raise ValueError("sync with held reads")
         self.wait_acks()
         self.wait_responses()
+        self.settle()
         self.holds.clear()
 
     def take_reads(self):
@@ -735,6 +949,8 @@ class AtuModel:
         entry = not nested and self._entries_used() < FENCE_ENTRIES
         inval = Invalidation(target, entry, packet)
         self.invalidations.append(inval)
+        for bank in self.banks:
+            bank.doubt_pending(lambda key: True)
         self._doubt_fences(target)
         for request in self.outstanding:
             if not request.settled and target.contains(request.ctx, request.vpn):

@@ -184,6 +184,17 @@ class Script:
         self.model.release(address)
         self.emit(OP_RELEASE, (address & ~0xF, 239, 40))
 
+    def release_in_turn(self, addresses, gap=2):
+        """Return held leaf reads of one bank's walks one after another, gap cycles apart."""
+        self.flush_tables()
+        self.wait_issued()
+        self.wait(LOOKUP_CYCLES)
+        self.model.release_in_turn(addresses)
+        for number, address in enumerate(addresses):
+            if number:
+                self.wait(gap)
+            self.emit(OP_RELEASE, (address & ~0xF, 239, 40))
+
     def wait_issued(self, streams=0xF):
         self.emit(OP_WAIT_ISSUED, (streams, 243, 4))
 
@@ -266,9 +277,117 @@ def level_failure(script, ctx, vpn, level, value=0):
     return address
 
 
+def replacement(s):
+    """Full sets on every bank, fills due together written in turn, and the way each one replaced."""
+    ctx = 0x19
+    s.latency(2, 6, 100)
+    groups = []
+    for bank in range(8):
+        sets = s.fresh_sets(bank, 4)
+        groups.append([[m.page_for(ctx, bank, set_index, 1 + way + 4 * number + 16 * bank) for way in range(4)]
+                       for number, set_index in enumerate(sets)])
+    for bank_groups in groups:
+        for group in bank_groups:
+            for vpn in group:
+                s.map(ctx, vpn)
+
+    # ways 0 to 3 in turn, one fill a set at a time
+    for way in range(4):
+        for bank, bank_groups in enumerate(groups):
+            for group in bank_groups:
+                s.request(bank % 4, ctx, group[way])
+        s.sync()
+    for bank, bank_groups in enumerate(groups):
+        for group in bank_groups:
+            assert s.model.ways(bank, m.page_hash(ctx, group[0])[1]) == [(ctx, vpn) for vpn in group]
+
+    # New translations in the first three sets, so that a hit and a walk answer differently. The fourth keeps
+    # its own, because a lookup that may hit or miss there refills the model's line with the walk's result.
+    for bank_groups in groups:
+        for group in bank_groups[:3]:
+            for vpn in group:
+                s.map(ctx, vpn)
+
+    # Each bank takes three new pages, one into each of three full sets, held at their leaf reads in the
+    # entries below (joined requests take the entries between), and returns them in that order. The
+    # second and third come back while the first one's fill is still being written.
+    entries = {0: (17, 21, 0), 1: (15, 0, 12), 2: (0, 1, 2), 3: (1, 2, 0), 4: (15, 0, 12), 5: (0, 1, 2),
+               6: (0, 1, 2), 7: (15, 0, 12)}
+    for bank, bank_groups in enumerate(groups):
+        stream = bank % 4
+        full = bank_groups[:3]
+        newcomers = [m.page_for(ctx, bank, m.page_hash(ctx, group[0])[1], 0x100 + 16 * bank + number)
+                     for number, group in enumerate(full)]
+        leaves = []
+        for vpn in newcomers:
+            s.map(ctx, vpn)
+            leaves.append(s.entry(ctx, vpn, 4))
+            s.hold(leaves[-1])
+        by_entry = sorted(zip(entries[bank], newcomers, leaves))
+        joiner = by_entry[0][1]
+        used = 0
+        for entry, vpn, leaf in by_entry:
+            while used < entry:
+                s.request(stream, ctx, joiner)
+                used += 1
+            s.request(stream, ctx, vpn)
+            if used == 0:
+                s.wait_read(leaf)
+            used += 1
+        for leaf in leaves:
+            s.wait_read(leaf)
+        assert [s.model.entry_of(leaf) for leaf in leaves] == list(entries[bank])
+        victim = s.model.victim(bank)
+        s.release_in_turn(leaves)
+        s.sync()
+
+        # kept pages hit with the old translation, then each replaced page walks for the new one
+        replaced = []
+        for number, group in enumerate(full):
+            set_index = m.page_hash(ctx, group[0])[1]
+            ways = s.model.ways(bank, set_index)
+            assert ways[(victim + number) % 4] == (ctx, newcomers[number])
+            replaced.append(group[(victim + number) % 4])
+            for vpn in group:
+                if vpn != replaced[-1]:
+                    s.request(stream, ctx, vpn)
+        for vpn in replaced:
+            s.request(stream, ctx, vpn)
+        s.sync()
+
+        # A page of the fourth full set is hit every other cycle while a fill replaces its way, so that the
+        # lookup after the write misses two lookups behind one that hit. Hits in every cycle would keep the
+        # pending store busy, and the fill's answer would then hold the bank input next to the write. The
+        # cycle of delay puts the fill's read, not its write, on a cycle that a lookup wanted.
+        last = bank_groups[3]
+        set_index = m.page_hash(ctx, last[0])[1]
+        hot = s.model.ways(bank, set_index)[s.model.victim(bank)]
+        assert hot[1] in last
+        cold = m.page_for(ctx, bank, set_index, 0x200 + bank)
+        s.map(ctx, cold)
+        leaf = s.entry(ctx, cold, 4)
+        s.hold(leaf)
+        s.request((stream + 1) % 4, ctx, cold)
+        s.wait_read(leaf)
+        s.latency(3, 3, 100)
+        s.release(leaf, racing=True)
+        s.wait(1)
+        for _ in range(30):
+            s.request(stream, ctx, hot[1], gap=2)
+        s.sync()
+        s.latency(2, 6, 100)
+
+
 def misses(script):
     s = script
     s.latency(4, 24, 80)
+
+    # drawn apart, so that the cases below keep their own draws
+    draws = s.random
+    s.random = random.Random(0x19)
+    s.note("replacement in full sets and the order of fills due together, on every bank")
+    replacement(s)
+    s.random = draws
 
     s.note("a miss walks once, then hits")
     pages = s.pages(1, 8)
@@ -739,6 +858,7 @@ def invalidations(script):
     s.sync()
     s.clear_fence(ctx, 36, 0)
     s.wait_acks()
+
 
 
 def faults(script):

@@ -136,6 +136,42 @@ def test_a_fifth_page_in_a_set_makes_hits_uncertain():
     assert model.take_reads() == (0, 5)
 
 
+def test_a_full_set_replaces_the_way_of_the_victim_pointer():
+    model, builder = built()
+    pages = [m.page_for(1, 3, 9, high) for high in range(1, 7)]
+    for vpn in pages:
+        builder.map(1, vpn, vpn & 0xFFFF)
+    for vpn in pages[:5]:
+        model.request(0, vpn << 12, 1)
+        model.sync()
+    assert model.ways(3, 9) == [(1, pages[4])] + [(1, vpn) for vpn in pages[1:4]]
+    assert model.victim(3) == 1
+    model.take_reads()
+    for vpn in pages[1:5]:
+        model.request(0, vpn << 12, 1)
+    assert model.take_reads() == (0, 0)
+    builder.map(1, pages[0], 0x77)
+    assert model.request(0, pages[0] << 12, 1).expect.addresses == {0x77 << 12}
+    assert model.take_reads() == (5, 5)
+    model.sync()
+    assert model.ways(3, 9)[1] == (1, pages[0]) and model.victim(3) == 2
+
+
+def test_fills_due_together_follow_the_entries_upward():
+    model, builder = built()
+    pages = [m.page_for(1, 2, 40 + number, 1) for number in range(3)]
+    leaves = [builder.map(1, vpn, vpn & 0xFFFF) for vpn in pages]
+    for vpn, leaf in zip(pages, leaves):
+        model.hold(leaf)
+        model.request(0, vpn << 12, 1)
+    assert [model.entry_of(leaf) for leaf in leaves] == [0, 1, 2]
+    with pytest.raises(ValueError):
+        model.release_in_turn([leaves[1], leaves[0], leaves[2]])
+    model.release_in_turn([leaves[1], leaves[2], leaves[0]])
+    model.sync()
+    assert model.take_reads() == (15, 15)
+
+
 def test_an_emptied_set_keeps_its_next_four_pages():
     model, builder = built()
     pages = [m.page_for(1, 3, 9, high) for high in range(1, 7)]

@@ -42,7 +42,7 @@ violations. Every figure through an SRAM rests on its typical-only view.
 | narrowed revision, partition utilization | 56% at most | 52.09% at the start of placement | narrowed 2026-12-22 |
 | narrowed revision, netlist | equivalent to the frozen one | synthesized netlists of bank and top identical to the full-width ones; bank's final netlist equivalent (sign-off); top not routed | narrowed 2026-12-22 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw pending (25 of 30), signed off again on the frozen RTL; top: SIGNOFF FAIL on run 12, 20 groups passed, failing slack, clocks, electrical, ir, routing, drc, lvs, and levels (the bank's report predated the RTL changes); narrowed bank: SIGNOFF OPEN, 26 groups passed, open clocks (clock slew 64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank-eco 2026-12-21, top-route 3 (run 12), narrowed 2026-12-22 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw then pending (25 of 30, now 27 of 30 with the replacement tests), signed off again on the frozen RTL; top: SIGNOFF FAIL on run 12, 20 groups passed, failing slack, clocks, electrical, ir, routing, drc, lvs, and levels (the bank's report predated the RTL changes); narrowed bank: SIGNOFF OPEN, 26 groups passed, open clocks (clock slew 64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank-eco 2026-12-21, top-route 3 (run 12), narrowed 2026-12-22 |
 
 Test command: `bash .ci/run`
 
@@ -78,9 +78,15 @@ netlists, SPEF, SDC and pin placement) under `build/handoff`, as the integration
 
 The design is not signed off. Its open items are listed in `signoff/pending` with their figures.
 
-- The bank, routed and then repaired on its routed database by 44 threshold swaps, passes every sign-off group
-  but its own mutant draw (SIGNOFF OPEN): setup +9.2 ps at SS, hold +4.9 ps at FF. Its draw catches 25 of 30
-  against a bar of 26, and `signoff/pending` answers the five survivors.
+- The bank, routed and then repaired on its routed database by 44 threshold swaps, passed every sign-off group
+  but its own mutant draw (SIGNOFF OPEN): setup +9.2 ps at SS, hold +4.9 ps at FF. That draw now catches 27 of 30
+  (bar 85%) and 15 of 20 in control logic, since the interface specification fixes the replacement and fill order
+  and `test=misses` checks them. Three survivors are left. Survivor 9 inverts the clock of miss entry 22's
+  request registers, which then load half a cycle early in the allocation cycle, while every reader of those
+  fields is gated by the entry's used flag. Survivor 22 stores entry 2 instead of 3 as the fill picker's last
+  grant, which changes the order only if entry 3 is due again at the next choice, after its own fill, beside a
+  higher entry, and no directed case reaches that yet. Survivor 27 leaves s6_valid without its own reset, so it
+  clears at the second edge of a core reset, which always lasts at least two cycles.
 - The top (run 12, record Top run 12 on the named registers) went through two capped passes of detailed routing,
   which left 4,761 violations, the ECO and final stages and every sign-off group, recorded in `runs/signoff.csv`:
   SIGNOFF FAIL atu_top, 20 groups passed. Structure and rtl now pass, since the RTL names every register as the
@@ -113,7 +119,7 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   register arrivals after the balance span 417.8 to 464.5 ps. That is twice the 45 ps at which detailed routing
   starts, so it was not routed, and run 15 stays the latest routed top.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
-  (setup +9.2 ps, hold +4.9 ps). Its sign-off is OPEN on the mutants check alone.
+  (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
 - The top's mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
   interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
   can catch them.
