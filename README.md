@@ -120,9 +120,13 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   starts, so it was not routed, and run 15 stays the latest routed top.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
-- The top's mutants check catches 25 of 30 against a bar of 26. None of the five survivors changes an outcome that the
-  interface specification fixes, as `signoff/pending` explains for each, so no test written from the specification
-  can catch them.
+- The top's mutants check catches 27 of 30 (bar 85%) and 17 of 20 in control logic, since `test=misses` checks the
+  replacement and fill order on every bank and hits a page every other cycle while a fill replaces its way. Three
+  survivors are left. The pull-queue enable in bank 4 rewrites entry 1 only while the write pointer stands at that
+  entry, and the entry is empty then, because the merge keeps one pull per bank outstanding. Bit 6 of bank 1's
+  sweep counter, inverted, visits all 256 sets in another order and ends in the same cycle. answer_fenced stuck
+  low in bank 7 gives an entry its own answer instead of FENCED only when a walk fence covers it in the cycle it
+  is answered, which the interface leaves to timing.
 - The narrowed revision (`REVISION=narrow`, record Narrowed bank and top placement) has a routed and repaired bank,
   whose sign-off is OPEN on clocks (clock slew 64.2 ps at TT against 60 ps on 7 of 5,740 clock pins, listed in
   `signoff/pending`) and the full-width bank's mutant draw, and a placed top at -47.1 ps setup. Its top has
