@@ -207,9 +207,10 @@ routed layout have not run yet, and their rows say so.
        req_ready from the same edge are both high (``landed`` in the ingress), and resets the copy. The interface
        specification now gives the rule, the reserve of one request, and the req_ready that alternates while a
        stream has 47 requests outstanding or 31 in one bank.
-     - ``test=core_reset``: requests held valid at the ports through the reset and the sweep are each served once
-     - holds; the alternating req_ready is checked by no run yet, which needs an idle stream held at 47
-       outstanding and at 31 in one bank
+     - ``test=core_reset``: requests held valid at the ports through the reset and the sweep are each served once;
+       ``test=backpressure``: an idle stream behind a held miss at 47 outstanding and at 31 in one bank, whose
+       req_ready must alternate for 24 cycles and then stay low for 24 after one more request
+     - holds; the alternating req_ready passes on streams 1 and 2 at both limits
    * - E3
      - If the next offer were planned from registered bank bits alone, a stream would offer nothing in the cycle
        after a refusal followed by a grant, and every lost arbitration would cost two dispatch cycles.
@@ -228,14 +229,17 @@ routed layout have not run yet, and their rows say so.
        be committed a cycle later, which would move the drain boundary.
      - minor
      - The commit still comes in the cycle after the transfer, as before the change, and the drain counts every
-       request transferred up to the edge that ends the compare cycle. The interface specification states that
-       boundary and that it falls at the fourth edge after the packet's transfer at the earliest. The reference
-       model has no cycles, and its check that no OK response after the acknowledgement carries a removed
-       translation holds for any boundary, so it is unchanged.
-     - ``test=races``, ``test=invalidate``, and the messages model
-     - holds; open are a race run with fewer than eight fence entries held, so that the request reads the fence
-       table, and a check that requests transferred up to four edges after an INVALIDATE are answered before its
-       acknowledgement
+       request transferred up to the edge that ends the compare cycle. Since the configuration unit decodes a
+       packet in a check cycle of its own, that is the fifth edge after the packet's transfer, as simulation
+       shows, and the interface specification now says so. The reference model has no cycles, and its check that
+       no OK response after the acknowledgement carries a removed translation holds for any boundary, so it is
+       unchanged.
+     - ``test=races``: an invalidation with 0 to 7 fence entries held against a request to its page in every
+       cycle, so that requests read the fence table; ``test=invalidate``: a request that misses on a held walk,
+       transferred 0 to 7 edges after an INVALIDATE, and the bench's check at every INVALIDATE acknowledgement
+       that no request transferred up to five edges after the packet is still outstanding; the messages model
+     - holds; requests transferred at edges 0 to 5 hold the acknowledgement until their walk returns, and those
+       at edges 6 and 7 do not
    * - E5
      - A request left in a dispatch request register at a core reset could reach a bank that had already left
        reset, while dispatch starts again with four credits, so five requests could meet a four-entry buffer.
@@ -244,9 +248,12 @@ routed layout have not run yet, and their rows say so.
        edges ahead of the banks and leaves it through the reset tree's spine register in the same cycle as the
        banks' row registers. At release every request register is empty, credits are four and the bank inputs are
        empty. A request that reaches a bank in the two cycles before the bank enters reset is dropped by that reset.
-     - ``test=core_reset`` resets during random traffic, but its reset need not find the request registers full
-     - holds; open is a reset in sustained traffic whose first reset edge finds every dispatch request register
-       full, where the bank input's overflow assertion would catch a fifth request
+     - ``test=core_reset``: resets during random traffic, then two resets in sustained hits, one cycle apart in
+       phase, whose first spine reset edge finds the four request registers of the even banks and then of the odd
+       banks full, with the bank input's overflow assertion armed
+     - holds; no fifth request reaches a bank input. A bench built on a dispatch that holds its request
+       registers through reset, as a bad input, still passes, because the one stale request meets an empty input
+       and the sweep lets it drain before dispatch sends four more
    * - E6
      - The merge compares each completion with the head and the window. With sequence numbers modulo 48, a plain
        6-bit difference would misplace a completion across the wrap.

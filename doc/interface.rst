@@ -505,11 +505,11 @@ Invalidations
 
 An INVALIDATE removes the context's cached translations in its range in every bank. While it is carried out, a
 request of that context inside the range, whether new, queued or in flight, gets INVALIDATED or a translation. The
-invalidation takes effect in every bank and in the walker in the same cycle. That is at the earliest the cycle that
-ends at the fourth core_clk edge after the packet's transfer, and later when the fence of a failed walk goes first.
-The acknowledgement is sent when the removal has ended in every bank and every request transferred at the edge that
-ends that cycle, or at an earlier one, has had its response transferred. A request transferred at the packet's edge or
-up to four edges after it is therefore always among them. So after the acknowledgement no response with status OK
+invalidation takes effect in every bank and in the walker in the same cycle. That is the cycle that ends at the fifth
+core_clk edge after the packet's transfer, or a later one when the fence of a failed walk goes first. The
+acknowledgement is sent when the removal has ended in every bank and every request transferred at the edge that ends
+that cycle, or at an earlier one, has had its response transferred. A request transferred at the packet's edge or up
+to five edges after it is therefore always among them. So after the acknowledgement no response with status OK
 carries a translation that the invalidation removed, and every translation returned after the acknowledgement was
 read from the tables after the invalidation took effect. Software therefore changes the tables before it sends the
 invalidation. The fence of an invalidation is released in every bank together, when the last bank has ended its

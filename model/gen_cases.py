@@ -32,10 +32,15 @@ OP_ACK_READY = 0x0E
 OP_LATENCY = 0x0F
 OP_NOTE = 0x10
 OP_WAIT_ISSUED = 0x11
+OP_CHECK_READY = 0x12
 
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
+
+# req_ready over a window of cycles
+READY_ALTERNATES = 0
+READY_STAYS_LOW = 1
 
 BOUND_NONE = 0
 BOUND_ACCEPT = 1
@@ -194,6 +199,10 @@ class Script:
             if number:
                 self.wait(gap)
             self.emit(OP_RELEASE, (address & ~0xF, 239, 40))
+
+    def check_ready(self, stream, pattern, cycles):
+        """req_ready of an idle stream follows pattern over the next cycles."""
+        self.emit(OP_CHECK_READY, (stream, 247, 8), (pattern, 239, 8), (cycles, 231, 16))
 
     def wait_issued(self, streams=0xF):
         self.emit(OP_WAIT_ISSUED, (streams, 243, 4))
@@ -859,6 +868,24 @@ def invalidations(script):
     s.clear_fence(ctx, 36, 0)
     s.wait_acks()
 
+    # A request that misses on a held walk keeps the acknowledgement back only if the drain counts it. The
+    # INVALIDATE covers one page of another context, so its own scan ends within a few cycles.
+    s.note("requests transferred up to the fifth edge after an INVALIDATE are answered before its acknowledgement")
+    s.latency(2, 2, 100)
+    for offset in range(8):
+        late = s.pages(0x73, 1, bank=offset)[0]
+        s.map(0x73, late)
+        leaf = s.entry(0x73, late, 4)
+        s.hold(leaf)
+        elsewhere = s.pages(0x74, 1, bank=(offset + 4) % 8)[0]
+        s.invalidate(0x74, 0, elsewhere)
+        s.wait(offset)
+        s.request(offset % 4, 0x73, late)
+        s.wait_read(leaf)
+        s.wait(60)
+        s.release(leaf, racing=True)
+        s.wait_acks()
+        s.sync()
 
 
 def faults(script):
@@ -1319,6 +1346,54 @@ def backpressure(script):
         s.response_ready(READY_HIGH)
         s.sync()
 
+    # A stream one short of a limit with nothing to send counts a transfer in every cycle in which its
+    # req_ready is high, so req_ready alternates; one more request takes it to the limit.
+    s.note(f"req_ready of an idle stream held at {m.STREAM_OUTSTANDING - 1} outstanding and at 31 in one bank")
+    s.latency(2, 4, 100)
+    for stream in (1, 2):
+        head, second = s.pages(7, 2, bank=2 * stream)
+        s.map(7, head)
+        s.map(7, second)
+        spread = s.pages(7, 24)
+        near = s.pages(7, 8, bank=2 * stream)
+        for vpn in spread + near:
+            s.map(7, vpn)
+        s.warm(7, spread + near, stream=stream)
+        leaf = s.entry(7, head, 4)
+
+        # 47 outstanding over every bank
+        s.hold(leaf)
+        s.request(stream, 7, head)
+        s.wait_read(leaf)
+        for index in range(m.STREAM_OUTSTANDING - 2):
+            s.request(stream, 7, spread[index % len(spread)])
+        s.wait_issued()
+        s.wait(30)
+        s.check_ready(stream, READY_ALTERNATES, 24)
+        s.request(stream, 7, spread[0])
+        s.wait_issued()
+        s.wait(2)
+        s.check_ready(stream, READY_STAYS_LOW, 24)
+        s.release(leaf, racing=True)
+        s.sync()
+
+        # 31 in the bank of another head
+        leaf = s.entry(7, second, 4)
+        s.hold(leaf)
+        s.request(stream, 7, second)
+        s.wait_read(leaf)
+        for index in range(30):
+            s.request(stream, 7, near[index % len(near)])
+        s.wait_issued()
+        s.wait(30)
+        s.check_ready(stream, READY_ALTERNATES, 24)
+        s.request(stream, 7, near[0])
+        s.wait_issued()
+        s.wait(2)
+        s.check_ready(stream, READY_STAYS_LOW, 24)
+        s.release(leaf, racing=True)
+        s.sync()
+
     s.note("three streams saturate one bank while the fourth waits on a stored response")
     s.latency(2, 4, 100)
     for bank in range(8):
@@ -1626,6 +1701,43 @@ def races(script):
         s.sync()
     s.clear_fence(ctx, 36, 0)
     s.wait_acks()
+
+    s.note("an invalidation with 0 to 7 fence entries held against a request to its page in every cycle")
+    ctx = 0x59
+    for held in range(8):
+        for _ in range(held):
+            bad = s.pages(ctx, 1)[0]
+            while any(fence.range.contains(ctx, bad) for fence in s.model.fences):
+                bad = s.pages(ctx, 1)[0]
+            level_failure(s, ctx, bad, 3)
+            s.request(held % 4, ctx, bad)
+            s.sync()
+        assert len(s.model.fences) == held
+        while True:
+            target = s.pages(ctx, 1, bank=held)[0]
+            other = s.pages(ctx, 1, bank=(held + 3) % 8)[0]
+            if not any(fence.range.contains(ctx, vpn) for fence in s.model.fences for vpn in (target, other)):
+                break
+        s.map(ctx, target)
+        s.map(ctx, other)
+        s.warm(ctx, [target, other])
+        s.map(ctx, target)
+        stream = (held + 1) % 4
+        s.response_ready(READY_LOW, 1 << stream)
+        size = 9 * (held % 2)
+        s.invalidate(ctx, size, target >> size << size)
+        for _ in range(held % 3):
+            s.request(stream, ctx, other)
+        for _ in range(40):
+            s.request(stream, ctx, target)
+        s.wait(4 + 5 * held)
+        s.response_ready(READY_HIGH)
+        s.wait_acks()
+        for _ in range(6):
+            s.request(stream, ctx, target)
+        s.sync()
+        s.clear_fence(ctx, 36, 0)
+        s.wait_acks()
 
     s.note("a fill against hits to another page of its bank in every cycle")
     s.latency(3, 3, 100)

@@ -14,6 +14,7 @@ module atu_tb;
   localparam int TRAFFIC_RANDOM = 2;
   localparam int CLEARING_LOW_CYCLES = 243;
   localparam int CLEARING_HIGH_CYCLES = 297;
+  localparam int DRAIN_EDGES = 5;
 
   // design ports
   logic core_clk;
@@ -197,6 +198,13 @@ module atu_tb;
   int pool_warm;
   longint pattern_index [STREAMS];
   logic [27:0] expected_base;
+
+  // req_ready window of an idle stream
+  int ready_check_left;
+  int ready_check_stream;
+  int ready_check_pattern;
+  logic ready_check_last;
+  logic ready_check_started;
 
   // reset tracking
   logic reset_cleared;
@@ -627,7 +635,7 @@ module atu_tb;
         check_ack(packet);
         if (packet.ack[7:4] == PACKET_INVALIDATE && packet.ack_allowed == 8'd1) begin
           for (int s = 0; s < STREAMS; s++) begin
-            if (outstanding[s].size() > 0 && outstanding[s][0].accepted < packet.accepted) begin
+            if (outstanding[s].size() > 0 && outstanding[s][0].accepted <= packet.accepted + DRAIN_EDGES) begin
               report_error($sformatf("INVALIDATE of cycle %0d acknowledged before the response of stream %0d's request of cycle %0d",
                                      packet.accepted, s, outstanding[s][0].accepted));
             end
@@ -660,6 +668,30 @@ module atu_tb;
       config_presenting = 1'b0;
       last_config_accept = cycle;
     end
+  endfunction
+
+  function automatic void check_ready_window();
+    int s;
+    int in_bank;
+    if (ready_check_left == 0) begin
+      return;
+    end
+    s = ready_check_stream;
+    in_bank = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      in_bank = bank_outstanding[s][b] > in_bank ? bank_outstanding[s][b] : in_bank;
+    end
+    if (req_valid[s] || rsp_valid[s]) begin
+      report_error($sformatf("stream %0d is not idle while its req_ready is checked", s));
+    end else if (ready_check_pattern == READY_STAYS_LOW && req_ready[s]) begin
+      report_error($sformatf("req_ready of stream %0d high at %0d outstanding, %0d in one bank", s, outstanding[s].size(), in_bank));
+    end else if (ready_check_pattern == READY_ALTERNATES && ready_check_started && req_ready[s] == ready_check_last) begin
+      report_error($sformatf("req_ready of stream %0d %b in two cycles in a row at %0d outstanding, %0d in one bank", s,
+                             req_ready[s], outstanding[s].size(), in_bank));
+    end
+    ready_check_last = req_ready[s];
+    ready_check_started = 1'b1;
+    ready_check_left--;
   endfunction
 
   function automatic void push_request(int stream, logic [43:0] page);
@@ -740,6 +772,7 @@ module atu_tb;
       if (core_checks_on) begin
         check_clearing_readies();
         check_quiet_readies();
+        check_ready_window();
         accept_requests();
         check_responses();
         serve_reads();
@@ -824,6 +857,16 @@ module atu_tb;
           fail($sformatf("timeout: requests of streams %b not accepted", streams));
         end
       end
+    end
+  endtask
+
+  task automatic check_ready(int stream, int pattern, int cycles);
+    ready_check_stream = stream;
+    ready_check_pattern = pattern;
+    ready_check_started = 1'b0;
+    ready_check_left = cycles;
+    while (ready_check_left > 0) begin
+      @(posedge core_clk);
     end
   endtask
 
@@ -1010,6 +1053,9 @@ module atu_tb;
         end
         OP_WAIT_ISSUED: begin
           wait_issued(command[243:240]);
+        end
+        OP_CHECK_READY: begin
+          check_ready(int'(command[247:240]), int'(command[239:232]), int'(command[231:216]));
         end
         OP_WAIT_RESPONSES: begin
           wait_responses($sformatf("case %0d", current_case));
@@ -1287,6 +1333,48 @@ module atu_tb;
       run_traffic(TRAFFIC_RANDOM, 60, 400);
       wait_idle("traffic after a core reset");
     end
+    expected_base = 28'd0;
+    for (int phase = 0; phase < 2; phase++) begin
+      core_reset_saturated(phase);
+    end
+  endtask
+
+  // Sustained hits send four requests a cycle, to the even banks in one cycle and the odd ones in the next, so
+  // a reset finds four dispatch request registers full at the spine's first reset edge, the third edge after
+  // core_rst_n falls. The two phases fill the even and the odd registers. A request that still reached a bank
+  // after that would trip the bank input's overflow assertion, which is armed until the banks enter reset.
+  task automatic core_reset_saturated(int phase);
+    pool.delete();
+    for (int s = 0; s < STREAMS; s++) begin
+      pattern_index[s] = 0;
+      for (int k = 0; k < 64; k++) begin
+        logic [7:0] ctx;
+        logic [35:0] vpn;
+        ctx = 8'(8'h28 + s);
+        vpn = page_for(ctx, (2 * s + k) % BANKS, s * 16 + k % 16, 14'(40 + s + 4 * phase));
+        pool.push_back({ctx, vpn});
+        if (k < 16) begin
+          map_page(expected_base, ctx, vpn, 28'(next_random()), 4'hF);
+          push_request(s, {ctx, vpn});
+        end
+      end
+    end
+    pool_warm = pool.size();
+    wait_idle("warm-up before a saturated core reset");
+    traffic_mode = TRAFFIC_PATTERN;
+    wait_cycles(200 + phase);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b0;
+    traffic_mode = TRAFFIC_NONE;
+    $display("core reset in sustained traffic, phase %0d, asserted at cycle %0d", phase, cycle);
+    wait_cycles(6);
+    #(core_period_ns * 0.4);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    for (int i = 0; i < pool.size(); i += 4) begin
+      push_request(i / 64, pool[i]);
+    end
+    wait_idle("requests after a saturated core reset");
   endtask
 
   task automatic test_sweep();
@@ -1463,6 +1551,11 @@ module atu_tb;
     release_cycle = 0;
     core_reset_edges = 0;
     core_checks_on = 1'b0;
+    ready_check_left = 0;
+    ready_check_stream = 0;
+    ready_check_pattern = READY_ALTERNATES;
+    ready_check_last = 1'b0;
+    ready_check_started = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       presented[s] = '{default: '0};
       last_accept[s] = 0;

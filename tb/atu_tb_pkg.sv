@@ -36,11 +36,16 @@ package atu_tb_pkg;
   localparam logic [7:0] OP_LATENCY = 8'h0F;
   localparam logic [7:0] OP_NOTE = 8'h10;
   localparam logic [7:0] OP_WAIT_ISSUED = 8'h11;
+  localparam logic [7:0] OP_CHECK_READY = 8'h12;
 
   // ready patterns
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+
+  // req_ready of an idle stream over a window
+  localparam int READY_ALTERNATES = 0;
+  localparam int READY_STAYS_LOW = 1;
 
   // latency bounds on a response
   localparam int BOUND_NONE = 0;
