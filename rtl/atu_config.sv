@@ -42,7 +42,6 @@ module atu_config (
   localparam logic [2:0] STATE_SCAN = 3'd4;
   localparam logic [2:0] STATE_CLEAR = 3'd5;
   localparam logic [2:0] STATE_ACK = 3'd6;
-  localparam logic [2:0] STATE_CHECK = 3'd7;
 
   localparam logic [3:0] TYPE_SET_CONTEXT_BASE = 4'd1;
   localparam logic [3:0] TYPE_INVALIDATE = 4'd2;
@@ -64,11 +63,14 @@ module atu_config (
   logic [2:0]  state_next;
   logic        in_ready;
   logic        in_take;
+  logic        beat_taken;
+  logic        beat_last;
   logic [63:0] packet;
   logic        ack_valid;
   logic [1:0]  ack_status;
   logic [1:0]  ack_status_next;
   logic        ack_take;
+  logic        ack_taken;
   logic [1:0]  ack_count;
 
   // fence table, the copy every bank follows
@@ -243,23 +245,38 @@ module atu_config (
   end
 
   // packet sequence
+  // The east pins reach only the beat and acknowledgement registers and one gate in front of in_ready,
+  // and the state follows them a cycle later. A beat taken now is decoded in the cycle after next, as
+  // the packet register loads at the take, and the unit is ready again a cycle after the acknowledgement.
   assign in_take = cfg_in_valid && in_ready;
   assign ack_take = ack_valid && cfg_ack_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_taken <= 1'b0;
+      ack_taken <= 1'b0;
+    end else begin
+      beat_taken <= in_take;
+      ack_taken <= ack_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_last <= cfg_in_last;
+  end
 
   always_comb begin
     state_next = state;
     ack_status_next = ack_status;
     case (state)
       STATE_IDLE:
-        if (in_take)
-          state_next = cfg_in_last ? STATE_CHECK : STATE_DISCARD;
+        if (beat_taken)
+          state_next = beat_last ? STATE_DECODE : STATE_DISCARD;
       STATE_DISCARD:
-        if (in_take && cfg_in_last) begin
+        if (beat_taken && beat_last) begin
           state_next = STATE_ACK;
           ack_status_next = ACK_MALFORMED;
         end
-      STATE_CHECK:
-        state_next = STATE_DECODE;
       STATE_DECODE:
         if (decode_malformed) begin
           state_next = STATE_ACK;
@@ -286,13 +303,14 @@ module atu_config (
           ack_status_next = (clear_found || clear_match) ? ACK_DONE : ACK_NOT_FOUND;
         end
       STATE_ACK:
-        if (ack_take)
+        if (ack_taken)
           state_next = STATE_IDLE;
       default:
         state_next = STATE_IDLE;
     endcase
   end
 
+  // a ready or valid that has just been used drops for a cycle, until the state has seen the transfer
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
@@ -300,8 +318,8 @@ module atu_config (
       ack_valid <= 1'b0;
     end else begin
       state <= state_next;
-      in_ready <= all_swept && (state_next == STATE_IDLE || state_next == STATE_DISCARD);
-      ack_valid <= state_next == STATE_ACK;
+      in_ready <= all_swept && !in_take && (state_next == STATE_IDLE || state_next == STATE_DISCARD);
+      ack_valid <= !ack_take && state_next == STATE_ACK;
     end
   end
 
@@ -309,12 +327,12 @@ module atu_config (
   always_ff @(posedge clk) begin
     if (rst)
       ack_count <= 2'd0;
-    else if (ack_take)
+    else if (ack_taken)
       ack_count <= ack_count + 2'd1;
   end
 
   // The packet register follows the pins while the unit waits, so cfg_in_valid from the east pins
-  // loads no enable. The beat that is taken is the last one loaded, since the state then leaves idle.
+  // loads no enable. The beat that is taken is the last one loaded, since in_ready then drops.
   always_ff @(posedge clk) begin
     ack_status <= ack_status_next;
     if (state == STATE_IDLE && in_ready)

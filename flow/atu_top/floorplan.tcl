@@ -45,27 +45,42 @@ if {$placed != 8} {
 # drives the north bus pins. Each is fenced to a band over the bus pins. The global placer keeps
 # other cells out of a fence, so a band across the whole spine walled the spine logic into the
 # middle rows (top-place 10): the bands leave the spine open on both sides.
-proc fence_stage {name registers centre} {
-  set half [expr {$::env(TOP_BUS_STAGE_BAND) / 2.0}]
-  set middle [expr {($::spine_left + $::fixed_spine_right) / 2.0}]
-  set half_width [expr {$::env(TOP_BUS_STAGE_WIDTH) / 2.0}]
-  # The band ends on placement sites and rows, since a cell that straddles its edge fails the
+proc fence_cells {name cells x_low y_low x_high y_high} {
+  # The fence ends on placement sites and rows, since a cell that straddles its edge fails the
   # detailed placer's region check.
   set site [expr {round(0.054 * $::dbu)}]
   set row [expr {round(0.27 * $::dbu)}]
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region \
-    [expr {round(($middle - $half_width) * $::dbu / $site) * $site}] [expr {round(($centre - $half) * $::dbu / $row) * $row}] \
-    [expr {round(($middle + $half_width) * $::dbu / $site) * $site}] [expr {round(($centre + $half) * $::dbu / $row) * $row}]
+    [expr {round($x_low * $::dbu / $site) * $site}] [expr {round($y_low * $::dbu / $row) * $row}] \
+    [expr {round($x_high * $::dbu / $site) * $site}] [expr {round($y_high * $::dbu / $row) * $row}]
   set group [odb::dbGroup_create $region $name]
-  foreach cell $registers {
+  foreach cell $cells {
     $group addInst [sta::sta_to_db_inst $cell]
   }
-  utl::info FLW 922 "$name: [llength $registers] registers fenced at [format %.1f $centre] um"
+  utl::info FLW 922 [format "%s: %d registers fenced in %.1f to %.1f um by %.1f to %.1f um" \
+    $name [llength $cells] $x_low $x_high $y_low $y_high]
+}
+
+proc fence_stage {name registers centre} {
+  set half [expr {$::env(TOP_BUS_STAGE_BAND) / 2.0}]
+  set middle [expr {($::spine_left + $::fixed_spine_right) / 2.0}]
+  set half_width [expr {$::env(TOP_BUS_STAGE_WIDTH) / 2.0}]
+  fence_cells $name $registers [expr {$middle - $half_width}] [expr {$centre - $half}] \
+    [expr {$middle + $half_width}] [expr {$centre + $half}]
 }
 
 set stage_one [get_fanout -from [get_ports {bus_in_valid bus_in_data*}] -flat -only_cells -endpoints_only]
 set stage_two [get_fanin -to [get_ports {bus_out_valid bus_out_data*}] -flat -only_cells -startpoints_only]
 fence_stage bus_stage_1 $stage_one $::env(TOP_BUS_STAGE_DISTANCE)
 fence_stage bus_stage_2 $stage_two [expr {$::die_height - $::env(TOP_BUS_STAGE_DISTANCE)}]
+
+# read address registers
+# The registers that drive the read address channel stand at the spine's east edge beside the
+# southern mouth, which carries those pins. Left to the placer they sat by the walker, 240 um
+# north, and the outputs missed their 450 ps budget (top-place 18).
+set read_address [get_fanin -to [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready}] \
+  -flat -only_cells -startpoints_only]
+fence_cells read_address $read_address [expr {$::spine_right - $::env(TOP_READ_FENCE_WIDTH)}] 0.0 \
+  $::spine_right [expr {[lindex $::channels 0 1] + $::env(TOP_READ_FENCE_HEIGHT)}]
