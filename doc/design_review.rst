@@ -6,7 +6,9 @@ beside it. Each finding below was shown by a concrete failing case and fixed in 
 from the first review. A second review of the fixed plan found the six cases D1 to D6, which the plan settles in
 its sections on ordering, fences and invalidations and the egress bus. A third review, of the plan after the hit-path
 change (the dispatch request register, the plain capture at the west pins and the merge's compare before its input
-register), gave E1 to E8. Each was answered against the RTL of that change. A row is fixed where the plan or the
+register), gave E1 to E8. A fourth review, of the plan after the east ports were given registers of their own
+(the configuration unit's take and acknowledgement flops and the read address output register), gave F1 to F11.
+Each was answered against the RTL of that change. A row is fixed where the plan or the
 specification changed, holds where the RTL already does what the finding asks, and open where a test is still
 missing, with what that test needs.
 
@@ -271,3 +273,85 @@ routed layout have not run yet, and their rows say so.
      - none
      - the top's next synthesis and scan insertion
      - holds; the cell count is to be measured
+   * - F1
+     - The acknowledgement's state clears a cycle after the transfer, so with cfg_ack_ready held high a second,
+       identical acknowledgement would be transferred unless cfg_ack_valid is masked by the transfer.
+     - moderate
+     - None in the RTL. cfg_ack_valid loads low at the edge that ends a transfer, whatever the state, and the state
+       leaves the acknowledgement on the transfer flop a cycle later.
+     - every bench run that sends configuration packets, most of them with cfg_ack_ready held high, where an
+       acknowledgement with no packet outstanding is an error
+     - holds
+   * - F2
+     - If the packet register loaded every beat, a malformed packet of several beats would be acknowledged with its
+       last beat's id and type.
+     - moderate
+     - None in the RTL. The packet register loads only while the unit is idle and ready, so it keeps the first beat.
+       The plan now says so.
+     - ``test=config`` sends packets of two to four beats whose later beats carry other ids, and checks the id returned
+     - holds
+   * - F3
+     - The specification says that cfg_in_ready stays low after a packet's beat is accepted, while within a
+       packet of several beats it rises again after each beat that is not the last.
+     - moderate
+     - Specification fixed: cfg_in_ready stays low from a packet's last beat to its acknowledgement.
+     - ``test=config``, whose check of cfg_in_ready counts from the last beat
+     - fixed
+   * - F4
+     - The reset timing of cfg_in_ready, cfg_ack_valid and m_axi_arvalid rests on the reset path, which the plan does
+       not give edge by edge.
+     - moderate
+     - None. The new flops are reset with the unit's other state, from the same reset register, so the outputs
+       reach their reset values at the same edge as before the change.
+     - ``test=core_reset`` and the four-state reset check
+     - holds
+   * - F5
+     - AXI4 wants ARVALID low while the far side is in reset, and the output register's valid clears some edges
+       after core_rst_n falls.
+     - minor
+     - None. The interface specification gives the edge from which m_axi_arvalid is low in reset, as before the change.
+     - ``test=core_reset``
+     - holds
+   * - F6
+     - A marked walk's read can wait in the output or spare register, and its id must not be reused before its
+       beat returns.
+     - moderate
+     - None in the RTL. A walk slot stays busy from its read's take until its beat has returned, as before the change.
+     - ``test=invalidate`` and ``test=races``
+     - holds
+   * - F7
+     - The configuration pins lie up to 300 um from the unit, so flops at the unit's centre would leave little of
+       the 450 ps budget.
+     - minor
+     - Every register that an east pin reaches or that drives one is fenced beside its mouth at the spine's east edge.
+     - placed timing of the top
+     - open until the top is placed with this RTL
+   * - F8
+     - The spare's valid flop selects the walk slot and the output register's input in one cycle, with the read
+       address pins 340 um from the walker.
+     - minor
+     - None. The output registers are fenced at the mouth, so the cycle carries the slot select and the wire.
+     - placed timing of the top
+     - open until the top is placed with this RTL
+   * - F9
+     - The arbitration between walk slots for the read channel is not given.
+     - minor
+     - Plan fixed. The RTL picks round robin between walk slots for the read channel, the fence requests and the
+       results, and the plan's walker section now says so.
+     - ``test=misses``
+     - fixed
+   * - F10
+     - The delayed state must not delay the fence table's occupancy, or an invalidation could take an entry that a walk
+       fence has just taken.
+     - minor
+     - None. The table's allocation reads the table registers, which the change does not touch.
+     - ``test=faults`` and the messages model
+     - holds
+   * - F11
+     - The plan does not say that the take and transfer flops are reset, or that the spare loads without
+       m_axi_arready.
+     - minor
+     - None in the RTL. Both flops are reset, and the spare loads at every take, which reads only the spare's valid
+       flop. The plan now says so.
+     - the four-state reset check
+     - holds

@@ -397,7 +397,7 @@ Configuration packets
 ---------------------
 
 Each packet is one 64-bit beat with cfg_in_last high. Packets are carried out one at a time, in order. After a
-packet's beat is accepted, cfg_in_ready stays low until its acknowledgement has been transferred. Each packet
+packet's last beat is accepted, cfg_in_ready stays low until its acknowledgement has been transferred. Each packet
 gets exactly one acknowledgement.
 
 .. list-table:: Configuration beat

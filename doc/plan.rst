@@ -361,8 +361,8 @@ source. A walk fence has priority over a configuration packet for the broadcast.
 an aligned base page and a power-of-two size. A walk fence covers the range of the table level that failed.
 
 The east pins of the configuration stream reach only registers, and one gate in front of ``cfg_in_ready`` and
-``cfg_ack_valid``. The packet register loads the beat at the take, a flop records the take, and the state moves on a
-cycle later. A packet's type and fields are checked in the cycle after it is taken, and the unit acts on the
+``cfg_ack_valid``. The packet register loads a packet's first beat at the take, a reset flop records the take, and the state moves
+on a cycle later. A packet's type and fields are checked in the cycle after it is taken, and the unit acts on the
 registered outcome in the cycle after that. For a SET_CONTEXT_BASE packet, or a one-beat packet found malformed,
 ``cfg_ack_valid`` therefore rises three cycles after the cycle in which the packet is taken. A flop also records the
 acknowledgement's transfer, so ``cfg_in_ready`` rises again two cycles after it. Within a packet of several beats,
@@ -422,12 +422,13 @@ Walker
 
 A context table of 256 entries gives each context's root, and four levels of tables with 512 entries of eight bytes
 map 4 KB pages. A walk reads one 16-byte beat per level, the context entry first, each read issued after the
-previous beat has returned, with its walk slot (0 to 7) as the AXI ID. Up to eight walks are in flight. A read
+previous beat has returned, with its walk slot (0 to 7) as the AXI ID. Up to eight walks are in flight, and where several walk slots want the read channel, the fence request or the
+result bus, one is picked round robin. A read
 response other than OKAY, a beat with RLAST low, or an entry with V clear or a reserved bit set fails the walk. The
 walker takes requests from the eight banks through ready signals that are flop outputs, and returns results one bank
 at a time on a shared bus with a valid per bank. Read addresses wait in two registers. The output
 register drives the read address pins and holds the older address, and the spare register behind it holds the
-younger one. A read is taken from its walk slot while the spare is empty. ``m_axi_arready`` reaches only the two
+younger one. A read is taken from its walk slot while the spare is empty, and the spare loads at every take. ``m_axi_arready`` reaches only the two
 valid flops and the output register's clock gate, and never the selection of the walk slot, and the output
 register's input is chosen by the spare's valid flop. A read leaves in the cycle after it is taken. The output
 registers are placed at the spine's east edge beside the mouth of the read address pins.

@@ -61,9 +61,9 @@ export TOP_BUS_STAGE_DISTANCE = 150
 export TOP_BUS_STAGE_BAND = 13.5
 export TOP_BUS_STAGE_WIDTH = 48
 
-# read address registers, fenced at the spine's east edge over the southern mouth
-export TOP_READ_FENCE_WIDTH = 16
-export TOP_READ_FENCE_HEIGHT = 6
+# east port registers, each mouth's fenced at the spine's east edge
+export TOP_PORT_FENCE_WIDTH = 16
+export TOP_PORT_FENCE_HEIGHT = 16.2
 
 # placement
 export ATU_SCAN_FREE = 1

@@ -76,11 +76,44 @@ set stage_two [get_fanin -to [get_ports {bus_out_valid bus_out_data*}] -flat -on
 fence_stage bus_stage_1 $stage_one $::env(TOP_BUS_STAGE_DISTANCE)
 fence_stage bus_stage_2 $stage_two [expr {$::die_height - $::env(TOP_BUS_STAGE_DISTANCE)}]
 
-# read address registers
-# The registers that drive the read address channel stand at the spine's east edge beside the
-# southern mouth, which carries those pins. Left to the placer they sat by the walker, 240 um
-# north, and the outputs missed their 450 ps budget (top-place 18).
-set read_address [get_fanin -to [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready}] \
-  -flat -only_cells -startpoints_only]
-fence_cells read_address $read_address [expr {$::spine_right - $::env(TOP_READ_FENCE_WIDTH)}] 0.0 \
-  $::spine_right [expr {[lindex $::channels 0 1] + $::env(TOP_READ_FENCE_HEIGHT)}]
+# east port registers
+# Every register that an east pin reaches or that drives one is fenced at the spine's east edge
+# beside that pin's mouth. Left to the placer they sat by the walker and the configuration unit, up
+# to 240 um from their mouth, and the read address outputs, the read data and the configuration
+# inputs missed their 450 ps budgets by up to 83 ps at the clock stage (top-place 18).
+set mouth_cells [dict create]
+set claimed [dict create]
+foreach port [get_ports {m_axi_* cfg_*}] {
+  set bterm [$::block findBTerm [get_full_name $port]]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  set mouth -1
+  for {set index 0} {$index < [llength $::channels]} {incr index} {
+    lassign [lindex $::channels $index] low high
+    if {$y >= $low && $y <= $high} {
+      set mouth $index
+    }
+  }
+  if {$mouth < 0} {
+    utl::error FLW 923 "east pin [get_full_name $port] at y [format %.3f $y] um lies in no channel mouth"
+  }
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -flat -only_cells -endpoints_only]
+  } else {
+    set cells [get_fanin -to $port -flat -only_cells -startpoints_only]
+  }
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $claimed $name]} continue
+    dict set claimed $name 1
+    dict lappend mouth_cells $mouth $cell
+  }
+}
+
+dict for {mouth cells} $mouth_cells {
+  lassign [lindex $::channels $mouth] low high
+  set half [expr {$::env(TOP_PORT_FENCE_HEIGHT) / 2.0}]
+  set centre [expr {min(max(($low + $high) / 2.0, $half), $::die_height - $half)}]
+  fence_cells east_mouth_$mouth $cells [expr {$::spine_right - $::env(TOP_PORT_FENCE_WIDTH)}] \
+    [expr {$centre - $half}] $::spine_right [expr {$centre + $half}]
+}
