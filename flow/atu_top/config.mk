@@ -61,9 +61,8 @@ export TOP_BUS_STAGE_DISTANCE = 150
 export TOP_BUS_STAGE_BAND = 13.5
 export TOP_BUS_STAGE_WIDTH = 48
 
-# east port registers, each mouth's fenced at the spine's east edge
-export TOP_PORT_FENCE_WIDTH = 16
-export TOP_PORT_FENCE_HEIGHT = 16.2
+# east port registers, each mouth's fenced at the spine's east edge level with the mouth
+export TOP_PORT_FENCE_WIDTH = 14
 
 # placement
 export ATU_SCAN_FREE = 1

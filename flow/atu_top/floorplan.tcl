@@ -77,8 +77,8 @@ fence_stage bus_stage_1 $stage_one $::env(TOP_BUS_STAGE_DISTANCE)
 fence_stage bus_stage_2 $stage_two [expr {$::die_height - $::env(TOP_BUS_STAGE_DISTANCE)}]
 
 # east port registers
-# Every register that an east pin reaches or that drives one is fenced at the spine's east edge
-# beside that pin's mouth. Left to the placer they sat by the walker and the configuration unit, up
+# Every register that an east pin reaches or that drives one is fenced at the spine's east edge,
+# level with that pin's mouth. Left to the placer they sat by the walker and the configuration unit, up
 # to 240 um from their mouth, and the read address outputs, the read data and the configuration
 # inputs missed their 450 ps budgets by up to 83 ps at the clock stage (top-place 18).
 set mouth_cells [dict create]
@@ -102,9 +102,10 @@ foreach port [get_ports {m_axi_* cfg_*}] {
   } else {
     set cells [get_fanin -to $port -flat -only_cells -startpoints_only]
   }
+  # the low address bits are tied, and their tie cells stay free
   foreach cell $cells {
     set name [get_full_name $cell]
-    if {[dict exists $claimed $name]} continue
+    if {[sta::sta_to_db_inst $cell] eq "NULL" || [dict exists $claimed $name]} continue
     dict set claimed $name 1
     dict lappend mouth_cells $mouth $cell
   }
@@ -112,8 +113,5 @@ foreach port [get_ports {m_axi_* cfg_*}] {
 
 dict for {mouth cells} $mouth_cells {
   lassign [lindex $::channels $mouth] low high
-  set half [expr {$::env(TOP_PORT_FENCE_HEIGHT) / 2.0}]
-  set centre [expr {min(max(($low + $high) / 2.0, $half), $::die_height - $half)}]
-  fence_cells east_mouth_$mouth $cells [expr {$::spine_right - $::env(TOP_PORT_FENCE_WIDTH)}] \
-    [expr {$centre - $half}] $::spine_right [expr {$centre + $half}]
+  fence_cells east_mouth_$mouth $cells [expr {$::spine_right - $::env(TOP_PORT_FENCE_WIDTH)}] $low $::spine_right $high
 }
