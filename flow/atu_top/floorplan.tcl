@@ -77,10 +77,12 @@ fence_stage bus_stage_1 $stage_one $::env(TOP_BUS_STAGE_DISTANCE)
 fence_stage bus_stage_2 $stage_two [expr {$::die_height - $::env(TOP_BUS_STAGE_DISTANCE)}]
 
 # east port registers
-# Every register that an east pin reaches or that drives one is fenced at the spine's east edge,
-# level with that pin's mouth. Left to the placer they sat by the walker and the configuration unit, up
-# to 240 um from their mouth, and the read address outputs, the read data and the configuration
-# inputs missed their 450 ps budgets by up to 83 ps at the clock stage (top-place 18).
+# The capture and launch registers of the east pins are fenced at the spine's east edge, level with
+# their pin's mouth. Left to the placer they sat by the walker and the configuration unit, up to
+# 240 um from their mouth, and the read data and configuration inputs missed their 450 ps budgets by
+# up to 83 ps at the clock stage (top-place 18). A register whose input comes from more than six
+# other registers stays free, because fenced it carried its logic's wire to the mouth instead, and
+# the read address registers then missed by 113 ps at placement (trial of top-place 19).
 set mouth_cells [dict create]
 set claimed [dict create]
 foreach port [get_ports {m_axi_* cfg_*}] {
@@ -105,8 +107,14 @@ foreach port [get_ports {m_axi_* cfg_*}] {
   # the low address bits are tied, and their tie cells stay free
   foreach cell $cells {
     set name [get_full_name $cell]
-    if {[sta::sta_to_db_inst $cell] eq "NULL" || [dict exists $claimed $name]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $claimed $name]} continue
     dict set claimed $name 1
+    set data [$inst findITerm D]
+    if {$data eq "NULL"} continue
+    set sources [get_fanin -to [get_pins $name/D] -flat -only_cells -startpoints_only]
+    set registers [llength [lsearch -all -inline -not [lmap source $sources {sta::sta_to_db_inst $source}] NULL]]
+    if {$registers > 6} continue
     dict lappend mouth_cells $mouth $cell
   }
 }
