@@ -41,6 +41,10 @@ module atu_ingress (
   logic        granted_bypass;
   logic        refused_bypass;
   logic [1:0]  offer_entry;
+  logic [1:0]  entry_next;
+  logic [1:0]  select_inverted;
+  logic [3:0]  select_onehot;
+  logic [3:0]  select_skip;
   logic [7:0]  offer_crowded;
   logic [3:0]  capture;
   logic        accept;
@@ -214,14 +218,24 @@ module atu_ingress (
 
   // a new header is offered from its entry in the cycle after it arrives when nothing older waits, so a hit
   // loses no cycle here
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (bypass) begin
-      offer_entry <= encode(capture);
+      entry_next = encode(capture);
     end else if (offer_taken) begin
-      offer_entry <= granted_entry;
+      entry_next = granted_entry;
     end else begin
-      offer_entry <= refused_entry;
+      entry_next = refused_entry;
     end
+  end
+
+  // The offered header reaches every bank's request register, so each quarter of it is selected by a
+  // copy of the entry of its own. The copies are kept in four encodings, since synthesis merges equal
+  // registers.
+  always_ff @(posedge clk) begin
+    offer_entry <= entry_next;
+    select_inverted <= ~entry_next;
+    select_onehot <= 4'd1 << entry_next;
+    select_skip <= ~(4'd1 << entry_next);
   end
 
   // The offer's bank, one-hot and zero without an offer. An entry offered from the window has its bank
@@ -254,7 +268,16 @@ module atu_ingress (
 
   assign offer_target = direct_target | planned_target;
 
-  assign offer_hdr = header[offer_entry];
+  always_comb begin
+    offer_hdr[23:0] = header[offer_entry][23:0];
+    offer_hdr[47:24] = header[~select_inverted][47:24];
+    offer_hdr[71:48] = '0;
+    offer_hdr[95:72] = '0;
+    for (int i = 0; i < 4; i++) begin
+      offer_hdr[71:48] = offer_hdr[71:48] | (header[i][71:48] & {24{select_onehot[i]}});
+      offer_hdr[95:72] = offer_hdr[95:72] | (header[i][95:72] & {24{~select_skip[i]}});
+    end
+  end
   assign offer_seq = seq[offer_entry];
 
   // sequence number and bank of the entry accepted at the last edge, in arrival order
@@ -326,6 +349,8 @@ module atu_ingress (
   // invariants
   assert property (@(posedge clk) rst || !accept || capture != 4'b0000);
   assert property (@(posedge clk) rst || !offer_taken || (offer_valid && present[offer_entry]));
+  assert property (@(posedge clk) rst || (select_inverted == ~offer_entry && select_onehot == 4'd1 << offer_entry
+                                          && select_skip == ~select_onehot));
   assert property (@(posedge clk) rst || offer_target == (offer_valid ? 8'd1 << bank[offer_entry] : 8'd0));
   assert property (@(posedge clk) rst || outstanding + 7'(landed) <= 7'd48);
 

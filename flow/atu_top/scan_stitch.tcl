@@ -114,6 +114,20 @@ for {set piece 0} {$piece < 8} {incr piece} {
     set inst [$block findInst $name]
     set members [linsert [lsearch -all -inline -not -exact $members $inst] 0 $inst]
   }
+  # The flop nearest its scan_out pin ends the chain. Ending where the walk ends, 500 um from the pin,
+  # chain 4 missed the pin's functional output budget by 102.7 ps (top-place 19).
+  set pin_box [[lindex [[$block findBTerm scan_out\[$bank\]] getBPins] 0] getBBox]
+  set nearest ""
+  foreach inst $members {
+    if {[string match *reset_sync.first_stage* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $inst]
+    }
+  }
+  set last [lindex $nearest 1]
+  set members [concat [lsearch -all -inline -not -exact $members $last] [list $last]]
   set bank_out [[$block findInst u_bank_$bank] findITerm scan_out\[1\]]
   set start [$bank_out getNet]
   if {$start eq "NULL"} {
