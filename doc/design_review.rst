@@ -7,8 +7,10 @@ from the first review. A second review of the fixed plan found the six cases D1 
 its sections on ordering, fences and invalidations and the egress bus. A third review, of the plan after the hit-path
 change (the dispatch request register, the plain capture at the west pins and the merge's compare before its input
 register), gave E1 to E8. A fourth review, of the plan after the east ports were given registers of their own
-(the configuration unit's take and acknowledgement flops and the read address output register), gave F1 to F11.
-Each was answered against the RTL of that change. A row is fixed where the plan or the
+(the configuration unit's take and acknowledgement flops and a read address output register with a spare), gave F1
+to F11. Each was answered against the RTL of that change. The output register was then withdrawn, because the
+port's m_axi_arready reached its clock gate's enable, which missed by 322 ps at the clock stage of top run 19, and
+the two-entry queue with its output pointer stands as before. Rows F5, F6, F8 and F11 are answered for the queue. A row is fixed where the plan or the
 specification changed, holds where the RTL already does what the finding asks, and open where a test is still
 missing, with what that test needs.
 
@@ -306,14 +308,14 @@ routed layout have not run yet, and their rows say so.
      - ``test=core_reset`` and the four-state reset check
      - holds
    * - F5
-     - AXI4 wants ARVALID low while the far side is in reset, and the output register's valid clears some edges
+     - AXI4 wants ARVALID low while the far side is in reset, and the read address valid clears some edges
        after core_rst_n falls.
      - minor
      - None. The interface specification gives the edge from which m_axi_arvalid is low in reset, as before the change.
      - ``test=core_reset``
      - holds
    * - F6
-     - A marked walk's read can wait in the output or spare register, and its id must not be reused before its
+     - A marked walk's read can wait in the read address queue, and its id must not be reused before its
        beat returns.
      - moderate
      - None in the RTL. A walk slot stays busy from its read's take until its beat has returned, as before the change.
@@ -330,9 +332,11 @@ routed layout have not run yet, and their rows say so.
      - The spare's valid flop selects the walk slot and the output register's input in one cycle, with the read
        address pins 340 um from the walker.
      - minor
-     - None. The output registers are fenced at the mouth, so the cycle carries the slot select and the wire.
-     - placed timing of the top
-     - open until the top is placed with this RTL
+     - Withdrawn with the output register. Fenced at the mouth, the output registers missed by 113 ps from the
+       slot select at placement, and unfenced their clock gate's enable from m_axi_arready missed by 322 ps at the
+       clock stage (top run 19). The queue's pointer has a copy for the address select.
+     - placed and clock-stage timing of the top
+     - open: the read address outputs still carry the pointer's select
    * - F9
      - The arbitration between walk slots for the read channel is not given.
      - minor
@@ -351,7 +355,7 @@ routed layout have not run yet, and their rows say so.
      - The plan does not say that the take and transfer flops are reset, or that the spare loads without
        m_axi_arready.
      - minor
-     - None in the RTL. Both flops are reset, and the spare loads at every take, which reads only the spare's valid
-       flop. The plan now says so.
+     - None in the RTL. Both flops are reset. The spare was withdrawn, and the queue's entries load from the take
+       alone, which reads only the entry valid flops, as the plan says.
      - the four-state reset check
      - holds

@@ -426,12 +426,11 @@ previous beat has returned, with its walk slot (0 to 7) as the AXI ID. Up to eig
 result bus, one is picked round robin. A read
 response other than OKAY, a beat with RLAST low, or an entry with V clear or a reserved bit set fails the walk. The
 walker takes requests from the eight banks through ready signals that are flop outputs, and returns results one bank
-at a time on a shared bus with a valid per bank. Read addresses wait in two registers. The output
-register drives the read address pins and holds the older address, and the spare register behind it holds the
-younger one. A read is taken from its walk slot while the spare is empty, and the spare loads at every take. ``m_axi_arready`` reaches only the two
-valid flops and the output register's clock gate, and never the selection of the walk slot, and the output
-register's input is chosen by the spare's valid flop. A read leaves in the cycle after it is taken. The output
-registers are placed at the spine's east edge beside the mouth of the read address pins.
+at a time on a shared bus with a valid per bank. A read address waits in one of two entries, and the channel shows
+the older one. A read is taken from its walk slot while the next entry to be filled is empty, so ``m_axi_arready``
+only clears an entry's valid flop and moves the output pointer, and never reaches an address register or the
+selection of the walk slot. The address is selected by a copy of the pointer of its own. A read still leaves in the
+cycle after it is taken, as with an output register.
 
 A beat is registered at the pins, its entry is checked in the next cycle, and the outcome reaches the walk slot in
 the cycle after that, so the next level's read is on the AR channel four cycles after the beat's RVALID when the

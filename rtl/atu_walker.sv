@@ -277,14 +277,13 @@ module atu_walker (
   logic             read_waiting;
   logic             read_take;
   logic [35:0]      read_line;
-  logic             out_valid;
-  logic [35:0]      out_line;
-  logic [2:0]       out_id;
-  logic             spare_valid;
-  logic [35:0]      spare_line;
-  logic [2:0]       spare_id;
-  logic             out_free;
-  logic             out_load;
+  logic [1:0]       queue_valid;
+  logic [1:0][35:0] queue_line;
+  logic [1:0][2:0]  queue_id;
+  logic             queue_in;
+  logic             queue_out;
+  logic             queue_out_inverted;
+  logic             queue_pop;
 
   always_comb begin
     for (int s = 0; s < 8; s++)
@@ -301,61 +300,68 @@ module atu_walker (
     end
   end
 
-  // Addresses wait in two entries. The older one is in the output register, which drives the east pins,
-  // and the younger one waits in the spare register behind it. m_axi_arready reaches only the valid
-  // bits and the output register's clock gate, and the spare or the new address is chosen by spare_valid.
-  assign read_take = !spare_valid && read_waiting;
-  assign out_free = !out_valid || m_axi_arready;
-  assign out_load = out_free && (spare_valid || read_take);
+  // Addresses wait in two entries and the channel shows the older one. m_axi_arready from the east
+  // pins reaches only the entry valid bits and the output pointer, so it steers no address register.
+  assign read_take = !queue_valid[queue_in] && read_waiting;
+  assign queue_pop = queue_valid[queue_out] && m_axi_arready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      queue_valid <= 2'b00;
+      queue_in <= 1'b0;
+      queue_out <= 1'b0;
       read_last <= 3'd7;
     end else begin
-      if (out_free)
-        out_valid <= spare_valid || read_take;
-      if (out_free)
-        spare_valid <= 1'b0;
-      else if (read_take)
-        spare_valid <= 1'b1;
-      if (read_take)
+      for (int e = 0; e < 2; e++) begin
+        if (read_take && queue_in == 1'(e))
+          queue_valid[e] <= 1'b1;
+        else if (queue_pop && queue_out == 1'(e))
+          queue_valid[e] <= 1'b0;
+      end
+      if (read_take) begin
+        queue_in <= !queue_in;
         read_last <= encode(read_pick);
+      end
+      if (queue_pop)
+        queue_out <= !queue_out;
     end
   end
 
-  logic out_clk;
-  logic spare_clk;
-
-  atu_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  atu_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (read_take),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_line <= spare_valid ? spare_line : read_line;
-    out_id <= spare_valid ? spare_id : encode(read_pick);
+  // The output pointer selects 40 bits, so the address has a copy of the pointer of its own, kept
+  // inverted since synthesis merges equal registers.
+  always_ff @(posedge clk) begin
+    if (rst)
+      queue_out_inverted <= 1'b1;
+    else if (queue_pop)
+      queue_out_inverted <= !queue_out_inverted;
   end
 
-  // the spare loads at every take, and is read only once a later take has found the output busy
-  always_ff @(posedge spare_clk) begin
-    spare_line <= read_line;
-    spare_id <= encode(read_pick);
+  assert property (@(posedge clk) rst || queue_out_inverted == !queue_out);
+
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic        load_clk;
+    logic [35:0] stored_line;
+    logic [2:0]  stored_id;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_take && queue_in == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      stored_line <= read_line;
+      stored_id <= encode(read_pick);
+    end
+
+    assign queue_line[e] = stored_line;
+    assign queue_id[e] = stored_id;
   end
 
-  assign m_axi_arvalid = out_valid;
-  assign m_axi_araddr = {out_line, 4'd0};
-  assign m_axi_arid = out_id;
+  assign m_axi_arvalid = queue_valid[queue_out];
+  assign m_axi_araddr = {queue_line[!queue_out_inverted], 4'd0};
+  assign m_axi_arid = queue_id[queue_out];
 
   // read data, registered at the pins
   logic         data_ready;
