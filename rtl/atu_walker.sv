@@ -282,6 +282,7 @@ module atu_walker (
   logic [1:0][2:0]  queue_id;
   logic             queue_in;
   logic             queue_out;
+  logic             queue_out_inverted;
   logic             queue_pop;
 
   always_comb begin
@@ -326,6 +327,17 @@ module atu_walker (
     end
   end
 
+  // The output pointer selects 40 bits, so the address has a copy of the pointer of its own, kept
+  // inverted since synthesis merges equal registers.
+  always_ff @(posedge clk) begin
+    if (rst)
+      queue_out_inverted <= 1'b1;
+    else if (queue_pop)
+      queue_out_inverted <= !queue_out_inverted;
+  end
+
+  assert property (@(posedge clk) rst || queue_out_inverted == !queue_out);
+
   for (genvar e = 0; e < 2; e++) begin : g_queue
     logic        load_clk;
     logic [35:0] stored_line;
@@ -348,7 +360,7 @@ module atu_walker (
   end
 
   assign m_axi_arvalid = queue_valid[queue_out];
-  assign m_axi_araddr = {queue_line[queue_out], 4'd0};
+  assign m_axi_araddr = {queue_line[!queue_out_inverted], 4'd0};
   assign m_axi_arid = queue_id[queue_out];
 
   // read data, registered at the pins
@@ -382,17 +394,22 @@ module atu_walker (
   // entry check
   logic        beat_high;
   logic [63:0] beat_entry;
+  logic [1:0]  half_fault;
   logic        beat_fault;
   logic [1:0]  beat_status;
 
+  // Both halves are checked while the slot's half is looked up from the beat's id, which comes from
+  // the east pins, and the half then picks one result instead of steering the 64-bit compare.
   always_comb begin
     beat_high = 1'b0;
     for (int s = 0; s < 8; s++) begin
       if (beat_id == 3'(s))
         beat_high = beat_high | slot_half[s];
     end
+    for (int h = 0; h < 2; h++)
+      half_fault[h] = !beat_data[64*h] || beat_data[64*h+5 +: 7] != 7'd0 || beat_data[64*h+40 +: 24] != 24'd0;
     beat_entry = beat_high ? beat_data[127:64] : beat_data[63:0];
-    beat_fault = !beat_entry[0] || beat_entry[11:5] != 7'd0 || beat_entry[63:40] != 24'd0;
+    beat_fault = half_fault[beat_high];
     if (beat_resp != 2'b00 || !beat_last)
       beat_status = STATUS_BUS_ERROR;
     else if (beat_fault)
