@@ -313,3 +313,19 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not run
      - not run
      - 324.9 x 616.4 um
+   * - 2026-12-22 top run 18 (reading run 17's RTL)
+     - synthesis to the hold stage on the bank's clock-stage views, 4 threads; not routed
+     - -49.7 placed (ideal clocks), -91.7 after the clock stage's repair (SS)
+     - -926 placed, -1,118 after the clock stage (SS)
+     - -53.6 at FF after 13,055 hold buffers, the resizer's limit
+     - not run
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-22 top run 19 (east port registers)
+     - synthesis to the clock stage on the routed bank's views, 8 threads; stopped in the clock stage's repair
+     - -102.7 placed (ideal clocks), -322.0 during the clock stage's repair (SS)
+     - -18,671 placed (SS)
+     - not run
+     - not run
+     - not run
+     - 324.9 x 616.4 um

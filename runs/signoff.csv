@@ -9,7 +9,7 @@ atu_bank,excepted_endpoints,0
 atu_bank,exceptions,2
 atu_bank,hold_slack_ns,0.004884
 atu_bank,period_ns,0.909
-atu_bank,power_mw,47.5199
+atu_bank,power_mw,47.4801
 atu_bank,setup_slack_ns,0.009209
 atu_bank,synth_cells,21988
 atu_bank,timed_endpoints,24294

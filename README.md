@@ -42,7 +42,7 @@ violations. Every figure through an SRAM rests on its typical-only view.
 | narrowed revision, partition utilization | 56% at most | 52.09% at the start of placement | narrowed 2026-12-22 |
 | narrowed revision, netlist | equivalent to the frozen one | synthesized netlists of bank and top identical to the full-width ones; bank's final netlist equivalent (sign-off); top not routed | narrowed 2026-12-22 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF OPEN, 26 groups passed, its own mutant draw then pending (25 of 30, now 27 of 30 with the replacement tests), signed off again on the frozen RTL; top: SIGNOFF FAIL on run 12, 20 groups passed, failing slack, clocks, electrical, ir, routing, drc, lvs, and levels (the bank's report predated the RTL changes); narrowed bank: SIGNOFF OPEN, 26 groups passed, open clocks (clock slew 64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank-eco 2026-12-21, top-route 3 (run 12), narrowed 2026-12-22 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups passed (bank sign-off 2026-12-22); top: SIGNOFF FAIL on run 12, 20 groups passed, failing slack, clocks, electrical, ir, routing, drc, lvs, and levels (the bank's report predated the RTL changes); narrowed bank: SIGNOFF OPEN, 26 groups passed, open clocks (clock slew 64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank-eco 2026-12-21, top-route 3 (run 12), narrowed 2026-12-22 |
 
 Test command: `bash .ci/run`
 
@@ -78,8 +78,9 @@ netlists, SPEF, SDC and pin placement) under `build/handoff`, as the integration
 
 The design is not signed off. Its open items are listed in `signoff/pending` with their figures.
 
-- The bank, routed and then repaired on its routed database by 44 threshold swaps, passed every sign-off group
-  but its own mutant draw (SIGNOFF OPEN): setup +9.2 ps at SS, hold +4.9 ps at FF. That draw now catches 27 of 30
+- The bank, routed and then repaired on its routed database by 44 threshold swaps, is signed off: `signoff run
+  signoff/atu_bank.toml --record` on this commit's RTL and bench ended SIGNOFF PASS atu_bank, 28 groups passed,
+  setup +9.2 ps at SS, hold +4.9 ps at FF, 47.5 mW. Its own mutant draw catches 27 of 30
   (bar 85%) and 15 of 20 in control logic, since the interface specification fixes the replacement and fill order
   and `test=misses` checks them. Three survivors are left. Survivor 9 inverts the clock of miss entry 22's
   request registers, which then load half a cycle early in the allocation cycle, while every reader of those
@@ -118,6 +119,13 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   cycles. It read -97.6 ps setup placed with ideal clocks and -91.0 ps at SS after the clock stage, where the
   register arrivals after the balance span 417.8 to 464.5 ps. That is twice the 45 ps at which detailed routing
   starts, so it was not routed, and run 15 stays the latest routed top.
+- Runs 18 to 20 (records Top run 18, 19 and 20) read the placed top behind its east pins and fixed the misses
+  there at their cause. The configuration unit's state now follows its pins a cycle later through take and
+  acknowledgement flops, the walker checks both halves of a beat and picks the result, the address select of the
+  read address queue has its own copy of the output pointer, the capture registers of the east pins are fenced at
+  the spine's east edge level with their mouths, dispatch selects the offered header by four copies of the offered
+  entry, and each top scan chain ends at its flop nearest the pin. Run 20 reads -17.7 ps setup placed with ideal
+  clocks (TNS -0.18 ns, against -97.6 ps for run 17). Its clock stage and hold stage are described in its record.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
 - The top's mutants check catches 27 of 30 (bar 85%) and 17 of 20 in control logic, since `test=misses` checks the
