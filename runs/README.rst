@@ -329,3 +329,11 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not run
      - not run
      - 324.9 x 616.4 um
+   * - 2026-12-22 top run 20 (offered-entry copies, read address queue)
+     - synthesis to the hold stage on the routed bank's views, 8 threads; not routed
+     - -17.7 placed (ideal clocks), -66.8 after the clock stage's setup repair (SS)
+     - -177 placed, -1,551 after the clock stage's setup repair (SS)
+     - see the record
+     - not run
+     - not run
+     - 324.9 x 616.4 um

@@ -22,7 +22,7 @@ violations. Every figure through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -21.4 ps placed, -230.4 ps routed (sign-off, run 12), -207.6 ps routed (sign-off's slack group, run 13), -198.1 ps routed with balanced register clocks (sign-off's slack group, run 14) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13), top-route 4 2026-12-22 (run 14) |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -17.7 ps placed and -66.8 ps after the clock stage (run 20), -230.4 ps routed (sign-off, run 12), -207.6 ps routed (sign-off's slack group, run 13), -198.1 ps routed with balanced register clocks (sign-off's slack group, run 14) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13), top-route 4 2026-12-22 (run 14), top run 20 2026-12-22 |
 | hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -127.0 ps at SS and -144.2 ps at FF routed (sign-off, run 12), -20.6 ps at SS and -62.9 ps at FF routed with the hold stage (sign-off's slack group, run 13), -14.9 ps at SS and -59.0 ps at FF (run 14) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13), top-route 4 2026-12-22 (run 14) |
 | bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
 | scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation; top's 9 chains of its final netlist shift in simulation, shift-mode hold misses by 144.2 ps at FF | bank-route 2 2026-12-21, top-route 3 (run 12) |
@@ -125,7 +125,9 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   read address queue has its own copy of the output pointer, the capture registers of the east pins are fenced at
   the spine's east edge level with their mouths, dispatch selects the offered header by four copies of the offered
   entry, and each top scan chain ends at its flop nearest the pin. Run 20 reads -17.7 ps setup placed with ideal
-  clocks (TNS -0.18 ns, against -97.6 ps for run 17). Its clock stage and hold stage are described in its record.
+  clocks (TNS -0.18 ns, against -97.6 ps for run 17) and -66.8 ps at SS after the clock stage's setup repair, with
+  register arrivals of 410.3 to 449.8 ps after the balance. That is above the 45 ps at which detailed routing
+  starts, so run 20 was not routed, and run 15 stays the latest routed top.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
 - The top's mutants check catches 27 of 30 (bar 85%) and 17 of 20 in control logic, since `test=misses` checks the
