@@ -10,6 +10,9 @@ source [file join [file dirname [info script]] bank_trunk.tcl]
 # The balance moved the registers' mean arrival, and the port budgets count from it.
 read_sdc $::env(TOP_SDC_FILE)
 
+# scan chains threaded again by clock leaf, now that the leaves exist
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # the trees before any timing repair, for reading their arrivals
 write_db $::env(RESULTS_DIR)/4_0_trees.odb
 
@@ -23,7 +26,10 @@ detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(TOP_SDC_FILE)
 
-repair_timing_helper -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+# Setup alone: hold is repaired at the fast corner alone in the next stage (hold.tcl). Here, with both
+# corners loaded, hold repair on run 20 inserted 3,700 buffers in an hour and left the worst miss where
+# it was (-70.6 ps) and the total at -6.8 ns, and was stopped.
+repair_timing_helper -setup -max_iterations $::env(CTS_REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -35,4 +41,6 @@ foreach corner $::env(CORNERS) {
   }
 }
 report_tns
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1
 report_clock_skew

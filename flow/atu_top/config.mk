@@ -113,9 +113,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/atu_top/grt_repair.tcl
 export TOP_GRT_LOWER_ADJUSTMENT = 0.3
 
 # route
-# Detailed routing stops after two passes (the router counts from 0), which carries the top through GDS
-# and every sign-off check once. Its violations stand as misses until the router may run to the end.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing runs to the router's end, with no cap on its passes.
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/atu_bank/6_final.gds
 
 # eco
