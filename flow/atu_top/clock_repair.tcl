@@ -12,6 +12,7 @@ read_sdc $::env(TOP_SDC_FILE)
 
 # scan chains threaded again by clock leaf, now that the leaves exist
 source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
 
 # the trees before any timing repair, for reading their arrivals
 write_db $::env(RESULTS_DIR)/4_0_trees.odb

@@ -11,8 +11,9 @@ set band [expr {round(10.0 * $dbu)}]
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 
+# The bus flops lie in two bands across the die's centre line, and walk up the rows without halves.
 proc top_walk_key {x y band centre_x} {
-  set half [expr {$x >= $centre_x}]
+  set half [expr {$centre_x ne "" && $x >= $centre_x}]
   set row [expr {$y / $band}]
   if {$half} {
     set row [expr {-$row}]
@@ -34,7 +35,8 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set domain [expr {[string match u_bus_* [$inst getName]] ? "bus" : "core"}]
   dict update leaves $domain members {
-    dict lappend members [[$inst findITerm CLK] getNet] [list {*}[top_walk_key $x $y $band $centre_x] $inst]
+    set split [expr {$domain eq "core" ? $centre_x : ""}]
+    dict lappend members [[$inst findITerm CLK] getNet] [list {*}[top_walk_key $x $y $band $split] $inst]
   }
   set net [[$inst findITerm SI] getNet]
   if {$net ne "NULL"} {
@@ -42,6 +44,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc nearest_to {here insts} {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list $best $best_distance]
+}
+
+# Leaves follow the walk order of their centres, but the next leaf is the nearest of the next few in
+# that order, and within a leaf each flop is followed by its nearest free neighbour, so that the
+# shifts stay short.
 proc leaf_order {members band centre_x} {
   set groups {}
   dict for {net flops} $members {
@@ -56,7 +77,30 @@ proc leaf_order {members band centre_x} {
     lappend groups [list {*}[top_walk_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band $centre_x] \
       [lmap flop [sort_walk $flops] {lindex $flop end}]]
   }
-  return [concat {*}[lmap group [sort_walk $groups] {lindex $group end}]]
+  set groups [lmap group [sort_walk $groups] {lindex $group end}]
+  set order {}
+  set here [[lindex $groups 0 0] getLocation]
+  while {[llength $groups]} {
+    set choice 0
+    set choice_distance ""
+    for {set index 0} {$index < min(6, [llength $groups])} {incr index} {
+      set distance [lindex [nearest_to $here [lindex $groups $index]] 1]
+      if {$choice_distance eq "" || $distance < $choice_distance} {
+        set choice $index
+        set choice_distance $distance
+      }
+    }
+    set free [lindex $groups $choice]
+    set groups [lreplace $groups $choice $choice]
+    while {[llength $free]} {
+      set best [lindex [nearest_to $here $free] 0]
+      set inst [lindex $free $best]
+      lappend order $inst
+      set here [$inst getLocation]
+      set free [lreplace $free $best $best]
+    }
+  }
+  return $order
 }
 
 # a net's loads: its input pins and output ports
@@ -154,26 +198,32 @@ proc head_first {members} {
   return $members
 }
 
+# the flop that ends a chain now, which the first stitching placed nearest its scan_out pin
+proc chain_last {port} {
+  foreach iterm [[[output_tail $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 974 "no flop drives the end of the chain at $port"
+}
+
+# each chain keeps its last flop, and the port buffers that follow it
+set lasts {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  lappend lasts [chain_last scan_out\[$chain\]]
+}
+
 # core chains: chain k takes the k-th share of the walk after both chains of its bank
 set core [leaf_order [dict get $leaves core] $band $centre_x]
+set core [lmap inst $core {expr {$inst in $lasts ? [continue] : $inst}}]
 set count [llength $core]
 set length [expr {($count + 7) / 8}]
 set crossings 0
 for {set piece 0} {$piece < 8} {incr piece} {
   set bank [expr {$piece < 4 ? $piece : 11 - $piece}]
   set members [head_first [lrange $core [expr {$piece * $length}] [expr {($piece + 1) * $length - 1}]]]
-  set pin_box [[lindex [[$block findBTerm scan_out\[$bank\]] getBPins] 0] getBBox]
-  set nearest ""
-  foreach inst $members {
-    if {[string match *reset_sync.first_stage* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $inst]
-    }
-  }
-  set last [lindex $nearest 1]
-  set members [concat [lsearch -all -inline -not -exact $members $last] [list $last]]
+  lappend members [lindex $lasts $bank]
   set start [past_buffers [[[$block findInst u_bank_$bank] findITerm scan_out\[1\]] getNet]]
   lassign [thread_chain $start $members] end shifts
   end_chain scan_out\[$bank\] $end
@@ -181,7 +231,9 @@ for {set piece 0} {$piece < 8} {incr piece} {
 }
 
 # bus chain
-set members [head_first [leaf_order [dict get $leaves bus] $band $centre_x]]
+set members [leaf_order [dict get $leaves bus] $band ""]
+set members [head_first [lmap inst $members {expr {$inst in $lasts ? [continue] : $inst}}]]
+lappend members [lindex $lasts 8]
 lassign [thread_chain [input_head scan_in\[8\]] $members] end shifts
 end_chain scan_out\[8\] $end
 incr crossings $shifts
@@ -210,4 +262,4 @@ while {[llength $pending]} {
     lappend pending [$input getName]
   }
 }
-utl::info FLW 973 "threaded [expr {$count + [llength $members]}] scan flops by clock leaf into 9 chains, $crossings shifts between leaves, $removed buffers that drove only scan inputs removed"
+utl::info FLW 973 "threaded [expr {$count + 8 + [llength $members]}] scan flops by clock leaf into 9 chains, $crossings shifts between leaves, $removed buffers that drove only scan inputs removed"
