@@ -96,17 +96,6 @@ set_input_delay -clock bus_clk 0 [get_ports bus_rst_n]
 set_max_delay -ignore_clock_latency 400 -from [get_ports bus_rst_n]
 set_false_path -hold -from [get_ports bus_rst_n]
 
-# bank clock pins before the tree
-# The top's tree will clock the bank pins ahead of the spine's registers by the bank's own insertion.
-# With ideal clocks OpenSTA already takes that insertion off the bank's setup checks, but not off its
-# clock-to-output arcs, so the flow gives the pins that lead as a late latency only, which the launch
-# of a setup path uses. Once the tree is built, or in sign-off, the arrivals are the tree's own.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  unset_clock_latency [get_pins u_bank_*/clk]
-} elseif {[info exists ::env(TOP_BANK_LATENCY)] && $::env(TOP_BANK_LATENCY) > 0} {
-  set_clock_latency -max [expr {-$::env(TOP_BANK_LATENCY)}] [get_pins u_bank_*/clk]
-}
-
 # bank id bit 5
 # Each bank ties walk_req_id[5] low, since its miss entries number fewer than 32, and its timing model has no
 # arc to that pin. The walker's copy of the bit is held at that value here instead of being left untimed.

@@ -85,7 +85,6 @@ top-final: top-eco
 
 top-timing: top-place
 	VIEWS=$(TOP_VIEWS) RESULTS_DIR=$(BUILD)/atu_top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  TOP_BANK_LATENCY=$$(cat $(TOP_VIEWS)/atu_bank_slow.latency 2>/dev/null || echo 0) \
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/atu_top/timing.tcl > $(BUILD)/atu_top/timing.txt
 	@grep -A4 '^== summary' $(BUILD)/atu_top/timing.txt
 
