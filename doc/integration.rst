@@ -234,7 +234,8 @@ it. The specification's static drop of 3% per rail is counted inside the block f
 Hand-off views
 --------------
 
-``make handoff`` builds every level to GDS from a clean checkout and gathers the views under ``build/handoff``.
+``make handoff`` builds every level to GDS from a clean checkout and gathers the views under ``build/handoff``,
+and ``make handoff REVISION=narrow`` those of the narrowed revision under ``build/narrow/handoff``.
 The top's timing models are written each in a session of its own corner, from its final database and parasitics
 and from the functional constraints without their input drivers, so that a model's arcs hold no driving cell of the
 block's own. The SDC files count the port budgets from the registers' mean clock arrival in the layout that is
@@ -261,12 +262,15 @@ timed, through the sign-off command's SDC helper, which a session that reads the
    * - SPEF
      - atu_top (``atu_top.spef``) and atu_bank (``atu_bank.spef``)
      - parasitics extracted by the flow's final stage
+   * - OpenDB database
+     - atu_top (``atu_top.odb``) and atu_bank (``atu_bank.odb``)
+     - routed, filled final databases
    * - SDC
-     - atu_top (``atu_top.func.sdc``, ``atu_top.shift.sdc``)
+     - atu_top (``atu_top.func.sdc``, ``atu_top.shift.sdc``) and atu_bank (``atu_bank.func.sdc``, ``atu_bank.shift.sdc``)
      - constraints of the func and shift modes
    * - pin placement
-     - atu_top (``atu_top.pins.csv``)
-     - direction, layer and centre of every pin shape, in um
+     - atu_top (``atu_top.pins.csv``) and atu_bank (``atu_bank.pins.csv``)
+     - direction, layer and centre of every pin shape, supply pins included, in um
 
 Narrowed revision
 -----------------

@@ -123,12 +123,14 @@ handoff: top-final
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/atu_top/handoff.tcl > $(HANDOFF)/$$view.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$$view.log ; exit 1 ; } ; \
 	done
-	cp $(BUILD)/atu_top/6_final.gds $(HANDOFF)/atu_top.gds
-	cp $(BUILD)/atu_top/6_final.v $(HANDOFF)/atu_top.v
-	cp $(BUILD)/atu_top/6_final.spef $(HANDOFF)/atu_top.spef
-	cp $(BUILD)/atu_bank/6_final.gds $(HANDOFF)/atu_bank.gds
-	cp $(BUILD)/atu_bank/6_final.v $(HANDOFF)/atu_bank.v
-	cp $(BUILD)/atu_bank/6_final.spef $(HANDOFF)/atu_bank.spef
+	@for level in atu_top atu_bank ; do \
+	  TOP_VIEW=pins RESULTS=$(BUILD)/$$level HANDOFF=$(HANDOFF) \
+	  $(OPENROAD) -exit -no_splash flow/atu_top/handoff.tcl > $(HANDOFF)/$$level.pins.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$$level.pins.log ; exit 1 ; } ; \
+	done
+	@for level in atu_top atu_bank ; do \
+	  for view in gds v spef odb ; do cp $(BUILD)/$$level/6_final.$$view $(HANDOFF)/$$level.$$view || exit 1 ; done ; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1 ; \
+	done
 	cp $(BANK_VIEWS)/atu_bank.lef $(BANK_VIEWS)/atu_bank_slow.lib $(BANK_VIEWS)/atu_bank_fast.lib $(HANDOFF)/
-	cp constraints/atu_top.func.sdc constraints/atu_top.shift.sdc $(HANDOFF)/
 	@ls $(HANDOFF)

@@ -1,11 +1,16 @@
-# abstract and pin placement
+# abstract
 if {$::env(TOP_VIEW) eq "lef"} {
   read_db $::env(RESULTS)/6_final.odb
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF)/atu_top.lef
+  exit
+}
 
+# pin placement of either level
+if {$::env(TOP_VIEW) eq "pins"} {
+  read_db $::env(RESULTS)/6_final.odb
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set pins [open $::env(HANDOFF)/atu_top.pins.csv w]
+  set pins [open $::env(HANDOFF)/[$block getName].pins.csv w]
   puts $pins "pin,direction,layer,x_um,y_um"
   foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     foreach bpin [$bterm getBPins] {

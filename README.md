@@ -70,7 +70,7 @@ own checks are the scan shift simulation (`make scan-shift-bank`, `make scan-shi
 (`make reset-xcheck`), flat timing (`make flat-timing`), and the targets that `signoff` does not measure
 (`make check-floorplan`, `make check-targets-bank`, `make check-targets-top`). Each of them has a case that must fail.
 `make model` runs the protocol models. `make handoff` gathers the views for the chip top (GDS, LEF, Liberty,
-netlists, SPEF, SDC and pin placement) under `build/handoff`, as the integration notes describe. Every target takes
+netlists, routed databases, SPEF, SDC and pin placement of both levels) under `build/handoff`, as the integration notes describe. Every target takes
 `REVISION=narrow` for the narrowed revision, which is built under `build/narrow` beside the full-width one, and
 `make check-pins` compares the two revisions' tops (`make test-pins` runs its failing cases).
 
