@@ -11,10 +11,13 @@ set_clock_uncertainty -setup 25 [get_clocks bus_clk]
 set_clock_uncertainty -hold 8 [get_clocks bus_clk]
 
 # scan held off
-# The flow sets ATU_SCAN_FREE so that placement and repair also see the shift paths. Sign-off never sets it.
+# The flow sets ATU_SCAN_FREE so that placement and repair also see the scan shifts. Sign-off never
+# sets it. test_mode stays held in the flow too, since its reset bypass is a shift-mode path: left
+# free, the flow timed core_rst_n into every register behind the reset tree at 450 ps, and run 21's
+# clock stage spent its repair on that path (-66.8 ps, the stage's worst).
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(ATU_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # port groups
