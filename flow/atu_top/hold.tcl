@@ -14,7 +14,9 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min
 
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+# Past about 5,500 buffers, run 21's repair went on inserting a buffer a pass for 3,000 passes while
+# its worst and total slack stood still, so the repair is bounded.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
