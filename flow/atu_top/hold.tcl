@@ -14,9 +14,9 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min
 
-# Past about 5,500 buffers, run 21's repair went on inserting a buffer a pass for 3,000 passes while
-# its worst and total slack stood still, so the repair is bounded.
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose
+# On run 21 the repair took the total from -4,348 to -1,042 ps (margin included) in its first 500 passes
+# and 737 buffers, and then inserted 6,400 more over 5,500 passes for another 60 ps, so it is bounded.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_iterations $::env(TOP_HOLD_ITERATIONS) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
