@@ -104,7 +104,7 @@ export HOLD_SLACK_MARGIN = 10
 # lost 22 ps (median) and 46 ps (90th percentile) of the slack that the stage had left them, so the stage
 # repairs to 30 ps.
 export TOP_HOLD_MARGIN = 30
-export TOP_HOLD_ITERATIONS = 800
+export TOP_HOLD_BUFFER_PERCENT = 1.2
 
 # grt
 # Design repair runs on global-route parasitics, while timing repair waits for the routed database

@@ -14,9 +14,14 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min
 
-# On run 21 the repair took the total from -4,348 to -1,042 ps (margin included) in its first 500 passes
-# and 737 buffers, and then inserted 6,400 more over 5,500 passes for another 60 ps, so it is bounded.
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_iterations $::env(TOP_HOLD_ITERATIONS) -verbose
+# On run 21 the repair took the total from -4,348 to -1,042 ps (margin included) in its first 737
+# buffers, and then inserted 6,400 more over 5,500 passes for another 60 ps, while the worst slack stood
+# still. Neither its pass nor its iteration limit stopped it, so the buffer count does (about 1,000 at
+# 1.2% of the instances), and the repair reports that as an error.
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) \
+      -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]} {
+  utl::warn FLW 958 "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

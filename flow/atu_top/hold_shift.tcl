@@ -13,7 +13,10 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min
 
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) \
+      -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]} {
+  utl::warn FLW 958 "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
