@@ -170,105 +170,158 @@ module atu_walker (
     end
   end
 
+  // bank requests, registered where they enter
+  logic [7:0]       offer_valid;
+  logic [7:0][7:0]  offer_ctx;
+  logic [7:0][35:0] offer_page;
+  logic [7:0][5:0]  offer_id;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      offer_valid <= 8'd0;
+    else
+      offer_valid <= walk_req_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      offer_ctx[b] <= walk_req_ctx[8*b +: 8];
+      offer_page[b] <= walk_req_page[36*b +: 36];
+      offer_id[b] <= walk_req_id[6*b +: 6];
+    end
+  end
+
+  // range of the cycle the offers were on the pins
+  logic        offer_range_valid;
+  logic [7:0]  offer_range_ctx;
+  logic [35:0] offer_range_page;
+  logic [35:0] offer_range_keep;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      offer_range_valid <= 1'b0;
+    else
+      offer_range_valid <= fence_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    offer_range_ctx <= fence_ctx;
+    offer_range_page <= fence_page;
+    offer_range_keep <= fence_keep;
+  end
+
   // broadcast range compare
-  logic [7:0]  request_hit;
+  logic [7:0]  offer_hit;
   logic [7:0]  slot_hit;
 
   // the walk whose own fence is on the broadcast is not marked by it
   always_comb begin
     for (int b = 0; b < 8; b++)
-      request_hit[b] = fence_valid && walk_req_ctx[8*b +: 8] == fence_ctx && ((walk_req_page[36*b +: 36] ^ fence_page) & fence_keep) == 36'd0;
+      offer_hit[b] = offer_range_valid && offer_ctx[b] == offer_range_ctx && ((offer_page[b] ^ offer_range_page) & offer_range_keep) == 36'd0;
     for (int s = 0; s < 8; s++)
       slot_hit[s] = fence_valid && !slot_free[s] && !(slot_state[s] == SLOT_FENCE && walk_fence_ready) && slot_ctx[s] == fence_ctx && ((slot_page[s] ^ fence_page) & fence_keep) == 36'd0;
   end
 
-  // bank requests
-  logic [7:0] request_ready;
-  logic [2:0] request_bank;
-  logic [7:0] request_claim;
+  // Requests are granted from the offer registers. The grant reaches a bank's ready pin a cycle later
+  // through a register of its own, and the walker sees the transfer in the offer registers a cycle
+  // after that, in the take cycle, so a bank is not granted again until its take cycle has passed.
+  logic [7:0] grant_bank;
+  logic [7:0] grant_slot;
+  logic [7:0] ready_out;
+  logic [7:0] pass_bank_inverted;
+  logic [7:0] pass_slot;
+  logic [7:0] take_bank;
+  logic [7:0] take_slot;
   logic [2:0] request_last;
-  logic [7:0] request_marked;
-  logic [7:0][5:0] request_seen_id;
-  logic [7:0] request_kept;
   logic [7:0] request_open;
   logic [7:0] request_pick;
   logic [3:0] request_slot_pick;
   logic       request_grant;
-  logic       request_take;
-  logic       take_marked;
+  logic       take_valid;
 
-  // a bank in its ready cycle is not granted again, since its valid still belongs to that transfer
   always_comb begin
-    request_open = slot_free & ~request_claim;
+    request_open = slot_free & ~(grant_slot | pass_slot | take_slot);
     request_slot_pick = 4'd0;
     for (int s = 7; s >= 0; s--) begin
       if (request_open[s])
         request_slot_pick = {1'b1, 3'(s)};
     end
-    request_pick = round_robin(walk_req_valid & ~request_ready, request_last);
+    request_pick = round_robin(offer_valid & ~(grant_bank | ~pass_bank_inverted | take_bank), request_last);
     request_grant = request_pick != 8'd0 && request_slot_pick[3];
   end
 
-  logic [7:0]  take_ctx;
-  logic [35:0] take_page;
-  logic [5:0]  take_id;
-
-  // the ready register is one-hot, so it selects the bank directly
-  always_comb begin
-    take_ctx = 8'd0;
-    take_page = 36'd0;
-    take_id = 6'd0;
-    take_marked = 1'b0;
-    for (int b = 0; b < 8; b++) begin
-      if (request_ready[b]) begin
-        take_ctx = take_ctx | walk_req_ctx[8*b +: 8];
-        take_page = take_page | walk_req_page[36*b +: 36];
-        take_id = take_id | walk_req_id[6*b +: 6];
-        take_marked = take_marked | request_kept[b] | request_hit[b];
-      end
-    end
-  end
-
-  assign request_take = |(walk_req_valid & request_ready);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_ready <= 8'd0;
-      request_claim <= 8'd0;
+      grant_bank <= 8'd0;
+      grant_slot <= 8'd0;
       request_last <= 3'd7;
     end else begin
-      request_ready <= request_grant ? request_pick : 8'd0;
-      request_claim <= request_grant ? decode(request_slot_pick[2:0]) : 8'd0;
+      grant_bank <= request_grant ? request_pick : 8'd0;
+      grant_slot <= request_grant ? decode(request_slot_pick[2:0]) : 8'd0;
       if (request_grant)
         request_last <= encode(request_pick);
     end
   end
 
+  // The ready registers drive the bank pins alone, so that each can sit near its bank. The walker
+  // follows them by a copy kept inverted, since synthesis merges equal registers.
   always_ff @(posedge clk) begin
-    if (request_grant)
-      request_bank <= encode(request_pick);
+    if (rst) begin
+      ready_out <= 8'd0;
+      pass_bank_inverted <= 8'hff;
+      pass_slot <= 8'd0;
+      take_bank <= 8'd0;
+      take_slot <= 8'd0;
+    end else begin
+      ready_out <= grant_bank;
+      pass_bank_inverted <= ~grant_bank;
+      pass_slot <= grant_slot;
+      take_bank <= ~pass_bank_inverted;
+      take_slot <= pass_slot;
+    end
   end
 
-  // a broadcast over a request still waiting for ready marks its walk; a bank may withdraw an
-  // invalidated request and present another, so the mark holds only while the id stays the same
-  always_comb begin
-    for (int b = 0; b < 8; b++)
-      request_kept[b] = request_marked[b] && walk_req_id[6*b +: 6] == request_seen_id[b];
-  end
+  assert property (@(posedge clk) rst || pass_bank_inverted == ~ready_out);
+
+  assign walk_req_ready = ready_out;
+
+  // A broadcast over a request still offered marks its walk. The bank's fields hold while it waits,
+  // and a withdrawal leaves its valid low for a cycle, which ends the mark.
+  logic [7:0] offer_marked;
 
   always_ff @(posedge clk) begin
     if (rst)
-      request_marked <= 8'd0;
+      offer_marked <= 8'd0;
     else
-      request_marked <= walk_req_valid & ~request_ready & (request_kept | request_hit);
+      offer_marked <= offer_valid & ~take_bank & (offer_marked | offer_hit);
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++)
-      request_seen_id[b] <= walk_req_id[6*b +: 6];
+  logic [7:0]  take_ctx;
+  logic [35:0] take_page;
+  logic [5:0]  take_id;
+  logic        take_seen;
+  logic        take_hit;
+  logic        take_marked;
+
+  // take_bank is one-hot, so it selects the offer directly
+  always_comb begin
+    take_ctx = 8'd0;
+    take_page = 36'd0;
+    take_id = 6'd0;
+    take_seen = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      if (take_bank[b]) begin
+        take_ctx = take_ctx | offer_ctx[b];
+        take_page = take_page | offer_page[b];
+        take_id = take_id | offer_id[b];
+        take_seen = take_seen | offer_marked[b] | offer_hit[b];
+      end
+    end
+    take_hit = fence_valid && take_ctx == fence_ctx && ((take_page ^ fence_page) & fence_keep) == 36'd0;
+    take_marked = take_seen | take_hit;
   end
 
-  assign walk_req_ready = request_ready;
+  assign take_valid = |(offer_valid & take_bank);
 
   // read address channel
   logic [7:0]       read_request;
@@ -581,7 +634,7 @@ module atu_walker (
       end else begin
         case (slot_state[s])
           SLOT_FREE:
-            if (request_take && request_claim[s])
+            if (take_valid && take_slot[s])
               slot_state[s] <= SLOT_READ;
           SLOT_READ:
             if (read_take && read_pick[s])
@@ -618,7 +671,6 @@ module atu_walker (
 
   // slot contents; what a request brings and each table address are loaded behind clock gates per slot
   logic [7:0] slot_load;
-  logic [7:0] slot_claim;
   logic [7:0] slot_beat;
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
@@ -630,21 +682,20 @@ module atu_walker (
     logic [35:0] stored_page;
     logic [27:0] stored_ppn;
 
-    assign slot_load[s] = request_take && request_claim[s] && slot_free[s];
-    assign slot_claim[s] = request_claim[s];
+    assign slot_load[s] = take_valid && take_slot[s] && slot_free[s];
     assign slot_beat[s] = check_slot[s] && slot_state[s] == SLOT_WAIT;
 
-    // The gate opens on the claim register alone. A claim whose bank has withdrawn its request loads
+    // The gate opens on the take register alone. A take whose bank has withdrawn its request loads
     // a free slot, whose fields nothing reads.
     atu_clock_gate u_load_gate (
       .clk         (clk),
-      .enable      (slot_claim[s]),
+      .enable      (take_slot[s]),
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );
 
     always_ff @(posedge load_clk) begin
-      stored_bank <= request_bank;
+      stored_bank <= encode(take_bank);
       stored_id <= take_id;
       stored_ctx <= take_ctx;
       stored_page <= take_page;
@@ -655,12 +706,12 @@ module atu_walker (
     assign slot_ctx[s] = stored_ctx;
     assign slot_page[s] = stored_page;
 
-    // The gate opens for any granted request and any beat to this slot, both known from registers.
+    // The gate opens for any take and any beat to this slot, both known from registers.
     // Every beat loads the table address, good or not, because a failed slot reads no further and its
     // result reaches the banks with a failed status, for which no fill is made and the address is zero.
     atu_clock_gate u_step_gate (
       .clk         (clk),
-      .enable      (slot_claim[s] | slot_beat[s]),
+      .enable      (take_slot[s] | slot_beat[s]),
       .test_enable (scan_en),
       .gated_clk   (step_clk)
     );
@@ -714,7 +765,8 @@ module atu_walker (
     if (!rst) begin
       beat_to_waiting_slot: assert (!beat_valid || slot_state[beat_id] == SLOT_WAIT || slot_state[beat_id] == SLOT_DRAIN);
       one_result: assert ((result_valid & (result_valid - 8'd1)) == 8'd0);
-      claim_free_slot: assert ((request_claim & ~slot_free) == 8'd0 && (request_claim == 8'd0) == (request_ready == 8'd0));
+      claim_free_slot: assert (((grant_slot | pass_slot | take_slot) & ~slot_free) == 8'd0);
+      claim_with_bank: assert ((grant_slot == 8'd0) == (grant_bank == 8'd0) && (pass_slot == 8'd0) == (ready_out == 8'd0) && (take_slot == 8'd0) == (take_bank == 8'd0));
       checked_beat_to_waiting_slot: assert ((check_slot & ~(slot_waiting | slot_draining)) == 8'd0);
       half_follows_level: assert (((slot_half ^ slot_high) & ~slot_free) == 8'd0);
       one_fence_request: assert ((fence_slots & (fence_slots - 8'd1)) == 8'd0 && (fence_slots != 8'd0) == fence_request_valid);
