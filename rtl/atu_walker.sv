@@ -176,11 +176,20 @@ module atu_walker (
   logic [7:0][35:0] offer_page;
   logic [7:0][5:0]  offer_id;
 
+  // with the range of the cycle in which they were on the pins
+  logic        offer_range_valid;
+  logic [7:0]  offer_range_ctx;
+  logic [35:0] offer_range_page;
+  logic [35:0] offer_range_keep;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       offer_valid <= 8'd0;
-    else
+      offer_range_valid <= 1'b0;
+    end else begin
       offer_valid <= walk_req_valid;
+      offer_range_valid <= fence_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -189,22 +198,6 @@ module atu_walker (
       offer_page[b] <= walk_req_page[36*b +: 36];
       offer_id[b] <= walk_req_id[6*b +: 6];
     end
-  end
-
-  // range of the cycle the offers were on the pins
-  logic        offer_range_valid;
-  logic [7:0]  offer_range_ctx;
-  logic [35:0] offer_range_page;
-  logic [35:0] offer_range_keep;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      offer_range_valid <= 1'b0;
-    else
-      offer_range_valid <= fence_valid;
-  end
-
-  always_ff @(posedge clk) begin
     offer_range_ctx <= fence_ctx;
     offer_range_page <= fence_page;
     offer_range_keep <= fence_keep;
