@@ -410,7 +410,7 @@ response. The testbench's race run covers this case. With all eight fence entrie
 back across a one-page or a 512-page invalidation of that page, once in each bank.
 
 The walker marks each walk in flight whose page lies in a broadcast range of its context, of either kind, including
-a walk accepted in the cycle of the broadcast. The banks mark the miss entries that wait on it. A marked walk takes
+a walk whose request a bank still offers or that the walker is taking in the cycle of the broadcast. The banks mark the miss entries that wait on it. A marked walk takes
 no new requests, fills nothing, answers nothing and never asks for a fence, whether it succeeds or fails, because
 its requests have already been answered with errors. When it ends it only frees its miss-queue entries. A late
 result therefore never lands on a reused entry, and a new miss on its page starts a new walk. A failed unmarked walk
@@ -425,12 +425,30 @@ map 4 KB pages. A walk reads one 16-byte beat per level, the context entry first
 previous beat has returned, with its walk slot (0 to 7) as the AXI ID. Up to eight walks are in flight, and where several walk slots want the read channel, the fence request or the
 result bus, one is picked round robin. A read
 response other than OKAY, a beat with RLAST low, or an entry with V clear or a reserved bit set fails the walk. The
-walker takes requests from the eight banks through ready signals that are flop outputs, and returns results one bank
-at a time on a shared bus with a valid per bank. A read address waits in one of two entries, and the channel shows
+walker returns results one bank at a time on a shared bus with a valid per bank. A read address waits in one of two entries, and the channel shows
 the older one. A read is taken from its walk slot while the next entry to be filled is empty, so ``m_axi_arready``
 only clears an entry's valid flop and moves the output pointer, and never reaches an address register or the
 selection of the walk slot. The address is selected by a copy of the pointer of its own. A read still leaves in the
 cycle after it is taken, as with an output register.
+
+Walk requests from the banks are registered where they enter the walker, in every cycle, as offers, together
+with a copy of the broadcast range of the same cycle. The walker grants one offer a cycle, round robin, and reserves
+a free walk slot for it, from these registers alone. The grant is registered, and each bank's ``walk_req_ready`` is
+a register of its own, loaded from the grant register, so it can be placed near its bank. The transfer happens at
+the bank in the cycle in which ready is high and the bank's request is valid, and the walker sees it in its offer
+registers in the next cycle, the take cycle, in which it loads the reserved slot. A bank's request is therefore
+taken in the third cycle after it first appears on the bank's pins at the earliest, and its walk's first read is
+on the AR channel three cycles after that. A bank is not granted again until its take cycle has passed, so each
+bank can hand over a request every four cycles, while the walker takes one a cycle over all banks.
+
+The walk takes the marks of every broadcast range that overlaps it from the request's first cycle on the bank's pins.
+A range in a cycle in which a bank offers the request is compared with the offer one cycle later, against the
+range's copy, and marks the offer until it is taken or withdrawn. A bank withdraws a request that an invalidation
+covers, and its valid is then low for at least one cycle, which ends the mark. A range in the take cycle is compared
+with the selected offer, and from the cycle after that the slot's own compare takes over. A grant whose bank has
+withdrawn its request goes to waste, and a request that the bank offers in its place transfers in the ready cycle
+and is taken as it stands in the offer registers. The messages model's waiting walk request covers the offer and
+take cycles, because their marks are the same.
 
 A beat is registered at the pins, its entry is checked in the next cycle, and the outcome reaches the walk slot in
 the cycle after that, so the next level's read is on the AR channel four cycles after the beat's RVALID when the

@@ -239,6 +239,61 @@ cell out of a fence, and bands across the whole spine walled the spine logic int
 packed to 63% of cell area in 10 um bins and detailed routing failed (run record Top placed again and routed). The
 narrower bands leave 10.4 um of spine open on the west side and 21.6 um on the east.
 
+Walk request registers
+----------------------
+
+The banks' walk request pins are the latest signals that the spine receives. A bank's clock-to-output arc is about
+420 to 540 ps from its clock pin, which the tree clocks 216 ps ahead of the spine's registers (the bank's own
+insertion), and the far banks sit 250 to 350 um from the walker. On run 20's clock tree at SS, the logic behind
+these pins missed setup by up to 188.9 ps (``u_bank_7/walk_req_page`` through the range compare to the walk slot's
+mark, and ``u_bank_3/walk_req_valid`` through the round robin to the slot reservation). In the other direction, a
+bank needs ``walk_req_ready`` 344 ps before its clock pin, and the ready register at the walker missed that by
+86.6 ps at bank 3.
+
+Every walk request pin therefore ends at a register, and every ready pin starts at one. The walk requests are
+registered as offers in every cycle, and the walker arbitrates on the offers (implementation plan, section Walker). Each
+``walk_req_ready`` has a register of its own that drives only its bank pin, so the placer can put it near its bank,
+and its input is the walker's grant register, with a whole cycle for the wire. The walker follows the ready
+registers by a copy of its own, kept inverted, because synthesis merges registers that share an input.
+
+.. list-table:: Registers of the walk request interface
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - register (``u_walker``)
+     - copies
+     - input
+     - placed
+   * - ``offer_valid``, ``offer_ctx``, ``offer_page``, ``offer_id``
+     - 8 x 51
+     - the bank's ``walk_req_*`` pins, ``offer_valid`` through its reset gate
+     - between its bank and the walker
+   * - ``offer_range_*``
+     - 1 x 81
+     - the configuration unit's range registers
+     - at the walker
+   * - ``grant_bank``, ``grant_slot``
+     - 8 + 8
+     - the round robin over the offers and the free slots
+     - at the walker
+   * - ``walk_req_ready``
+     - 8
+     - ``grant_bank``
+     - near its bank
+   * - ``pass_bank_inverted``, ``pass_slot``
+     - 8 + 8
+     - ``grant_bank`` inverted, ``grant_slot``
+     - at the walker
+   * - ``take_bank``, ``take_slot``, ``offer_marked``
+     - 8 + 8 + 8
+     - the pass registers, and the offers with their range compare
+     - at the walker
+
+In the synthesized top every ``walk_req_ctx``, ``walk_req_page`` and ``walk_req_id`` pin of the eight banks loads
+only flip-flops, every ``walk_req_valid`` pin loads one AND gate (the synchronous reset) in front of its
+``offer_valid`` flop, and every ``walk_req_ready`` pin is driven by the inverter on the QN output of its own
+register. No placement region holds the ready registers yet, so where they go is left to timing-driven placement.
+
 Placement
 ---------
 

@@ -51,6 +51,10 @@ BOUND_RELEASE = 3
 SETTLE_CYCLES = 400
 # from acceptance until a miss has joined its walk
 LOOKUP_CYCLES = 16
+# waits from a walker slot's release to an invalidation packet whose broadcast falls in each cycle from
+# the one before the walker takes a waiting walk request at the bank's pins to the third after it
+TAKE_FIRST = 0
+TAKE_SWEEP = 5
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 OUTPUT = ROOT / "tests" / "cases"
@@ -1629,6 +1633,14 @@ def races(script):
     s = script
     s.latency(2, 6, 100)
 
+    def mapped_again(ctx, target, stream):
+        """After the acknowledgement the page gets a new translation, which a request must return."""
+        s.wait_acks()
+        s.sync()
+        s.map(ctx, target)
+        s.request(stream, ctx, target)
+        s.sync()
+
     s.note("a walk request waiting for the walker against an invalidation of its page")
     for case in range(8):
         busy = []
@@ -1655,11 +1667,30 @@ def races(script):
         s.wait(60)
         for leaf in busy:
             s.release(leaf, racing=True)
-        s.wait_acks()
-        s.sync()
-        s.map(0x51, target)
-        s.request(case % 4, 0x51, target)
-        s.sync()
+        mapped_again(0x51, target, case % 4)
+
+    s.note("an invalidation in each cycle around the walker's take of a waiting walk request")
+    s.latency(2, 2, 100)
+    for case in range(2 * TAKE_SWEEP):
+        busy = s.held_walks(0x53, range(8))
+        target = s.pages(0x52, 1, bank=case % 8)[0]
+        s.map(0x52, target)
+        s.request(3, 0x52, target)
+        s.wait_issued()
+        s.wait(LOOKUP_CYCLES)
+        s.set_entry(s.entry(0x52, target, 4), 0)
+
+        # The testbench frees a walker slot a fixed time before the invalidation, and the model learns of
+        # it only after the invalidation, when the target's walk is still waiting to start.
+        s.flush_tables()
+        s.emit(OP_RELEASE, (busy[case % 8] & ~0xF, 239, 40))
+        s.wait(TAKE_FIRST + case % TAKE_SWEEP)
+        s.invalidate(0x52, 0, target)
+        s.model.release(busy[case % 8])
+        s.wait(60)
+        for leaf in busy[:case % 8] + busy[case % 8 + 1:]:
+            s.release(leaf, racing=True)
+        mapped_again(0x52, target, case % 4)
 
     s.note("a full-table invalidation against a request to its page in every cycle")
     s.latency(2, 6, 100)

@@ -220,7 +220,6 @@ module atu_walker (
   // after that, in the take cycle, so a bank is not granted again until its take cycle has passed.
   logic [7:0] grant_bank;
   logic [7:0] grant_slot;
-  logic [7:0] ready_out;
   logic [7:0] pass_bank_inverted;
   logic [7:0] pass_slot;
   logic [7:0] take_bank;
@@ -260,13 +259,13 @@ module atu_walker (
   // follows them by a copy kept inverted, since synthesis merges equal registers.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_out <= 8'd0;
+      walk_req_ready <= 8'd0;
       pass_bank_inverted <= 8'hff;
       pass_slot <= 8'd0;
       take_bank <= 8'd0;
       take_slot <= 8'd0;
     end else begin
-      ready_out <= grant_bank;
+      walk_req_ready <= grant_bank;
       pass_bank_inverted <= ~grant_bank;
       pass_slot <= grant_slot;
       take_bank <= ~pass_bank_inverted;
@@ -274,9 +273,7 @@ module atu_walker (
     end
   end
 
-  assert property (@(posedge clk) rst || pass_bank_inverted == ~ready_out);
-
-  assign walk_req_ready = ready_out;
+  assert property (@(posedge clk) rst || pass_bank_inverted == ~walk_req_ready);
 
   // A broadcast over a request still offered marks its walk. The bank's fields hold while it waits,
   // and a withdrawal leaves its valid low for a cycle, which ends the mark.
@@ -759,7 +756,7 @@ module atu_walker (
       beat_to_waiting_slot: assert (!beat_valid || slot_state[beat_id] == SLOT_WAIT || slot_state[beat_id] == SLOT_DRAIN);
       one_result: assert ((result_valid & (result_valid - 8'd1)) == 8'd0);
       claim_free_slot: assert (((grant_slot | pass_slot | take_slot) & ~slot_free) == 8'd0);
-      claim_with_bank: assert ((grant_slot == 8'd0) == (grant_bank == 8'd0) && (pass_slot == 8'd0) == (ready_out == 8'd0) && (take_slot == 8'd0) == (take_bank == 8'd0));
+      claim_with_bank: assert ((grant_slot == 8'd0) == (grant_bank == 8'd0) && (pass_slot == 8'd0) == (walk_req_ready == 8'd0) && (take_slot == 8'd0) == (take_bank == 8'd0));
       checked_beat_to_waiting_slot: assert ((check_slot & ~(slot_waiting | slot_draining)) == 8'd0);
       half_follows_level: assert (((slot_half ^ slot_high) & ~slot_free) == 8'd0);
       one_fence_request: assert ((fence_slots & (fence_slots - 8'd1)) == 8'd0 && (fence_slots != 8'd0) == fence_request_valid);

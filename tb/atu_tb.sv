@@ -15,6 +15,7 @@ module atu_tb;
   localparam int CLEARING_LOW_CYCLES = 243;
   localparam int CLEARING_HIGH_CYCLES = 297;
   localparam int DRAIN_EDGES = 5;
+  localparam int WALK_START_CYCLES = 15;
 
   // design ports
   logic core_clk;
@@ -139,6 +140,7 @@ module atu_tb;
   read_t read_presented;
   logic read_presenting;
   int reads_seen;
+  longint first_read_at;
   logic [7:0] ids_outstanding;
   int latency_low;
   int latency_high;
@@ -559,6 +561,9 @@ module atu_tb;
       reads_pending.push_back(read);
       ids_outstanding[m_axi_arid] = 1'b1;
       reads_seen++;
+      if (reads_seen == 1) begin
+        first_read_at = cycle;
+      end
       ar_waiting = 1'b0;
     end else begin
       ar_waiting = m_axi_arvalid;
@@ -1256,6 +1261,23 @@ module atu_tb;
     if (worst > 9) begin
       report_error($sformatf("hit latency %0d cycles, above 9", worst));
     end
+
+    // first read of a lone miss's walk, from the edge of the request transfer
+    arready_percent = 100;
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [35:0] vpn;
+      vpn = page_for(8'h34, 2 * s + 1, 50, 14'(9 + s));
+      map_page(expected_base, 8'h34, vpn, 28'(next_random()), 4'hF);
+      wait_cycles(16);
+      reads_seen = 0;
+      push_request(s, {8'h34, vpn});
+      wait_responses("walk start");
+      if (first_read_at - last_accept[s] != WALK_START_CYCLES) begin
+        report_error($sformatf("stream %0d: first read of a walk %0d cycles after the request, expected %0d", s,
+                               first_read_at - last_accept[s], WALK_START_CYCLES));
+      end
+    end
+    $display("FIGURE walk_start_cycles %0d", first_read_at - last_accept[STREAMS - 1]);
   endtask
 
   task automatic core_reset_once(int index);
