@@ -1671,9 +1671,10 @@ def races(script):
 
     s.note("an invalidation in each cycle around the walker's take of a waiting walk request")
     s.latency(2, 2, 100)
-    for case in range(2 * TAKE_SWEEP):
+    for case in range(TAKE_SWEEP):
+        bank = 3 * case % 8
         busy = s.held_walks(0x53, range(8))
-        target = s.pages(0x52, 1, bank=case % 8)[0]
+        target = s.pages(0x52, 1, bank=bank)[0]
         s.map(0x52, target)
         s.request(3, 0x52, target)
         s.wait_issued()
@@ -1683,12 +1684,12 @@ def races(script):
         # The testbench frees a walker slot a fixed time before the invalidation, and the model learns of
         # it only after the invalidation, when the target's walk is still waiting to start.
         s.flush_tables()
-        s.emit(OP_RELEASE, (busy[case % 8] & ~0xF, 239, 40))
-        s.wait(TAKE_FIRST + case % TAKE_SWEEP)
+        s.emit(OP_RELEASE, (busy[bank] & ~0xF, 239, 40))
+        s.wait(TAKE_FIRST + case)
         s.invalidate(0x52, 0, target)
-        s.model.release(busy[case % 8])
+        s.model.release(busy[bank])
         s.wait(60)
-        for leaf in busy[:case % 8] + busy[case % 8 + 1:]:
+        for leaf in busy[:bank] + busy[bank + 1:]:
             s.release(leaf, racing=True)
         mapped_again(0x52, target, case % 4)
 
