@@ -8,6 +8,9 @@ foreach library [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+# Scan shifts are left to the shift session below, as sign-off times them in shift mode alone. With
+# scan free here, run 21's repair stalled on scan inputs of late-clocked gated registers.
+set_case_analysis 0 [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
