@@ -337,3 +337,27 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not run
      - not run
      - 324.9 x 616.4 um
+   * - 2026-12-23 top run 21 (scan chains by clock leaf, bounded hold repair)
+     - run 20's placement through the clock, hold and global routing stages, 8 threads; detailed routing uncapped
+     - -63.1 after global routing, propagated clocks (SS)
+     - -1,702 after global routing (SS)
+     - -27.0 at FF after 1,010 hold buffers, shift mode +14.0 after 1,022
+     - none at global routing
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-23 top run 22 (no bank pin latency, test_mode held)
+     - synthesis to placement, 4 threads; stopped in the clock stage
+     - -59.2 placed (ideal clocks, SS)
+     - -1,931 placed (SS)
+     - not run
+     - not run
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-23 top run 23 (walker request stage)
+     - synthesis to placement, 4 threads; global placement diverged, stopped
+     - -761.3 at the start of placement repair (SS)
+     - see the record
+     - not run
+     - not run
+     - not run
+     - 324.9 x 616.4 um

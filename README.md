@@ -7,42 +7,43 @@ through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened ban
 around a spine (`atu_top`). The narrowed revision, 16.362 um narrower, has its bank built and run through `signoff`
 with one miss of its own, and its top placed.
 
-![final top, 2026-12-22 run 14](runs/2026-12-22-top-final-14.png)
+![top run 21 after global routing, 2026-12-23](runs/2026-12-23-top-grt-21.png)
 
-The picture is the final top of run 14 (2026-12-22): the eight banks in grey in two columns, the spine logic and its
-hold buffers between them, and the two fenced bus stages over the bus pins, each about 150 um from its edge of the
-die.
+The picture is top run 21 after global routing (2026-12-23), the run that the targets table quotes. It has no final
+database yet. The eight banks are in grey in two columns, the spine's logic lies between them, and the two fenced bus
+stages lie across the spine about 150 um from its ends.
 
 ## Targets
 
-Figures come from the runs named beside them (records in `runs/`). The bank has been routed, repaired on its routed
-database and run through `signoff`. The top has been routed in two capped passes of detailed routing, taken to
-GDS and run through `signoff` (run 12), so its sign-off figures stand on a routed database that still has routing
-violations. Every figure through an SRAM rests on its typical-only view.
+Each figure names the run that made it (records in `runs/`, earlier figures there too). The bank has been routed,
+repaired on its routed database and signed off. The top's current run (21) has been taken through global routing
+and was being routed without a pass cap, so its figures are timed with propagated clocks on placement parasitics.
+The last top with sign-off figures is run 14, routed in two capped passes. Every figure through an SRAM rests on its
+typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps routed and repaired (sign-off); top -17.7 ps placed and -66.8 ps after the clock stage (run 20), -230.4 ps routed (sign-off, run 12), -207.6 ps routed (sign-off's slack group, run 13), -198.1 ps routed with balanced register clocks (sign-off's slack group, run 14) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13), top-route 4 2026-12-22 (run 14), top run 20 2026-12-22 |
-| hold at SS and FF | met | bank +18.5 ps at SS and +4.9 ps at FF (sign-off); top -127.0 ps at SS and -144.2 ps at FF routed (sign-off, run 12), -20.6 ps at SS and -62.9 ps at FF routed with the hold stage (sign-off's slack group, run 13), -14.9 ps at SS and -59.0 ps at FF (run 14) | bank-eco 2026-12-21, top-route 3 (runs 12 and 13), top-route 4 2026-12-22 (run 14) |
-| bus clock, asynchronous to the core | 1.2 GHz | bus segments met at placement | top-place 6 |
-| scan shift | 100 MHz | bank shift-mode timing met in sign-off; both chains of the routed netlist shift in simulation; top's 9 chains of its final netlist shift in simulation, shift-mode hold misses by 144.2 ps at FF | bank-route 2 2026-12-21, top-route 3 (run 12) |
-| uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-route 2026-12-21 |
-| west stream ports | 360 ps outside | top routed: inputs -71.5 ps setup at SS and -7.7 ps hold at FF, outputs +24.2 ps setup | top-route 3 (run 12) |
-| AXI4 and configuration ports | 450 ps outside | top routed: inputs -38.3 ps setup at SS and -130.1 ps hold at FF, outputs -64.9 ps setup | top-route 3 (run 12) |
-| bus ports, against bus_clk | 400 ps outside | top routed: inputs +45.0 ps setup at SS and -9.0 ps hold at FF, outputs +105.9 ps setup | top-route 3 (run 12) |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps (sign-off); top -63.1 ps after global routing, TNS -1.70 ns (u_bank_3/walk_req_ready) | bank sign-off 2026-12-22, top run 21 |
+| hold at FF | met | bank +4.9 ps (sign-off); top -27.0 ps after global routing (scan inputs, which the functional mode does not time), -21.8 ps on a D pin, with 1,010 functional and 1,022 shift-mode hold buffers (16,539 in run 15) | bank sign-off 2026-12-22, top run 21 |
+| bus clock, asynchronous to the core | 1.2 GHz | top +3.3 ps setup at SS after global routing | top run 21 |
+| scan shift | 100 MHz | bank: both chains of the routed netlist shift in simulation; top: shift-mode hold +14.0 ps at FF after the shift hold stage; run 14's final netlist shifts through its 9 chains | bank-route 2 2026-12-21, top run 21, top-route 4 (run 14) |
+| uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank sign-off 2026-12-22 |
+| west stream ports | 360 ps outside | inputs -55.2 ps setup at SS and +3.3 ps hold at FF, outputs +54.1 ps setup, after global routing | top run 21 |
+| AXI4 and configuration ports | 450 ps outside | inputs -56.1 ps setup and +26.5 ps hold, outputs +3.8 ps setup, after global routing | top run 21 |
+| bus ports, against bus_clk | 400 ps outside | inputs +30.5 ps setup and +5.5 ps hold, outputs +100.8 ps setup, after global routing | top run 21 |
 | partition utilization at the start | 50% | 49.55% | bank-route 2 2026-12-21 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
-| SLVT cells | 28% at most | bank 0.9% (routed and repaired), top 9.1% of its own cells (routed and repaired) | bank-eco 2026-12-21, top-route 3 (run 12) |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7 in two capped passes of detailed routing, 4,761 violations left, routing check fails | bank-route 2 2026-12-21, top-route 3 (run 12) |
-| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 3.46% on VDD and 3.44% on VSS from the bumps (sign-off, run 12); with M7 over the banks 2.02% on VDD, at the spine's middle rows, and VSS within its bound (sign-off's ir group, run 15) | bank-route 2 2026-12-21, top-route 3 (run 12), top-route 4 2026-12-22 (run 15) |
+| SLVT cells | 28% at most | bank 0.9% (routed and repaired); top 9.1% of its own cells (routed, run 12) | bank-eco 2026-12-21, top-route 3 (run 12) |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing, detailed routing uncapped and unfinished | bank sign-off 2026-12-22, top run 21 |
+| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 2.02% on VDD at the spine's middle rows, VSS within its bound | bank-route 2 2026-12-21, top-route 4 (run 15) |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 9 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
-| size | about 208,000 cells and 56 macros | 223,684 cells after synthesis (8 x 21,988 + 47,780) and 56 macros | bank-eco 2026-12-21, top-route 3 (run 12) |
+| size | about 208,000 cells and 56 macros | 8 x 21,988 bank cells and 52,488 top cells after synthesis, 56 macros | bank sign-off 2026-12-22, top run 23 synthesis |
 | narrowed revision, east strip given up | 5% of the width | 16.362 um of 324.864 um, 5.04% | narrowed 2026-12-22 |
 | narrowed revision, partition utilization | 56% at most | 52.09% at the start of placement | narrowed 2026-12-22 |
 | narrowed revision, netlist | equivalent to the frozen one | synthesized netlists of bank and top identical to the full-width ones; bank's final netlist equivalent (sign-off); top not routed | narrowed 2026-12-22 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups passed (bank sign-off 2026-12-22); top: SIGNOFF FAIL on run 12, 20 groups passed, failing slack, clocks, electrical, ir, routing, drc, lvs, and levels (the bank's report predated the RTL changes); narrowed bank: SIGNOFF OPEN, 26 groups passed, open clocks (clock slew 64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank-eco 2026-12-21, top-route 3 (run 12), narrowed 2026-12-22 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (2026-12-22); top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL, failing slack, clocks, electrical, ir, routing, drc, lvs and levels); narrowed bank: SIGNOFF OPEN on clock slew (64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank sign-off 2026-12-22, top-route 3 (run 12), narrowed 2026-12-22 |
 
 Test command: `bash .ci/run`
 
@@ -128,6 +129,16 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   clocks (TNS -0.18 ns, against -97.6 ps for run 17) and -66.8 ps at SS after the clock stage's setup repair, with
   register arrivals of 410.3 to 449.8 ps after the balance. That is above the 45 ps at which detailed routing
   starts, so run 20 was not routed, and run 15 stays the latest routed top.
+- Run 21 (record Top run 21) threads the top's scan chains by clock leaf once the tree is built, which took the
+  scan shifts from 2,211 of 2,533 hold misses to 186 on run 20's tree, repairs only setup at the clock stage, and
+  bounds the hold repair, which had gone on inserting buffers for no gain: 1,010 functional and 1,022 shift-mode
+  hold buffers, against 16,539 in run 15. After global routing, with no overflow, it reads -63.1 ps setup at SS and
+  -27.0 ps hold at FF. Its reports showed two faults in the flow's constraints, both fixed: the bank clock pins'
+  latency before the tree counted the bank's insertion twice, so placement saw every bank output 216 ps early
+  (run 20's placement reads -66.6 ps without it), and the free test_mode timed the reset bypass in the functional
+  mode. The worst functional paths are the bank-to-walker request paths, which the walker's new request stage
+  registers (its fifth design review is in the review table). That stage's first placement (run 23) diverged, so it
+  is not yet timed. Run 21's detailed routing runs without a pass cap.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
 - The top's mutants check catches 27 of 30 (bar 85%) and 17 of 20 in control logic, since `test=misses` checks the
