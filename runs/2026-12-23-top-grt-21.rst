@@ -105,9 +105,10 @@ scan_en held)::
 
 The worst fast-corner misses are still scan inputs of the merge's late-clocked buffer registers (-27.0 ps), which
 the functional mode of sign-off does not time. The worst functional hold miss is -21.8 ps
-(``u_walker.g_slot[1].stored_ppn[11]/D``). The bank's scan_in[0] is a functional-mode check of the bank's timing
-model that scan_en cannot switch off at the top: the scan_in[7] pin at the west edge's middle reaches bank 7 in the
-north-east corner within the 450 ps budget's remainder.
+(``u_walker.g_slot[1].stored_ppn[11]/D``). The bank's scan_in[0] check belongs to the bank's timing model, in which
+scan_en held at the top cannot reach the bank's scan flops, so the scan_in[7] pin at the west edge's middle must
+reach bank 7 in the north-east corner within the rest of its 450 ps budget. Sign-off reads the layout flat, where
+the held scan_en does reach those flops, so the check stands in the flow's timing alone.
 
 The walker paths
 ----------------
