@@ -70,6 +70,9 @@ export PLACE_DENSITY = 0.45
 # The banks own M1 to M6, so the placer's congestion estimate fills every tile over a bank with
 # the nets whose boxes merely span it, and inflates cells for nothing. Global routing judges instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Nesterov steps of at most 1.03 times the last (1.05 by default): run 23's global placement diverged in
+# one fence region and reverted with the main region at 0.72 overflow.
+export MAX_PLACE_STEP_COEF = 1.03
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/atu_top/repair.tcl
