@@ -2,7 +2,8 @@ Top run 21: scan chains by clock leaf and a bounded hold repair, 2026-12-23
 ==========================================================================
 
 Run 21 took run 20's placement (commit c47f165, the same RTL and bank views) through a changed clock stage, the hold
-stages and global routing, on 8 threads, and went on into detailed routing with the router's pass cap removed. Its
+stages and global routing, on 8 threads, and went on into detailed routing with the router's pass cap removed,
+where it was stopped. Its
 flow commits are 226ce17 and 1cecc08 (clock stage) and cd33110 (hold stages, the same change as 6e92da6 on the main
 line). Runs 22 and 23 started from the constraint fixes that run 21's reports led to, and are recorded below.
 
@@ -140,8 +141,17 @@ region and reverted with the main region at 0.72 overflow::
 
 and placement repair started from -761.3 ps. The run was stopped, so the request stage has not been placed or timed.
 
+Detailed routing
+----------------
+
+Detailed routing started at 03:58 with the pass cap removed (64 passes at most), on 8 threads and at 12 GB, against
+42 to 46 GB for runs 13 and 14 with fifteen times the hold buffers. Pin access and track assignment took 20 minutes,
+and 14 minutes into its first pass the router had reported only its first tenth (91 violations). At that rate the
+first pass alone would have taken over two hours, and runs 13 and 14 needed 60 to 110 minutes for two capped passes,
+so a route to zero violations could not end in the machine time left. It was stopped to place run 23 instead.
+
 Unchecked
 ---------
 
-Run 21's detailed routing was still running when this record was written, so no routed figure and no sign-off group
-stands on it here. The walker's request stage is verified by the bench and the mutant draw only.
+Run 21 has no detailed routes, so no routed figure and no sign-off group stands on it. The walker's request stage is
+verified by the bench and the mutant draw only.

@@ -16,8 +16,8 @@ stages lie across the spine about 150 um from its ends.
 ## Targets
 
 Each figure names the run that made it (records in `runs/`, earlier figures there too). The bank has been routed,
-repaired on its routed database and signed off. The top's current run (21) has been taken through global routing
-and was being routed without a pass cap, so its figures are timed with propagated clocks on placement parasitics.
+repaired on its routed database and signed off. The top's current run (21) has been taken through global routing,
+and its detailed routing was stopped, so its figures are timed with propagated clocks on placement parasitics.
 The last top with sign-off figures is run 14, routed in two capped passes. Every figure through an SRAM rests on its
 typical-only view.
 
@@ -34,7 +34,7 @@ typical-only view.
 | partition utilization at the start | 50% | 49.55% | bank-route 2 2026-12-21 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired); top 9.1% of its own cells (routed, run 12) | bank-eco 2026-12-21, top-route 3 (run 12) |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing, detailed routing uncapped and unfinished | bank sign-off 2026-12-22, top run 21 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing; detailed routing without a pass cap stopped 35 minutes in, a tenth through its first pass | bank sign-off 2026-12-22, top run 21 |
 | static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 2.02% on VDD at the spine's middle rows, VSS within its bound | bank-route 2 2026-12-21, top-route 4 (run 15) |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 9 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
@@ -138,7 +138,8 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   (run 20's placement reads -66.6 ps without it), and the free test_mode timed the reset bypass in the functional
   mode. The worst functional paths are the bank-to-walker request paths, which the walker's new request stage
   registers (its fifth design review is in the review table). That stage's first placement (run 23) diverged, so it
-  is not yet timed. Run 21's detailed routing runs without a pass cap.
+  is not yet timed. Run 21's detailed routing without a pass cap was a tenth through its first pass after 35
+  minutes and was stopped.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
 - The top's mutants check catches 27 of 30 (bar 85%) and 17 of 20 in control logic, since `test=misses` checks the
