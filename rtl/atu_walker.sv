@@ -273,7 +273,13 @@ module atu_walker (
     end
   end
 
-  assert property (@(posedge clk) rst || pass_bank_inverted == ~walk_req_ready);
+  // the two copies agree in reset too, from the first reset edge on
+  logic reset_seen;
+
+  always_ff @(posedge clk)
+    reset_seen <= rst;
+
+  assert property (@(posedge clk) (rst && !reset_seen) || pass_bank_inverted == ~walk_req_ready);
 
   // A broadcast over a request still offered marks its walk. The bank's fields hold while it waits,
   // and a withdrawal leaves its valid low for a cycle, which ends the mark.
@@ -760,6 +766,67 @@ module atu_walker (
       checked_beat_to_waiting_slot: assert ((check_slot & ~(slot_waiting | slot_draining)) == 8'd0);
       half_follows_level: assert (((slot_half ^ slot_high) & ~slot_free) == 8'd0);
       one_fence_request: assert ((fence_slots & (fence_slots - 8'd1)) == 8'd0 && (fence_slots != 8'd0) == fence_request_valid);
+      grant_after_take: assert ((grant_bank & (walk_req_ready | take_bank)) == 8'd0);
+      one_take: assert ((take_bank & (take_bank - 8'd1)) == 8'd0);
+      one_reservation_a_stage: assert ((grant_slot & (grant_slot - 8'd1)) == 8'd0 && (pass_slot & (pass_slot - 8'd1)) == 8'd0 && (take_slot & (take_slot - 8'd1)) == 8'd0);
+      reservations_apart: assert ((grant_slot & pass_slot) == 8'd0 && (grant_slot & take_slot) == 8'd0 && (pass_slot & take_slot) == 8'd0);
+    end
+  end
+
+  // Bank requests are followed from the pins and the walker's range copy alone, and every take is
+  // compared with them: one take for each transfer, of the payload at the transfer edge, and marked
+  // exactly when a range overlapped the request in a cycle from its first on the pins to the take.
+  logic [7:0]       pin_hit;
+  logic [7:0]       pin_marked;
+  logic [7:0]       pin_held;
+  logic [7:0][49:0] pin_held_payload;
+  logic [7:0]       sent;
+  logic [7:0]       sent_marked;
+  logic [7:0][49:0] sent_payload;
+  logic [49:0]      sent_request;
+  logic             sent_hit;
+  logic             sent_expected;
+  logic [7:0]       mark_slot;
+  logic             mark_expected;
+  logic [7:0]       marked_after_take;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      pin_hit[b] = fence_valid && walk_req_ctx[8*b +: 8] == fence_ctx && ((walk_req_page[36*b +: 36] ^ fence_page) & fence_keep) == 36'd0;
+    sent_request = 50'd0;
+    sent_expected = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      if (sent[b]) begin
+        sent_request = sent_request | sent_payload[b];
+        sent_expected = sent_expected | sent_marked[b];
+      end
+    end
+    sent_hit = fence_valid && sent_request[49:42] == fence_ctx && ((sent_request[41:6] ^ fence_page) & fence_keep) == 36'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      pin_marked[b] <= !rst && walk_req_valid[b] && !walk_req_ready[b] && (pin_marked[b] || pin_hit[b]);
+      pin_held[b] <= !rst && walk_req_valid[b] && !walk_req_ready[b];
+      pin_held_payload[b] <= {walk_req_ctx[8*b +: 8], walk_req_page[36*b +: 36], walk_req_id[6*b +: 6]};
+      sent[b] <= !rst && walk_req_valid[b] && walk_req_ready[b];
+      sent_marked[b] <= pin_marked[b] || pin_hit[b];
+      sent_payload[b] <= {walk_req_ctx[8*b +: 8], walk_req_page[36*b +: 36], walk_req_id[6*b +: 6]};
+    end
+    mark_slot <= rst ? 8'd0 : slot_load;
+    mark_expected <= sent_expected || sent_hit;
+    marked_after_take <= rst ? 8'd0 : take_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < 8; b++) begin
+        request_held_by_bank: assert (!(pin_held[b] && walk_req_valid[b]) || pin_held_payload[b] == {walk_req_ctx[8*b +: 8], walk_req_page[36*b +: 36], walk_req_id[6*b +: 6]});
+      end
+      take_for_each_transfer: assert (sent == (take_bank & offer_valid));
+      take_of_transferred_payload: assert (sent == 8'd0 || {take_ctx, take_page, take_id} == sent_request);
+      take_mark_from_pins: assert (mark_slot == 8'd0 || (slot_marked & mark_slot) == (mark_expected ? mark_slot : 8'd0));
+      offer_mark_ends_at_take: assert ((offer_marked & marked_after_take) == 8'd0);
     end
   end
 
