@@ -50,6 +50,8 @@ module atu_reset_xcheck;
   int core_edges = 0;
   int bus_edges = 0;
   int errors = 0;
+  int wait_ready;
+  int wait_read;
 
   always @(posedge core_clk) begin
     core_edges <= core_edges + 1;
@@ -72,7 +74,32 @@ module atu_reset_xcheck;
     repeat (10) @(posedge core_clk);
     core_rst_n = 1'b1;
     bus_rst_n = 1'b1;
-    repeat (400) @(posedge core_clk);
+    wait_ready = 0;
+    while (req_ready[0] !== 1'b1 && wait_ready < 400) begin
+      @(posedge core_clk);
+      wait_ready = wait_ready + 1;
+    end
+
+    // a miss in the first cycle after the sweep, whose walk must reach the read address channel
+    #0.1;
+    req_hdr[95:0] = '0;
+    req_valid[0] = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    req_valid[0] = 1'b0;
+    req_hdr = 'x;
+    wait_read = 0;
+    while (m_axi_arvalid !== 1'b1 && wait_read < 40) begin
+      @(posedge core_clk);
+      wait_read = wait_read + 1;
+    end
+    if (m_axi_arvalid !== 1'b1) begin
+      errors = errors + 1;
+      $display("no walk read %0d cycles after the first request", wait_read);
+    end else begin
+      $display("first walk read %0d cycles after the first request", wait_read);
+    end
+    repeat (20) @(posedge core_clk);
     if (req_ready !== 4'hf || cfg_in_ready !== 1'b1) begin
       errors = errors + 1;
       $display("ready outputs %b %b did not rise after the sweep", req_ready, cfg_in_ready);

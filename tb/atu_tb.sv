@@ -1262,22 +1262,24 @@ module atu_tb;
       report_error($sformatf("hit latency %0d cycles, above 9", worst));
     end
 
-    // first read of a lone miss's walk, from the edge of the request transfer
+    // first read of a lone miss's walk, from the edge of the request transfer, once in each bank
     arready_percent = 100;
-    for (int s = 0; s < STREAMS; s++) begin
+    for (int b = 0; b < BANKS; b++) begin
       logic [35:0] vpn;
-      vpn = page_for(8'h34, 2 * s + 1, 50, 14'(9 + s));
+      int s;
+      s = b % STREAMS;
+      vpn = page_for(8'h34, b, 50, 14'(9 + b));
       map_page(expected_base, 8'h34, vpn, 28'(next_random()), 4'hF);
       wait_cycles(16);
       reads_seen = 0;
       push_request(s, {8'h34, vpn});
       wait_responses("walk start");
       if (first_read_at - last_accept[s] != WALK_START_CYCLES) begin
-        report_error($sformatf("stream %0d: first read of a walk %0d cycles after the request, expected %0d", s,
+        report_error($sformatf("bank %0d: first read of a walk %0d cycles after the request, expected %0d", b,
                                first_read_at - last_accept[s], WALK_START_CYCLES));
       end
     end
-    $display("FIGURE walk_start_cycles %0d", first_read_at - last_accept[STREAMS - 1]);
+    $display("FIGURE walk_start_cycles %0d", first_read_at - last_accept[(BANKS - 1) % STREAMS]);
   endtask
 
   task automatic core_reset_once(int index);
