@@ -2,8 +2,8 @@ Aldabra-ATU model checking
 ==========================
 
 The order of responses, the fence table and the race between invalidations and fills make up the protocol of
-Aldabra-ATU. Two Murphi models check that protocol, one at the level of messages and one at the level of bank
-cycles. The messages model follows the messages between dispatch, banks, walker, configuration unit and merge, and a
+Aldabra-ATU. Three Murphi models check that protocol, one at the level of messages, one at the level of bank
+cycles and one at the level of the walker's request stage cycles. The messages model follows the messages between dispatch, banks, walker, configuration unit and merge, and a
 message that arrives in a state that does not expect it is an error. The bank pipeline model follows one bank cycle
 by cycle, with its tables and only the stalls and bypasses that the implementation plan states or that are decided
 below. Both run at the smallest size at which requests collide.
@@ -16,8 +16,9 @@ raises the version of every page that an invalidation covers just before it send
 Running the models
 ------------------
 
-``make model`` builds and runs three verifiers in ``build/model``: the messages model, the bank pipeline model at
-its own size (the range run) and the bank pipeline model at the port size (the port run). Make derives the port run
+``make model`` builds and runs four verifiers in ``build/model``: the messages model, the bank pipeline model at
+its own size (the range run), the bank pipeline model at the port size (the port run) and the walker request stage
+model. Make derives the port run
 from the bank pipeline model by changing five constants and dropping the reachability covers, which cannot be
 reached without invalidations. Rumur (Debian package ``rumur``, version 2025.02.02) generates each verifier for
 four threads with ``--pack-state off``. The C is compiled with ``cc -std=c11 -O2 -mcx16`` and linked with
@@ -257,6 +258,34 @@ kept), more than one set, the context, resets, and the time the configuration un
 scans. The walk results, fences and clears arrive whenever the model allows, which covers every walker and
 configuration unit behaviour. The range run has no pulls, and the port run has no invalidations or faults.
 
+Walker request stage model
+--------------------------
+
+The walker request stage model follows the walker's offer, grant, ready and take registers cycle by cycle, with
+two banks, two walk slots and two pages in one context. One rule firing is one core_clk cycle. Its inputs are the
+broadcast range of the cycle (none, or one page as an invalidation or as a walk fence), whether each bank shows a
+new walk request and on which page, and whether each busy walk slot ends. A bank shows a new request only when none
+is offered or the offered one transfers, and it withdraws an offered request that an invalidation covers in a
+cycle with ready low, after which its valid is low for a cycle. A walk fence never withdraws a request.
+
+The registers load as in the RTL. The offers hold the pins of the cycle before and ``offer_range`` holds the range
+of that cycle. ``offer_marked`` holds its own value OR the compare, AND the offer's valid, AND NOT the take. The
+grant picks the first open slot and the next offering bank after the last winner outside its grant-to-take window.
+At the take the slot's mark is ``offer_marked`` OR the compare with ``offer_range`` OR the compare with the range of
+the take cycle, and a busy slot is marked by the range of every later cycle. Beside the walker, the model keeps each
+bank's own record: the mark of its offered request from the request's first cycle, and the page and mark of a
+transferred request until its take.
+
+The model reports an error when a take's mark differs from the bank entry's mark, when a transfer is not taken in
+the cycle after it or is taken as another page, when a take finds no transfer or a busy slot, when a slot is held
+by two stages or held while busy, when a bank is granted inside its window, and when an offered bank outside its
+window waits more than two cycles with a slot open. Its covers reach a take marked by each of the three terms, a
+walk fence over a taken offer, a grant gone to waste and a withdrawal inside a bank's window. It explores 52,624
+states with 9,472,320 rules fired, in 81 s on one thread.
+
+The model leaves out the request's id and context, the walk itself after its slot is loaded (a slot ends whenever
+the model allows), the walk's own fence, which the slot compare excludes, and the reset.
+
 Findings
 --------
 
@@ -338,7 +367,8 @@ Seeded faults
 
 Each fault restores one rule to what it would be without the plan's fix, or without a rule decided above.
 ``make model-faults`` requires each to be reported with the error below. Its last run reported all 15 and took
-8 min 17 s.
+8 min 17 s. The five faults of the walker request stage model, added later, were run on their own, one thread
+each, and every one was reported.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +422,18 @@ Each fault restores one rule to what it would be without the plan's fix, or with
    * - no_two_cycle_hold
      - DR3, the two-cycle hold (port run)
      - pulls starved
+   * - no_take_cycle_compare
+     - W1, the take cycle compares the walker's range with the taken offer
+     - walk marked otherwise than its bank entry
+   * - offer_mark_kept_after_take
+     - W1, ``offer_marked`` clears in the cycle after a take
+     - walk marked otherwise than its bank entry
+   * - range_copy_not_behind
+     - W2, ``offer_range`` holds the range of the offer's own cycle
+     - walk marked otherwise than its bank entry
+   * - take_stage_not_reserved
+     - W3, a slot held by the take stage is not granted
+     - take into a busy slot, or slot held by two stages
+   * - withdrawal_without_low_cycle
+     - W5, a withdrawn request is followed by a cycle of valid low
+     - walk marked otherwise than its bank entry

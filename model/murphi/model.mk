@@ -4,14 +4,14 @@ MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
-MODEL_RUNS := atu_messages atu_bank_pipeline atu_bank_pipeline_port
+MODEL_RUNS := atu_messages atu_bank_pipeline atu_bank_pipeline_port atu_walker_stage
 
 .PHONY: model model-faults
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run).pass)
 
-$(MODEL_BUILD)/atu_messages.m $(MODEL_BUILD)/atu_bank_pipeline.m: $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
+$(MODEL_BUILD)/atu_messages.m $(MODEL_BUILD)/atu_bank_pipeline.m $(MODEL_BUILD)/atu_walker_stage.m: $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	mkdir -p $(MODEL_BUILD)
 	cp $< $@
 
@@ -47,5 +47,6 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	touch $@
 
 # seeded faults: each must make its model report an error
-model-faults: $(MODEL_BUILD)/atu_messages.m $(MODEL_BUILD)/atu_bank_pipeline.m $(MODEL_BUILD)/atu_bank_pipeline_port.m
+model-faults: $(MODEL_BUILD)/atu_messages.m $(MODEL_BUILD)/atu_bank_pipeline.m $(MODEL_BUILD)/atu_bank_pipeline_port.m \
+  $(MODEL_BUILD)/atu_walker_stage.m
 	python3 $(MODEL_SOURCE)/seed_faults.py --build $(MODEL_BUILD) --threads $(MODEL_THREADS) --time-limit $(MODEL_TIME_LIMIT)

@@ -73,6 +73,27 @@ FAULTS = [
      "          answer_wait = 2 | pull_wait = 2 |\n",
      "",
      "pulls starved|miss-queue answers starved"),
+    # walker request stage
+    ("no_take_cycle_compare", "atu_walker_stage",
+     "offer_hit[take.bank] | covers(r, offer[take.bank].page);",
+     "offer_hit[take.bank];",
+     "walk marked otherwise than its bank entry"),
+    ("offer_mark_kept_after_take", "atu_walker_stage",
+     "offer[b].valid & !(take.valid & take.bank = b) & (offer[b].marked | offer_hit[b]);",
+     "offer[b].valid & (offer[b].marked | offer_hit[b]);",
+     "walk marked otherwise than its bank entry"),
+    ("range_copy_not_behind", "atu_walker_stage",
+     "      offer_hit[b] := covers(offer_range, offer[b].page);",
+     "      offer_hit[b] := covers(r, offer[b].page);",
+     "walk marked otherwise than its bank entry"),
+    ("take_stage_not_reserved", "atu_walker_stage",
+     " | (take.valid & take.slot = s);\nend;",
+     ";\nend;",
+     "take into a busy slot|slot held by two stages|busy slot held by a stage"),
+    ("withdrawal_without_low_cycle", "atu_walker_stage",
+     "        next_bank[b].valid := false;\n        undefine next_bank[b].page;\n        next_bank[b].marked := false;\n      end;",
+     "        next_bank[b].page := 1 - bank[b].page;\n        next_bank[b].marked := false;\n      end;",
+     "walk marked otherwise than its bank entry"),
 ]
 
 
