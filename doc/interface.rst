@@ -411,8 +411,9 @@ Performance
      - 9 at most, 9 by design
    * - walk start
      - one request that misses, with no other traffic and m_axi_arready high, counted in core_clk edges from the
-       edge of the request transfer to the edge at which its walk's first read is transferred on the AR channel
-     - 15 by design
+       edge of the request transfer to the edge at which its walk's first read is transferred on the AR channel,
+       in any bank
+     - exactly 15, with a walk slot free
    * - sustained throughput
      - all four streams valid in every cycle, every request a hit, rsp_ready high, and the four requests of each
        cycle on four different banks with every bank used equally (for example stream ``s`` in its ``n``-th

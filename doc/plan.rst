@@ -431,24 +431,64 @@ only clears an entry's valid flop and moves the output pointer, and never reache
 selection of the walk slot. The address is selected by a copy of the pointer of its own. A read still leaves in the
 cycle after it is taken, as with an output register.
 
-Walk requests from the banks are registered where they enter the walker, in every cycle, as offers, together
-with a copy of the broadcast range of the same cycle. The walker grants one offer a cycle, round robin, and reserves
-a free walk slot for it, from these registers alone. The grant is registered, and each bank's ``walk_req_ready`` is
-a register of its own, loaded from the grant register, so it can be placed near its bank. The transfer happens at
-the bank in the cycle in which ready is high and the bank's request is valid, and the walker sees it in its offer
-registers in the next cycle, the take cycle, in which it loads the reserved slot. A bank's request is therefore
-taken in the third cycle after it first appears on the bank's pins at the earliest, and its walk's first read is
-on the AR channel three cycles after that. A bank is not granted again until its take cycle has passed, so each
-bank can hand over a request every four cycles, while the walker takes one a cycle over all banks.
+Walk requests from the banks are registered where they enter the walker, in every cycle, as offers. The walker
+grants one offer a cycle, round robin, and reserves a free walk slot for it, from these registers alone. The grant
+is registered, and each bank's ``walk_req_ready`` is a register of its own, loaded from the grant register. The
+request transfers at the bank in a cycle in which ready is high and the bank's request is valid. The walker sees the
+transfer in its offer registers in the next cycle, the take cycle, and loads the reserved slot at its end. A request
+first shown on a bank's pins in cycle A is offered in A+1 and granted in A+2, transfers in A+3 at the earliest and is
+taken in A+4. A bank is not granted again until its take cycle has passed, so each bank can hand over a request every
+four cycles, while the walker takes one a cycle over all banks. A bank can show its next request in the cycle after
+a transfer.
+
+A slot can be granted when it is free and is not already held by the grant, the ready stage or the take stage
+(``grant_slot``, ``pass_slot`` and ``take_slot``). A reservation ends with the take cycle whether anything is taken
+or not. A grant whose bank has withdrawn its request goes to waste, and its slot is free again from the cycle after
+the take cycle. A request that the bank offers in place of a withdrawn one transfers in the ready cycle and is taken
+as it stands in the offer registers.
 
 The walk takes the marks of every broadcast range that overlaps it from the request's first cycle on the bank's pins.
-A range in a cycle in which a bank offers the request is compared with the offer one cycle later, against the
-range's copy, and marks the offer until it is taken or withdrawn. A bank withdraws a request that an invalidation
-covers, and its valid is then low for at least one cycle, which ends the mark. A range in the take cycle is compared
-with the selected offer, and from the cycle after that the slot's own compare takes over. A grant whose bank has
-withdrawn its request goes to waste, and a request that the bank offers in its place transfers in the ready cycle
-and is taken as it stands in the offer registers. The messages model's waiting walk request covers the offer and
-take cycles, because their marks are the same.
+``offer_range`` is loaded from the walker's own copy of the range, so it holds the range of the cycle before, the
+cycle in which the offer registers' contents were on the pins, and the two are compared in every cycle. The slot's
+mark is loaded at the end of the take cycle with the OR of three terms:
+
+* ``offer_marked`` of the taken bank, which holds the compares of the cycles before the transfer cycle
+* the compare of ``offer_range`` with the taken offer, for the range of the transfer cycle
+* the compare of the walker's range with the taken offer, for the range of the take cycle
+
+From the cycle after the take the slot's own compare takes over. ``offer_marked`` is loaded with its own value OR the
+compare, AND the offer's valid, AND NOT ``take_bank``, so it clears in the cycle after a take and after any cycle in
+which the bank's valid was low, and a bank's next request starts unmarked. A bank withdraws a request that an
+invalidation covers, but not one that a walk fence covers, which stays offered and is marked in the walker.
+
+The banks' side of the walk request interface differs from the AXI4 rules of the ports, and the walker relies on
+the rules below. Assertions in the walker check the held payload, and one take for every transfer with the
+payload of its transfer edge, at the bank pins in every bench run.
+
+.. list-table:: Walk request interface of each bank
+   :header-rows: 1
+   :widths: 25 75
+
+   * - signal
+     - rule
+   * - ``walk_req_valid``
+     - Rises when the bank loads a walk leader's request, in a cycle with no request offered or with the offered
+       one transferring. Falls after a transfer with no next request, or when an invalidation covers the offered request
+       in a cycle with ready low (a withdrawal). After a withdrawal valid stays low for at least one cycle.
+   * - ``walk_req_ctx``, ``walk_req_page``, ``walk_req_id``
+     - Change only with valid low or at a transfer, so they are stable while valid is high and ready low.
+   * - ``walk_req_ready``
+     - A register of the walker, high for one cycle for each grant. The bank ignores it while valid is low, which is
+       the case for every wasted grant.
+
+A lone miss raises ``walk_req_valid`` at the eighth edge after its request transfer on the west pins. The offer,
+grant and ready registers put the walk request's transfer 4 edges later, and the take, the read address queue and
+the AR channel add 3 more, which gives the 15 edges of the interface specification's walk start. That figure
+needs a free walk slot and a bank outside its grant-to-take window.
+
+The messages model's waiting walk request stands for the offer and take cycles as one step with the same marks.
+The walker request stage model follows them cycle by cycle (Aldabra-ATU model checking, section Walker request
+stage model).
 
 A beat is registered at the pins, its entry is checked in the next cycle, and the outcome reaches the walk slot in
 the cycle after that, so the next level's read is on the AR channel four cycles after the beat's RVALID when the
@@ -462,7 +502,8 @@ Model checking
 Two Murphi models are written before the RTL of the ordering, the invalidation race and the fences, because these
 make up the block's protocol. The messages model covers dispatch, banks, walker, configuration unit and merge, and
 flags any message that a state does not expect. The bank pipeline model follows the bank cycle by cycle with all its
-tables and only the stalls and bypasses stated above. ``make model`` runs both with rumur, outside CI. Each
+tables and only the stalls and bypasses stated above. A third model, added with the walker's request stage,
+follows the offer, grant, ready and take registers cycle by cycle. ``make model`` runs them with rumur, outside CI. Each
 counterexample found becomes a bench run, and what each model leaves out is stated with it.
 
 Memories

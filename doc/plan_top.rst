@@ -167,7 +167,9 @@ are fenced.
 
 The top's own logic came out at about 47,000 cells and 6,600 um\ :sup:`2` in synthesis, three times the planned
 16,000 cells, but it fills only 10% of the 68,500 um\ :sup:`2` of rows outside the banks at the start of
-placement. Area is not what limits the spine.
+placement. Area is not what limits the spine. With the walker's request stage it synthesizes to 52,488 cells and
+7,462 um\ :sup:`2`, of which 11,402 are flops. The stage itself adds 478 flops and 256 cells, and the count stays
+below the top's locked size of 64,000 cells.
 
 Channels and pin mouths
 -----------------------
@@ -258,41 +260,53 @@ registers by a copy of its own, kept inverted, because synthesis merges register
 
 .. list-table:: Registers of the walk request interface
    :header-rows: 1
-   :widths: 30 12 30 28
+   :widths: 28 10 30 14 18
 
    * - register (``u_walker``)
      - copies
      - input
+     - reset value
      - placed
    * - ``offer_valid``, ``offer_ctx``, ``offer_page``, ``offer_id``
      - 8 x 51
      - the bank's ``walk_req_*`` pins, ``offer_valid`` through its reset gate
+     - ``offer_valid`` 0, the fields none
      - between its bank and the walker
    * - ``offer_range_*``
      - 1 x 81
-     - the configuration unit's range registers
+     - the walker's range copy (``range_*`` of the configuration unit), one cycle behind it
+     - valid 0, the fields none
      - at the walker
-   * - ``grant_bank``, ``grant_slot``
-     - 8 + 8
+   * - ``grant_bank``, ``grant_slot``, ``request_last``
+     - 8 + 8 + 3
      - the round robin over the offers and the free slots
+     - 0, 0, 7
      - at the walker
    * - ``walk_req_ready``
      - 8
      - ``grant_bank``
-     - near its bank
+     - 0
+     - by the placer
    * - ``pass_bank_inverted``, ``pass_slot``
      - 8 + 8
      - ``grant_bank`` inverted, ``grant_slot``
+     - all ones, 0
      - at the walker
    * - ``take_bank``, ``take_slot``, ``offer_marked``
      - 8 + 8 + 8
      - the pass registers, and the offers with their range compare
+     - 0
      - at the walker
+
+``pass_bank_inverted`` resets to all ones, so that it equals the inverse of ``walk_req_ready`` in reset as in every
+other cycle, and no take follows the release of reset. The offer and range fields are read only behind their valid
+bits.
 
 In the synthesized top every ``walk_req_ctx``, ``walk_req_page`` and ``walk_req_id`` pin of the eight banks loads
 only flip-flops, every ``walk_req_valid`` pin loads one AND gate (the synchronous reset) in front of its
 ``offer_valid`` flop, and every ``walk_req_ready`` pin is driven by the inverter on the QN output of its own
-register. No placement region holds the ready registers yet, so where they go is left to timing-driven placement.
+register. No placement region holds the ready registers, so where they go is left to timing-driven placement,
+and a region is needed if the placer leaves any of them at the walker.
 
 Placement
 ---------
