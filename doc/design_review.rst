@@ -10,13 +10,16 @@ register), gave E1 to E8. A fourth review, of the plan after the east ports were
 (the configuration unit's take and acknowledgement flops and a read address output register with a spare), gave F1
 to F11. Each was answered against the RTL of that change. The output register was then withdrawn, because the
 port's m_axi_arready reached its clock gate's enable, which missed by 322 ps at the clock stage of top run 19, and
-the two-entry queue with its output pointer stands as before. Rows F5, F6, F8 and F11 are answered for the queue. A row is fixed where the plan or the
-specification changed, holds where the RTL already does what the finding asks, and open where a test is still
-missing, with what that test needs.
+the two-entry queue with its output pointer stands as before. Rows F5, F6, F8 and F11 are answered for the queue.
+A fifth review, of the plan after the walker's request stage was added (offer registers at the walker's inputs, a
+registered grant, a ready register for each bank and a take cycle), gave W1 to W9, answered against the RTL of that
+change. A row is fixed where the plan or the specification changed, holds where the RTL already does what the
+finding asks, and open where a test is still missing, with what that test needs.
 
 Tests are named as runs of the top-level testbench (``test=NAME``), as the two Murphi models (the messages model
 and the bank pipeline model, see Aldabra-ATU model checking), as the project's scripts, or as a stage of the flow.
-Every bench run named here passes on the RTL of 2026-12-21, and both models run without error. Checks that need a
+Every bench run named here passes on the RTL of 2026-12-21, and those of rows W1 to W9 on the RTL of 2026-12-23.
+The models run without error. Checks that need a
 routed layout have not run yet, and their rows say so.
 
 .. list-table::
@@ -366,3 +369,112 @@ routed layout have not run yet, and their rows say so.
        alone, which reads only the entry valid flops, as the plan says.
      - the four-state reset check
      - holds
+   * - W1
+     - The plan gives no equation for the walk slot's mark at the take. Read one way, a range in the ready cycle
+       is compared against the offer's range copy a cycle later and reaches only ``offer_marked``, after the slot
+       has been loaded, so the walk runs unmarked. Read the other way, ``offer_marked`` is not cleared at the take
+       and marks the bank's next request, offered in the cycle after the transfer, whose requests then never get an
+       answer.
+     - moderate
+     - None in the RTL. The take cycle loads the slot's mark with ``offer_marked`` OR the compare of the taken offer
+       with ``offer_range`` OR its compare with the walker's range, and ``offer_marked`` is cleared in the cycle
+       after a take. The plan's walker section now gives the equation and the clear. An assertion in the walker
+       follows each bank's request from the pins and the walker's range alone and checks every take's mark against
+       the overlaps from the request's first cycle to the take. A copy of the walker without the take cycle's
+       compare fails ``test=races`` on that assertion, and a copy without the clear fails ``test=races`` and
+       ``test=faults`` on the clear's own assertion.
+     - the walker's assertions in every bench run, ``test=races`` (take-window sweep), the walker request stage
+       model (all cycles, both range kinds, back-to-back requests)
+     - fixed. The bench sweep with a walk fence from a failing walk in another bank is not written, and the model
+       covers that case.
+   * - W2
+     - ``offer_range`` may be read as loaded from the configuration unit's registers at the same edge as the
+       walker's own copy. It then holds the range of the offer's next cycle, and a walk fence in a request's first
+       cycle on the pins never marks the walk.
+     - moderate
+     - None in the RTL. ``offer_range`` loads from the walker's own range copy, which is compared in the cycle in
+       which the banks compare, so it stays one cycle behind and in step with the offer registers. The top plan's
+       register table now names the source. A copy of the walker that compares the offers with the walker's range
+       itself passed every bench run, because only a walk fence in a request's first cycle, or an invalidation in
+       the first cycle of a request offered into a wasted grant, tells it apart. The walker request stage model
+       reports it (seeded fault ``range_copy_not_behind``).
+     - the walker request stage model and its seeded fault, the walker's mark assertion
+     - open: a bench case that puts a walk fence in the first cycle of a waiting request
+   * - W3
+     - The plan does not say that a reservation ends when its take cycle finds no valid offer, so eight
+       withdrawals during grants would leave no free walk slot.
+     - minor
+     - None in the RTL. A slot can be granted only when it is free and held by none of ``grant_slot``,
+       ``pass_slot`` and ``take_slot``, each loaded for one cycle, so a reservation ends with the take cycle, and the
+       slot is loaded only when the offer is valid. Plan fixed. Assertions check that each stage holds at most one
+       slot, that no slot is held by two stages, and that held slots are free.
+     - the walker's assertions in every bench run, the walker request stage model (seeded fault
+       ``take_stage_not_reserved``)
+     - fixed. The bench run with nine withdrawals followed by eight misses at once is not written.
+   * - W4
+     - The cycle-by-cycle model that the specification asks for, where a pipeline reads the protocol's state and
+       writes it later, is missing for the request stage, and the messages model's waiting walk request hides every
+       case of W1 to W3.
+     - moderate
+     - A walker request stage model was written (Aldabra-ATU model checking, section Walker request stage model),
+       with two banks, two walk slots, a range of either kind or none in every cycle, withdrawals and back-to-back
+       requests. It checks the mark at every take against the bank entry's, one take for every transfer, slot
+       reservations, the grant-to-take window and a bound on the wait of an offered bank. It found no
+       counterexample against the RTL's rules, and each of its five seeded faults is reported.
+     - ``make model``, ``make model-faults``
+     - fixed
+   * - W5
+     - The walker relies on bank-side rules of the walk request interface that no document states: the low cycle
+       after a withdrawal, a payload held while waiting, no withdrawal for a walk fence, ready high with valid low,
+       and the spacing of requests.
+     - minor
+     - None in the bank. It loads a walk request only with valid low or at a transfer, and withdraws only for an
+       invalidation in a cycle with ready low, after which valid is low for a cycle. The plan's walker section now
+       gives these rules in a table. Assertions in the walker check at each bank's pins that the payload is held
+       while valid is high without ready, unless valid was low in between, and that every transfer is taken once,
+       with the payload of its transfer edge. A copy of the bank that reloads its payload while waiting fails on
+       them. A grant to a withdrawn request is reached in the model (cover ``grant gone to waste``), with no cover
+       point in the bench.
+     - the walker's assertions in every bench run
+     - fixed
+   * - W6
+     - The walk start figure is not derived, and "taken" names both the transfer cycle and the take cycle.
+     - minor
+     - Plan fixed. The walker section names the cycles A to A+4 and uses transfer and take for them, and derives the
+       15 edges (8 to the bank's walk request, 4 to its transfer, 3 to the AR transfer). The interface
+       specification gives 15 as exact with a walk slot free. ``test=latency`` now checks a lone miss in each of the
+       eight banks at exactly 15 edges. The four-cycle spacing of grants to one bank is held by an assertion.
+     - ``test=latency``, the walker's assertions
+     - fixed. A bench case with two misses to one bank back to back is not written.
+   * - W7
+     - The reset of the new registers is not given, and ``pass_bank_inverted`` must reset to all ones.
+     - minor
+     - None in the RTL. Every control register of the stage is reset, ``pass_bank_inverted`` to all ones and
+       ``request_last`` to 7, and the offer and range fields are read only behind their reset valid bits. The top
+       plan's register table now gives the reset values. The assertion that ``walk_req_ready`` and
+       ``pass_bank_inverted`` agree now holds in reset too, from the first reset edge, and another requires
+       ``take_bank`` to be one-hot or zero. The four-state reset check now sends a miss in the first cycle after
+       the tag sweep and requires its read on the AR channel, with no unknown control output (it comes 15 cycles
+       later). A copy of the walker without the reset of ``request_last`` fails it.
+     - the four-state reset check, ``test=core_reset`` (a core reset with walks in flight, and a miss on each
+       stream at the first ready), the walker's assertions
+     - fixed
+   * - W8
+     - Nothing places the ready registers, and no timing figure stands after the change.
+     - minor
+     - None yet. The top plan states that no region holds the ready registers and that a region is added if the
+       placer leaves any of them at the walker.
+     - slack at SS on the placed top from ``grant_bank`` through ``walk_req_ready`` to the bank pin, from the bank
+       pins to the offer registers and from the offers to the grant and the slot marks, and the placed position of
+       the eight ready registers
+     - open: needs a placed top with this RTL
+   * - W9
+     - The cells that the stage adds are not counted against the top's locked size.
+     - minor
+     - Counted. ``make top-synth`` on the routed bank's views gives the top's own logic 52,488 cells (7,462
+       um\ :sup:`2`), 11,402 of them flops, against 52,232 cells and 10,924 flops with the walker as it stood
+       before the stage. The stage adds 478 flops and 256 cells in all, as the walker's per-bank id registers and
+       their compares at the pins went with it. The locked size of the top is 64,000 cells, and the count stays 18%
+       below it. The top plan gives the new figure.
+     - ``make top-synth``
+     - fixed
