@@ -474,7 +474,9 @@ routed layout have not run yet, and their rows say so.
      - Counted. ``make top-synth`` on the routed bank's views gives the top's own logic 52,488 cells (7,462
        um\ :sup:`2`), 11,402 of them flops, against 52,232 cells and 10,924 flops with the walker as it stood
        before the stage. The stage adds 478 flops and 256 cells in all, as the walker's per-bank id registers and
-       their compares at the pins went with it. The locked size of the top is 64,000 cells, and the count stays 18%
-       below it. The top plan gives the new figure.
+       their compares at the pins went with it. With this review's assertions the count is 52,723 and the flops
+       the same, and without the pin checks 52,603, so assertion edits alone move the mapping by about 0.4%. The
+       locked size of the top is 64,000 cells, and the count stays 18% below it. The top plan gives the new
+       figure.
      - ``make top-synth``
      - fixed
