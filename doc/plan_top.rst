@@ -169,7 +169,7 @@ The top's own logic came out at about 47,000 cells and 6,600 um\ :sup:`2` in syn
 16,000 cells, but it fills only 10% of the 68,500 um\ :sup:`2` of rows outside the banks at the start of
 placement. Area is not what limits the spine. With the walker's request stage it synthesizes to 52,488 to 52,723 cells
 (7,462 to 7,482 um\ :sup:`2`), of which 11,402 are flops. The spread comes from edits to assertions alone, which
-synthesis drops but which change the order in which it maps the same logic. The stage adds 478 flops and about 250
+synthesis drops, while the same RTL gives the same count every time. The stage adds 478 flops and about 250
 cells, and the count stays below the top's locked size of 64,000 cells.
 
 Channels and pin mouths
