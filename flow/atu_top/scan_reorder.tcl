@@ -198,14 +198,29 @@ proc head_first {members} {
   return $members
 }
 
-# the flop that ends a chain now, which the first stitching placed nearest its scan_out pin
+# the flop that ends a chain now, which the first stitching placed nearest its scan_out pin, behind
+# any buffers that repair put on its output
 proc chain_last {port} {
-  foreach iterm [[[output_tail $port] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+  set net [[output_tail $port] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      utl::error FLW 974 "no flop drives the end of the chain at $port"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      utl::error FLW 974 "$master [$driver getName] drives the end of the chain at $port"
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  utl::error FLW 974 "no flop drives the end of the chain at $port"
 }
 
 # each chain keeps its last flop, and the port buffers that follow it
