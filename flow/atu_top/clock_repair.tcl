@@ -30,7 +30,10 @@ read_sdc $::env(TOP_SDC_FILE)
 # Setup alone: hold is repaired at the fast corner alone in the next stage (hold.tcl). Here, with both
 # corners loaded, hold repair on run 20 inserted 3,700 buffers in an hour and left the worst miss where
 # it was (-70.6 ps) and the total at -6.8 ns, and was stopped.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch $clock_gates
 repair_timing_helper -setup -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+unset_dont_touch $clock_gates
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
