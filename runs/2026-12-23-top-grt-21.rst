@@ -1,5 +1,5 @@
-Top run 21: scan chains by clock leaf and a bounded hold repair, 2026-12-23
-==========================================================================
+Top runs 21 to 23: scan chains by clock leaf, bounded hold repair, walker request stage, 2026-12-23
+==================================================================================================
 
 Run 21 took run 20's placement (commit c47f165, the same RTL and bank views) through a changed clock stage, the hold
 stages and global routing, on 8 threads, and went on into detailed routing with the router's pass cap removed,
@@ -139,7 +139,49 @@ region and reverted with the main region at 0.72 overflow::
    [WARNING GPL-0323] Divergence detected between consecutive iterations
    [WARNING GPL-0999] Revert to iter:  221 overflow: 0.248 HPWL: 1431697858
 
-and placement repair started from -761.3 ps. The run was stopped, so the request stage has not been placed or timed.
+and placement repair started from -761.3 ps, so it was stopped. With Nesterov steps of at most 1.03 times the last
+(``MAX_PLACE_STEP_COEF``, commit 77dbf7a, 8 threads) the placement converged at its 664th iteration, and placement
+repair ended with setup met with ideal clocks, the first time for the top::
+
+   final |  8 | 375 | 58 | 0 | 14 | +0.0% | 0.118 | 0.0 | 0.0 | 0 | u_bank_7/scan_in[0]
+
+.. image:: 2026-12-23-top-place-23.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed, ideal clocks, SS
+     - run 20
+     - run 22
+     - run 23
+   * - constraints
+     - bank pin latency, test_mode free
+     - both fixed
+     - both fixed
+   * - walker request stage
+     - no
+     - no
+     - yes
+   * - WNS (ps)
+     - -17.7 (-66.6 without the latency)
+     - -59.2
+     - +0.1
+   * - TNS (ns)
+     - -0.18
+     - -1.93
+     - 0
+
+The clock stage first stopped on a repair buffer that stood between chain 0's last flop and its port buffer, which
+the scan reorder took for the flop (fixed in commit 14d0abd). Run again, its tree reached 443.8 to 510.6 ps after
+1,268 balance buffers, 34 to 61 ps later than run 21's, and 20 clock gates were delayed by 55 buffers. On that tree
+the worst path was the enable of a clone of the merge's response gate for stream 0, which placement repair had made.
+The clone took its clock from the root and its enable from a net with 645 ps of slew::
+
+   clone_1_u_merge.g_source[0].u_source.u_rsp_gate.u_cell/ENA   1082.33  1538.16  -455.83
+
+The stage's setup repair started from -206.6 ps at that pin and had not moved it after 280 passes, so the run was
+stopped. The placement and clock stage repairs now leave clock gates untouched (commit 2ad7aa6), and run 24
+repeats run 23 with that change.
 
 Detailed routing
 ----------------

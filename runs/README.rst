@@ -354,9 +354,9 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not run
      - 324.9 x 616.4 um
    * - 2026-12-23 top run 23 (walker request stage)
-     - synthesis to placement, 4 threads; global placement diverged, stopped
-     - -761.3 at the start of placement repair (SS)
-     - see the record
+     - synthesis to the clock stage's repair, 8 threads; stopped there
+     - +0.1 placed (ideal clocks, SS); -455.8 on the built tree at a cloned clock gate's enable
+     - 0 placed (SS)
      - not run
      - not run
      - not run

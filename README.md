@@ -23,7 +23,7 @@ typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps (sign-off); top -63.1 ps after global routing, TNS -1.70 ns (u_bank_3/walk_req_ready) | bank sign-off 2026-12-22, top run 21 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps (sign-off); top -63.1 ps after global routing, TNS -1.70 ns (u_bank_3/walk_req_ready); with the walker's request stage, +0.1 ps placed with ideal clocks | bank sign-off 2026-12-22, top runs 21 and 23 |
 | hold at FF | met | bank +4.9 ps (sign-off); top -27.0 ps after global routing (scan inputs, which the functional mode does not time), -21.8 ps on a D pin, with 1,010 functional and 1,022 shift-mode hold buffers (16,539 in run 15) | bank sign-off 2026-12-22, top run 21 |
 | bus clock, asynchronous to the core | 1.2 GHz | top +3.3 ps setup at SS after global routing | top run 21 |
 | scan shift | 100 MHz | bank: both chains of the routed netlist shift in simulation; top: shift-mode hold +14.0 ps at FF after the shift hold stage; run 14's final netlist shifts through its 9 chains | bank-route 2 2026-12-21, top run 21, top-route 4 (run 14) |
@@ -137,8 +137,10 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   latency before the tree counted the bank's insertion twice, so placement saw every bank output 216 ps early
   (run 20's placement reads -66.6 ps without it), and the free test_mode timed the reset bypass in the functional
   mode. The worst functional paths are the bank-to-walker request paths, which the walker's new request stage
-  registers (its fifth design review is in the review table). That stage's first placement (run 23) diverged, so it
-  is not yet timed. Run 21's detailed routing without a pass cap was a tenth through its first pass after 35
+  registers (its fifth design review is in the review table). With it, and with smaller Nesterov steps after a diverged
+  first try, run 23's placement meets setup with ideal clocks (+0.1 ps, TNS 0), the first placement of the top to
+  do so. On its clock tree a clone of a clock gate that placement repair had made missed by 455.8 ps, so repairs
+  now leave clock gates alone, and run 24 repeats run 23 with that. Run 21's detailed routing without a pass cap was a tenth through its first pass after 35
   minutes and was stopped.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
