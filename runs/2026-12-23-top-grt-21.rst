@@ -180,8 +180,16 @@ The clone took its clock from the root and its enable from a net with 645 ps of 
    clone_1_u_merge.g_source[0].u_source.u_rsp_gate.u_cell/ENA   1082.33  1538.16  -455.83
 
 The stage's setup repair started from -206.6 ps at that pin and had not moved it after 280 passes, so the run was
-stopped. The placement and clock stage repairs now leave clock gates untouched (commit 2ad7aa6), and run 24
-repeats run 23 with that change.
+stopped. The placement and clock stage repairs were then told to leave clock gates untouched (``set_dont_touch`` on
+every ICG, commit 2ad7aa6), and run 24 repeated run 23 with that. Run 24's placement again met setup with ideal
+clocks (+0.2 ps, TNS 0), but its placement repair still cloned one instance, and its clock stage's repair started
+from -96.9 ps at the same clone's enable::
+
+   [INFO RSZ-0049] Cloned 1 instances.
+   40* | 3 | 7 | 26 | 0 | 1 | +0.0% | -96.918 | -10335.0 | -18309.5 | 646 | clone_1_u_merge.g_source[0].u_source.u_rs...
+
+So the don't-touch does not keep the repair's gate cloning off the clock gates, and the clone stands as the first
+miss of the walker stage's tree. Run 24 was still in the clock stage when this record was written.
 
 Detailed routing
 ----------------

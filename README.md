@@ -139,8 +139,9 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   mode. The worst functional paths are the bank-to-walker request paths, which the walker's new request stage
   registers (its fifth design review is in the review table). With it, and with smaller Nesterov steps after a diverged
   first try, run 23's placement meets setup with ideal clocks (+0.1 ps, TNS 0), the first placement of the top to
-  do so. On its clock tree a clone of a clock gate that placement repair had made missed by 455.8 ps, so repairs
-  now leave clock gates alone, and run 24 repeats run 23 with that. Run 21's detailed routing without a pass cap was a tenth through its first pass after 35
+  do so. On its clock tree a clone of a clock gate that placement repair had made missed by 455.8 ps. Run 24 repeats
+  run 23 with the clock gates set don't-touch in the repairs. It meets setup placed again (+0.2 ps), but the
+  clone is still made and misses first on its tree (-96.9 ps at the start of the clock stage's repair). Run 21's detailed routing without a pass cap was a tenth through its first pass after 35
   minutes and was stopped.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
