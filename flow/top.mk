@@ -60,7 +60,7 @@ top-floorplan: top-synth
 	$(call run_stage,atu_top,floorplan,$(TOP_FLOORPLAN_INPUTS),synth,$(TOP_ARGS) do-floorplan,2_floorplan.odb,,floorplan)
 
 top-place: top-floorplan
-	$(call run_stage,atu_top,place,flow/repair_place.tcl flow/atu_top/repair.tcl flow/atu_top/scan_stitch.tcl,floorplan,$(TOP_ARGS) do-place,3_place.odb,,placement)
+	$(call run_stage,atu_top,place,flow/atu_top/repair.tcl flow/atu_top/scan_stitch.tcl,floorplan,$(TOP_ARGS) do-place,3_place.odb,,placement)
 
 .PHONY: top-cts top-hold top-grt top-route top-eco top-final
 

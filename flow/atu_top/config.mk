@@ -77,6 +77,9 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/atu_top/repair.tcl
 export PLACE_REPAIR_ITERATIONS = 1000
+# No gate cloning in any later repair either (repair_timing_helper), for the clock gates' sake
+# (flow/atu_top/repair.tcl).
+export SKIP_GATE_CLONING = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/atu_top/scan_stitch.tcl
 
 # cts
