@@ -1,3 +1,10 @@
+# clock leaves
+# The tree builder leaves gated nets below 200 registers on their H-tree's regions, and where registers
+# are sparse its ungated clusters keep their count but not their diameter: run 24's tree had 233
+# register clock pins over 40 ps of slew at TT on placement parasitics, the worst 115 ps, under the
+# ingress entries' gates, on the spine's sparse north and south quarters and on the bus clock's
+# four ungated registers. Both are grouped again here (flow/clock_leaves.tcl), ahead of the balance.
+source [file join [file dirname [info script]] .. clock_leaves.tcl]
 estimate_parasitics -placement
 
 # constraints against the built tree

@@ -89,6 +89,13 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # at SS from -299.8 to -251.8 ps and hold at FF from -214.3 to -184.0 ps against the defaults.
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 30
+# Regrouped after the tree (flow/clock_leaves.tcl): gated nets into leaves of at most 16 registers within
+# 30 um, and any leaf whose clock pins span over 40 um or lie over 40 um from their buffer into groups
+# within 30 um. On run 24's tree this took the worst estimated register clock slew at TT from 115.0 to
+# 27.9 ps and the pins over 40 ps from 233 to none, with 197 leaf buffers.
+export CLOCK_LEAF_SIZE = 16
+export CLOCK_LEAF_SPAN = 30
+export CLOCK_LEAF_SPREAD = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_top/clock_repair.tcl
 export TOP_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
