@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] gate_clones.tcl]
+
 # clock leaves
 # The tree builder leaves gated nets below 200 registers on their H-tree's regions, and where registers
 # are sparse its ungated clusters keep their count but not their diameter: run 24's tree had 233
