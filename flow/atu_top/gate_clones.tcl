@@ -37,5 +37,6 @@ foreach clone [$block getInsts] {
   utl::info FLW 978 "[$original getName] takes back the [llength $loads] loads of its clone"
 }
 if {$merged} {
+  estimate_parasitics -placement
   repair_clock_nets
 }
