@@ -7,7 +7,11 @@
 # routed again. It writes 5_4_eco.odb, which the final stage takes in place of the routed database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# the routed database, or the one that an earlier ECO session of the level wrote
+if {![info exists ::env(ECO_INPUT)]} {
+  set ::env(ECO_INPUT) 5_route
+}
+load_design $::env(ECO_INPUT).odb 5_route.sdc
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -28,6 +32,7 @@ proc report_slack {when} {
   report_tns
 }
 
+set ::env(ECO_SPEF) 5_4_eco.spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   [file join [file dirname [info script]] eco_extract.tcl] > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
 foreach corner $::env(CORNERS) {

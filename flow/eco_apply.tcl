@@ -1,6 +1,6 @@
 # the ECO's swaps, applied to the routed database
 # This session has no timer and no global router, so a master swap leaves every wire in place.
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 set count 0
 set file [open $::env(RESULTS_DIR)/5_4_eco.swaps]
