@@ -462,12 +462,16 @@ routed layout have not run yet, and their rows say so.
    * - W8
      - Nothing places the ready registers, and no timing figure stands after the change.
      - minor
-     - None yet. The top plan states that no region holds the ready registers and that a region is added if the
-       placer leaves any of them at the walker.
+     - None in the RTL. The top plan states that no region holds the ready registers and that a region is added if
+       the placer leaves any of them at the walker. Top run 25 placed each of the eight beside its own bank row
+       (``walk_req_ready[0]`` at y = 105.0 um for bank 0 at 10.9 to 151.2 um, ``walk_req_ready[3]`` at 476.3 um for
+       bank 3 from 464.4 um), so no region was added. Placed with ideal clocks at SS, the ready pins of the banks
+       keep +72.8 ps (bank 2) to +261.3 ps, the paths from the bank pins to the offer registers +344.2 ps, those into
+       the grant registers +109.1 ps and those into the slot marks +4.2 ps, where the whole placed top reads -3.7 ps.
      - slack at SS on the placed top from ``grant_bank`` through ``walk_req_ready`` to the bank pin, from the bank
        pins to the offer registers and from the offers to the grant and the slot marks, and the placed position of
-       the eight ready registers
-     - open: needs a placed top with this RTL
+       the eight ready registers (top run 25)
+     - fixed
    * - W9
      - The cells that the stage adds are not counted against the top's locked size.
      - minor
