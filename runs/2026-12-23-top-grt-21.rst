@@ -174,8 +174,10 @@ repair ended with setup met with ideal clocks, the first time for the top::
 The clock stage first stopped on a repair buffer that stood between chain 0's last flop and its port buffer, which
 the scan reorder took for the flop (fixed in commit 14d0abd). Run again, its tree reached 443.8 to 510.6 ps after
 1,268 balance buffers, 34 to 61 ps later than run 21's, and 20 clock gates were delayed by 55 buffers. On that tree
-the worst path was the enable of a clone of the merge's response gate for stream 0, which placement repair had made.
-The clone took its clock from the root and its enable from a net with 645 ps of slew::
+the worst path was the enable of a clone of the merge's response gate for stream 0. This record first took the clone
+for one that placement repair had made. Run 25 showed that the tree builder makes it (record Top run 25), and run
+24's one placement clone is a buffer. The clone took its clock from the root and its enable from a net with 645 ps
+of slew::
 
    clone_1_u_merge.g_source[0].u_source.u_rsp_gate.u_cell/ENA   1082.33  1538.16  -455.83
 
@@ -188,8 +190,9 @@ from -96.9 ps at the same clone's enable::
    [INFO RSZ-0049] Cloned 1 instances.
    40* | 3 | 7 | 26 | 0 | 1 | +0.0% | -96.918 | -10335.0 | -18309.5 | 646 | clone_1_u_merge.g_source[0].u_source.u_rs...
 
-So the don't-touch does not keep the repair's gate cloning off the clock gates, and the clone stands as the first
-miss of the walker stage's tree. Run 24 was still in the clock stage when this record was written.
+The clone that placement repair made is the buffer ``clone38286``, so the don't-touch had nothing to stop. The gate
+clone is the tree builder's, and it stood as the first miss of the walker stage's tree. Run 24 was stopped in the
+clock stage, and run 25 merges the tree builder's clones back into their gates.
 
 Detailed routing
 ----------------

@@ -361,3 +361,19 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not run
      - not run
      - 324.9 x 616.4 um
+   * - 2026-12-23 top run 24 (run 23, clock gates don't-touch in the repairs)
+     - synthesis to the clock stage's repair, 8 threads; stopped there
+     - +0.2 placed (ideal clocks, SS); -96.9 at the start of the clock stage's repair, at the tree builder's gate clone
+     - 0 placed (SS)
+     - not run
+     - not run
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-23 top run 25 (gate clones merged, clock leaves regrouped)
+     - synthesis to global routing, 8 threads, then detailed routing
+     - -0.05 placed (ideal clocks, SS); -77.5 after global routing (propagated clocks, placement parasitics)
+     - -485 after global routing (SS)
+     - -47.8 after global routing (FF)
+     - none at global routing
+     - not run
+     - 324.9 x 616.4 um
