@@ -108,7 +108,14 @@ sign-off reads them::
    u_bank_4/scan_in[0] (atu_bank)                    1237.59  1291.07  -53.48
    u_walker.g_queue[0].stored_line[18]$_DFF_P_/D     1262.48  1286.33  -23.86
 
-The two queue lines' net still reads 746 ps of slew on placement parasitics. Every other functional endpoint is
+The two queue lines' net still reads 746 ps of slew on placement parasitics. The registers of the walker's read
+address queue (``g_queue[*].stored_line``) take their inputs from more than six registers, so the floorplan leaves
+them out of the east mouth's fence, and the placer put them in the channel under bank 4, 4 to 9 um above the die's
+south edge and 270 to 300 um from its west edge, beside the AXI4 pins. Their data comes from the walker's slots in
+the spine's middle, 200 um up and 90 um west, over nets such as this one::
+
+   u_walker.g_queue[0].stored_line[5]   at 271.8, 6.2 um   D from place26897 (BUFx10) at 201.2, 271.9 um
+ Every other functional endpoint is
 within 24 ps, and the total is a quarter of run 21's (-1.70 ns). The worst hold misses at FF are scan inputs of the
 walker's late beat registers (-47.8 ps) and, on D pins, the walk response id registers behind m_axi_rid (-22.9 ps),
 both on the late tail.
