@@ -115,6 +115,15 @@ south edge and 270 to 300 um from its west edge, beside the AXI4 pins. Their dat
 the spine's middle, 200 um up and 90 um west, over nets such as this one::
 
    u_walker.g_queue[0].stored_line[5]   at 271.8, 6.2 um   D from place26897 (BUFx10) at 201.2, 271.9 um
+
+A floorplan that laid soft placement blockages over the channels beside the bank rows, to keep such registers in
+the spine, stopped global placement at its first iteration, because the placer then found no free area in any of
+its fenced regions::
+
+   [WARNING GPL-0302] Target density 0.4500 is too low for the available free area.
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
+
+It was not kept.
  Every other functional endpoint is
 within 24 ps, and the total is a quarter of run 21's (-1.70 ns). The worst hold misses at FF are scan inputs of the
 walker's late beat registers (-47.8 ps) and, on D pins, the walk response id registers behind m_axi_rid (-22.9 ps),
