@@ -141,6 +141,32 @@ proc cluster_registers {iterms count size} {
   lmap group $members {if {![llength $group]} continue; set group}
 }
 
+# the first count of groups whose widest group (width plus height) fits the span, else the count with the
+# smallest widest group, as {widest groups}; sizes gives each count's largest group
+proc fewest_groups {name registers counts sizes span} {
+  set best ""
+  set groups {}
+  foreach count $counts size $sizes {
+    set trial [cluster_registers $registers $count $size]
+    if {[llength [concat {*}$trial]] != [llength $registers]} {
+      error "$name: [llength [concat {*}$trial]] of [llength $registers] clock pins grouped"
+    }
+    set widest 0
+    foreach group $trial {
+      lassign [span $group] width height
+      set widest [expr {max($widest, $width + $height)}]
+    }
+    if {$best eq "" || $widest < $best} {
+      set best $widest
+      set groups $trial
+    }
+    if {$widest <= $span} {
+      break
+    }
+  }
+  list $best $groups
+}
+
 set regrouped 0
 set added 0
 foreach gate [$block getInsts] {
@@ -170,25 +196,8 @@ foreach gate [$block getInsts] {
 
   # the fewest centres that keep every leaf within the span, else the count with the smallest widest leaf
   set least [expr {max([llength $leaves], int(ceil(1.25 * [llength $registers] / $leaf_size)))}]
-  set worst_after ""
-  for {set count $least} {$count < $least + 4} {incr count} {
-    set trial [cluster_registers $registers $count $leaf_size]
-    if {[llength [concat {*}$trial]] != [llength $registers]} {
-      error "[$gate getName]: [llength [concat {*}$trial]] of [llength $registers] registers grouped"
-    }
-    set widest 0
-    foreach group $trial {
-      lassign [span $group] width height
-      set widest [expr {max($widest, $width + $height)}]
-    }
-    if {$worst_after eq "" || $widest < $worst_after} {
-      set worst_after $widest
-      set groups $trial
-    }
-    if {$widest <= $leaf_span} {
-      break
-    }
-  }
+  set counts [list $least [expr {$least + 1}] [expr {$least + 2}] [expr {$least + 3}]]
+  lassign [fewest_groups [$gate getName] $registers $counts [lrepeat 4 $leaf_size] $leaf_span] worst_after groups
   if {$worst_after >= $worst_span} {
     utl::info FLW 959 [format "%s keeps its leaves: widest %.1f um, regrouped %.1f um" [$gate getName] \
       [expr {double($worst_span) / $dbu}] [expr {double($worst_after) / $dbu}]]
@@ -337,27 +346,13 @@ if {$spread > 0} {
       continue
     }
     # the fewest groups within the span
-    set groups ""
-    set widest_after ""
+    set counts {}
+    set sizes {}
     for {set count 1} {$count <= 8 && $count <= [llength $sinks]} {incr count} {
-      set size [expr {int(ceil(double([llength $sinks]) / $count)) + 1}]
-      set trial [cluster_registers $sinks $count $size]
-      if {[llength [concat {*}$trial]] != [llength $sinks]} {
-        error "[$buffer getName]: [llength [concat {*}$trial]] of [llength $sinks] clock pins grouped"
-      }
-      set widest 0
-      foreach group $trial {
-        lassign [span $group] w h
-        set widest [expr {max($widest, $w + $h)}]
-      }
-      if {$widest_after eq "" || $widest < $widest_after} {
-        set widest_after $widest
-        set groups $trial
-      }
-      if {$widest <= $leaf_span} {
-        break
-      }
+      lappend counts $count
+      lappend sizes [expr {int(ceil(double([llength $sinks]) / $count)) + 1}]
     }
+    lassign [fewest_groups [$buffer getName] $sinks $counts $sizes $leaf_span] widest_after groups
     set feed [[$buffer findITerm A] getNet]
     set net [[$buffer findITerm Y] getNet]
     set master [$buffer getMaster]
