@@ -67,7 +67,9 @@ its feed each other one.
      - 145.1 ps (bus clock), 81.2 ps ungated, 50.6 ps gated
      - 25.8 ps
 
-In run 25 the stage regrouped 46 gates with 68 leaf buffers and cut or moved 66 spread leaves with 128 more.
+In run 25 the stage regrouped 46 gates with 68 leaf buffers and cut or moved 66 spread leaves with 128 more. The
+script's two passes later came to share their search for the groups (commit e71a472), which gives the same groups
+on run 24's tree.
 
 The regrouping lengthened the tree's late tail. Before the balance the register arrivals at SS spread from 362.5
 to 549.2 ps (middle 90% 394.2 to 452.0 ps), against 362.6 to 472.4 ps on run 24's tree. Apart from the merged
