@@ -154,8 +154,17 @@ Detailed routing
 ----------------
 
 Run 25 misses the 45 ps at which detailed routing starts, on two endpoints that one slew-limited net sets. It was
-routed all the same, without a pass cap, because no top has been routed to the router's end and the time that takes
-decides how the closure can be planned.
+routed all the same, without a pass cap, because no top has yet been routed to the router's end and the time that
+takes decides how the closure can be planned. Pin access and track assignment took 12 minutes on 8 threads, and the first pass
+then reached 30% in 12 minutes::
+
+   Completing 10% with 68 violations.      elapsed time = 00:02:28, memory = 7938.16 (MB).
+   Completing 20% with 12312 violations.   elapsed time = 00:10:48, memory = 31650.18 (MB).
+   Completing 30% with 12383 violations.   elapsed time = 00:11:56, memory = 31400.59 (MB).
+
+With the narrowed bank's routing beside it (11 GB), 3 GB of the machine's 47 GB were left, so the top's routing was
+stopped and the narrowed bank's went on. The first pass's rate is twice run 21's, which shared the machine with two
+placements, but the route to zero violations is still not measured.
 
 Unchecked
 ---------

@@ -370,7 +370,7 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not run
      - 324.9 x 616.4 um
    * - 2026-12-23 top run 25 (gate clones merged, clock leaves regrouped)
-     - synthesis to global routing, 8 threads, then detailed routing
+     - synthesis to global routing, 8 threads; detailed routing stopped at 30% of its first pass (12,383 violations)
      - -0.05 placed (ideal clocks, SS); -77.5 after global routing (propagated clocks, placement parasitics)
      - -485 after global routing (SS)
      - -47.8 after global routing (FF)

@@ -7,34 +7,34 @@ through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened ban
 around a spine (`atu_top`). The narrowed revision, 16.362 um narrower, has its bank built and run through `signoff`
 with one miss of its own, and its top placed.
 
-![top run 21 after global routing, 2026-12-23](runs/2026-12-23-top-grt-21.png)
+![top run 25 after global routing, 2026-12-23](runs/2026-12-23-top-grt-25.png)
 
-The picture is top run 21 after global routing (2026-12-23), the run that the targets table quotes. It has no final
+The picture is top run 25 after global routing (2026-12-23), the run that the targets table quotes. It has no final
 database yet. The eight banks are in grey in two columns, the spine's logic lies between them, and the two fenced bus
 stages lie across the spine about 150 um from its ends.
 
 ## Targets
 
 Each figure names the run that made it (records in `runs/`, earlier figures there too). The bank has been routed,
-repaired on its routed database and signed off. The top's current run (21) has been taken through global routing,
+repaired on its routed database and signed off. The top's current run (25) has been taken through global routing,
 and its detailed routing was stopped, so its figures are timed with propagated clocks on placement parasitics.
 The last top with sign-off figures is run 14, routed in two capped passes. Every figure through an SRAM rests on its
 typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps (sign-off); top -63.1 ps after global routing, TNS -1.70 ns (u_bank_3/walk_req_ready); with the walker's request stage, +0.1 ps placed with ideal clocks | bank sign-off 2026-12-22, top runs 21 and 23 |
-| hold at FF | met | bank +4.9 ps (sign-off); top -27.0 ps after global routing (scan inputs, which the functional mode does not time), -21.8 ps on a D pin, with 1,010 functional and 1,022 shift-mode hold buffers (16,539 in run 15) | bank sign-off 2026-12-22, top run 21 |
-| bus clock, asynchronous to the core | 1.2 GHz | top +3.3 ps setup at SS after global routing | top run 21 |
-| scan shift | 100 MHz | bank: both chains of the routed netlist shift in simulation; top: shift-mode hold +14.0 ps at FF after the shift hold stage; run 14's final netlist shifts through its 9 chains | bank-route 2 2026-12-21, top run 21, top-route 4 (run 14) |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +9.2 ps (sign-off); top -77.5 ps after global routing, TNS -0.49 ns (two lines of the walker's read address queue behind one slew-limited net, every other functional endpoint within 24 ps) | bank sign-off 2026-12-22, top run 25 |
+| hold at FF | met | bank +4.9 ps (sign-off); top -47.8 ps after global routing (a scan input of the walker's late-clocked beat registers), -22.9 ps on a D pin, with 987 functional and 999 shift-mode hold buffers | bank sign-off 2026-12-22, top run 25 |
+| bus clock, asynchronous to the core | 1.2 GHz | top +39.5 ps setup at SS after global routing | top run 25 |
+| scan shift | 100 MHz | bank: both chains of the routed netlist shift in simulation; top: shift-mode hold +0.2 ps at FF after the shift hold stage; run 14's final netlist shifts through its 9 chains | bank-route 2 2026-12-21, top run 25, top-route 4 (run 14) |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank sign-off 2026-12-22 |
-| west stream ports | 360 ps outside | inputs -55.2 ps setup at SS and +3.3 ps hold at FF, outputs +54.1 ps setup, after global routing | top run 21 |
-| AXI4 and configuration ports | 450 ps outside | inputs -56.1 ps setup and +26.5 ps hold, outputs +3.8 ps setup, after global routing | top run 21 |
-| bus ports, against bus_clk | 400 ps outside | inputs +30.5 ps setup and +5.5 ps hold, outputs +100.8 ps setup, after global routing | top run 21 |
+| west stream ports | 360 ps outside | inputs -2.7 ps setup at SS and -3.1 ps hold at FF, outputs +62.7 ps setup, after global routing | top run 25 |
+| AXI4 and configuration ports | 450 ps outside | inputs -15.1 ps setup and +15.1 ps hold, outputs -10.1 ps setup (cfg_ack_data[4]), after global routing | top run 25 |
+| bus ports, against bus_clk | 400 ps outside | inputs +39.5 ps setup and +9.1 ps hold, outputs +94.9 ps setup, after global routing | top run 25 |
 | partition utilization at the start | 50% | 49.55% | bank-route 2 2026-12-21 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired); top 9.1% of its own cells (routed, run 12) | bank-eco 2026-12-21, top-route 3 (run 12) |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing; detailed routing without a pass cap stopped 35 minutes in, a tenth through its first pass | bank sign-off 2026-12-22, top run 21 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing; detailed routing without a pass cap stopped 12 minutes into its first pass, at 30% with 12,383 violations and 31.6 GB, to leave the memory to the narrowed bank's routing | bank sign-off 2026-12-22, top run 25 |
 | static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank 0.97%; top 2.02% on VDD at the spine's middle rows, VSS within its bound | bank-route 2 2026-12-21, top-route 4 (run 15) |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 9 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
@@ -143,6 +143,16 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   run 23 with the clock gates set don't-touch in the repairs. It meets setup placed again (+0.2 ps), but the
   clone is still made and misses first on its tree (-96.9 ps at the start of the clock stage's repair). Run 21's detailed routing without a pass cap was a tenth through its first pass after 35
   minutes and was stopped.
+- Run 25 (record Top run 25) merges the clock gate clones that the tree builder makes back into their gates (the
+  clones of runs 23 and 24 were the tree builder's, not placement repair's) and regroups the clock leaves after the
+  tree: gated nets into leaves of at most 16 registers within 30 um, and every spread leaf into groups within 30 um.
+  The worst estimated register clock slew at TT after global routing fell from 145.1 ps (run 21) to 25.8 ps. After
+  global routing, with no overflow, it reads -77.5 ps setup at SS with a total of -0.49 ns (run 21: -1.70 ns), set
+  by the walker's read address queue, which the placer put in the channel under bank 4 beside the AXI4 pins, and
+  -47.8 ps hold at FF on the tree's late tail, which the regrouping lengthened to 549 ps against a balance target of
+  434 ps. Its detailed routing was stopped 30% through the first pass for lack of memory beside the narrowed bank's
+  routing. A top ECO stage that repairs slew and hold on the routed wires and routes the changes again is in the flow
+  (`flow/atu_top/eco.tcl`) but has run on the routed bank only, where its routing took as long as a routing pass.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
 - The top's mutants check catches 27 of 30 (bar 85%) and 17 of 20 in control logic, since `test=misses` checks the
