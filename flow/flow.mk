@@ -84,7 +84,7 @@ bank-place: bank-floorplan
 # sees both. Synthesis, floorplan and placement keep the slow corner alone.
 BANK_BACK_ARGS := $(BANK_ARGS) CORNERS='slow fast'
 BANK_CTS_INPUTS := flow/scan_enable.tcl flow/atu_bank/clock.tcl flow/atu_bank/clock_repair.tcl flow/atu_bank/gate_skew.tcl \
-  flow/scan_reorder.tcl
+  flow/atu_bank/clock_leaves.tcl flow/scan_reorder.tcl
 BANK_VIEWS := $(BUILD)/atu_bank/views
 
 .PHONY: bank-cts bank-route bank-eco bank-final bank-views

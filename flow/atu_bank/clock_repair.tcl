@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # sram clock buffers
 # Each SRAM gets a tree buffer of its own beside its clock pin, fed from the net that feeds the
 # nearest leaf buffer of the ungated register tree. It so sees as many buffers as a register does

@@ -56,6 +56,12 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # 1.46 times the placement estimate, and leaves of 24 within 40 um were estimated at 42 ps.
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 30
+# Gated nets stay below the tree builder's 200 sinks for clustering, so their leaves follow the
+# H-tree's regions. Their registers are grouped again after the tree (clock_leaves.tcl): in the
+# narrowed bank a leaf of 15 request registers over 17.6 x 30 um gave 64.2 ps of clock slew at TT
+# once routed, against 34.6 ps estimated.
+export CLOCK_LEAF_SIZE = 8
+export CLOCK_LEAF_SPAN = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/atu_bank/clock_repair.tcl
 export BANK_SDC_FILE = $(FLOW_ROOT)/constraints/atu_bank.func.sdc
