@@ -11,6 +11,7 @@ help:
 	@echo "bank-cts bank-route bank-final         clock tree, routing, GDS of atu_bank"
 	@echo "bank-views                             the bank's LEF and one timing model a corner"
 	@echo "bank-timing bank-image bank-early      placed timing, picture and signoff --early of the bank"
+	@echo "bank-leaves                            clock slew and spread of each leaf (BANK_LEAVES=4_cts or 6_final)"
 	@echo "check-floorplan test-floorplan         floorplan and scan targets, and the check's failing case"
 	@echo "top-synth ... top-final                the same stages of atu_top, on the bank's views"
 	@echo "top-timing top-early                   placed timing and signoff --early of the top"

@@ -65,7 +65,7 @@ BANK_NETLIST_INPUTS := $(BANK_SDC) flow/scan_swap.tcl
 BANK_FLOORPLAN_INPUTS := flow/atu_bank/outline.tcl flow/atu_bank/floorplan.tcl flow/atu_bank/pdn.tcl
 BANK_PLACE_INPUTS := flow/scan_stitch.tcl flow/repair_place.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-image bank-early
+.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-image bank-early bank-leaves
 
 # a change of constraints alone reloads the netlist without running yosys again
 bank-synth:
@@ -130,6 +130,12 @@ bank-timing: bank-place
 	DB=$(BUILD)/atu_bank/3_place.odb SDC=$(BANK_SDC) LIBERTY='$(SLOW_LIBERTY)' FLOW_HOME=$(FLOW_HOME) PATHS=20 \
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/report_timing.tcl > $(BUILD)/atu_bank/timing.txt
 	@sed -n '/== summary/,/== worst setup/p' $(BUILD)/atu_bank/timing.txt
+
+# register clock slew and spread of each leaf, on the database's own parasitics where it has a SPEF
+BANK_LEAVES ?= 4_cts
+bank-leaves:
+	DB=$(BUILD)/atu_bank/$(BANK_LEAVES).odb SPEF=$(BUILD)/atu_bank/$(BANK_LEAVES).spef SDC=$(BANK_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/report_leaves.tcl | sed -n '/^ *slew/,$$p'
 
 # BANK_IMAGE=6_final draws the routed bank
 BANK_IMAGE ?= 3_place
