@@ -337,3 +337,11 @@ sign-off run of each level and is written by ``signoff run --record``.
      - not run
      - not run
      - 324.9 x 616.4 um
+   * - 2026-12-23 narrowed bank, gated clock leaves
+     - the 2026-12-22 placement, clock tree with regrouped gated leaves, global routing; detailed routing not finished
+     - +0.7 after the clock stage (SS)
+     - not reported
+     - +9.8 after the clock stage (FF)
+     - 0 (global route)
+     - 12,367 after the first pass
+     - 103.2 x 140.4 um, 52.09%
