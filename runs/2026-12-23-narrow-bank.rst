@@ -4,8 +4,8 @@ Narrowed bank, gated clock leaves, 2026-12-23
 The narrowed bank of 2026-12-22 missed sign-off only on clock slew at TT: 64.2 ps against 60 ps on 7 register
 clock pins, all on two leaves under the request gates of miss entries 18 and 14. This run changes how the bank's
 clock stage cuts a gated net into leaves. The change is in the bank's own clock scripts, so it applies to both
-revisions. Synthesis, floorplan and placement are those of the 2026-12-22 run (same stage keys, placement
-reproduced to the picosecond of its clock-stage estimate).
+revisions. Synthesis, floorplan and placement are those of the 2026-12-22 run, rebuilt with the same stage keys,
+and the clock stage without the change read the same worst estimate as then, 34.6 ps.
 
 Cause
 -----
@@ -13,7 +13,7 @@ Cause
 The tree builder clusters the sinks of a clock net only when the net has more than 200 of them. Every gated net of
 the bank has fewer (13 to 139 registers, the read port's 264 aside), so its leaves are the regions of its H-tree,
 which the builder halves until a region holds 15 sinks or fewer. The 100 registers of a miss entry's request gate
-run along 101 um of the bank's height, and a region then takes up to 20 registers from up to 61.5 um (width plus
+run along 101 um of the bank's height, and a region then takes up to 20 registers from up to 64 um (width plus
 height of the registers). No clustering setting reaches these nets: the run of 2026-12-22 tried sizes 8 and 16,
 diameters 20 and 30 and the characterization limits.
 
@@ -122,9 +122,12 @@ figure.
 Not finished
 ------------
 
-Detailed routing of the narrowed bank at 4 threads was too slow for this run: its first pass took 48 minutes and
-left 12,367 violations, and the second pass had reached 40% after 28 minutes when the run was written. The routed
-clock slew, the ECO, the GDS and the views of the narrowed bank, and its sign-off, are therefore not yet known, and
-``runs/signoff.csv`` still holds the figures of 2026-12-22. The full-width bank changes with the same scripts and
-has to be rebuilt from its clock stage (``make bank-views``) and signed off again; neither was run. The added leaf
-buffers and hold buffers also change cell area, power and IR drop of both revisions, which only sign-off measures.
+Detailed routing of the narrowed bank at 4 threads on the shared machine was too slow for this run. Its first pass
+took 48 minutes and left 12,367 violations, the second left 2,043 (2,206 in the full-width reference build), and
+the third had reached 50% with 1,829 after 28 minutes when this record was written. The reference build needed
+six passes. The routed clock slew, the ECO, the GDS and the views of the narrowed bank are therefore not known, it
+was not signed off, and ``runs/signoff.csv`` still holds the figures of 2026-12-22.
+
+The full-width bank changes with the same scripts. Its clock stage was run only with an earlier state of the
+script, and it has to be rebuilt from there (``make bank-views``) and signed off again. The added leaf and hold
+buffers change cell area, power and IR drop of both revisions, which only sign-off measures.
