@@ -124,7 +124,7 @@ Not finished
 
 Detailed routing of the narrowed bank at 4 threads on the shared machine was too slow for this run. Its first pass
 took 48 minutes and left 12,367 violations, the second left 2,043 (2,206 in the full-width reference build), and
-the third had reached 50% with 1,829 after 28 minutes when this record was written. The reference build needed
+the third had reached 90% with 1,507 after 49 minutes when this record was written. The reference build needed
 six passes. The routed clock slew, the ECO, the GDS and the views of the narrowed bank are therefore not known, it
 was not signed off, and ``runs/signoff.csv`` still holds the figures of 2026-12-22.
 
