@@ -16,6 +16,7 @@ module atu_tb;
   localparam int CLEARING_HIGH_CYCLES = 297;
   localparam int DRAIN_EDGES = 5;
   localparam int WALK_START_CYCLES = 15;
+  localparam int WALK_SPACING_CYCLES = 4;
 
   // design ports
   logic core_clk;
@@ -141,6 +142,8 @@ module atu_tb;
   logic read_presenting;
   int reads_seen;
   longint first_read_at;
+  longint second_read_at;
+  logic [39:0] second_read_address;
   logic [7:0] ids_outstanding;
   int latency_low;
   int latency_high;
@@ -156,6 +159,7 @@ module atu_tb;
   request_t presented [STREAMS];
   logic [STREAMS-1:0] presenting;
   longint last_accept [STREAMS];
+  longint previous_accept [STREAMS];
   longint last_response [STREAMS];
   int bank_outstanding [STREAMS][BANKS];
   int most_outstanding [STREAMS];
@@ -493,6 +497,7 @@ module atu_tb;
             report_error($sformatf("stream %0d: first request after reset not taken when req_ready first rose", s));
           end
         end
+        previous_accept[s] = last_accept[s];
         last_accept[s] = cycle;
         accepted_total++;
         presenting[s] = 1'b0;
@@ -563,6 +568,10 @@ module atu_tb;
       reads_seen++;
       if (reads_seen == 1) begin
         first_read_at = cycle;
+      end
+      if (reads_seen == 2) begin
+        second_read_at = cycle;
+        second_read_address = read.address;
       end
       ar_waiting = 1'b0;
     end else begin
@@ -1280,6 +1289,37 @@ module atu_tb;
       end
     end
     $display("FIGURE walk_start_cycles %0d", first_read_at - last_accept[(BANKS - 1) % STREAMS]);
+
+    // Two misses to one bank back to back, in two contexts, so that the second walk's first read is its own
+    // context entry. The bank shows its second walk request in the cycle after the first one's transfer.
+    for (int b = 0; b < BANKS; b++) begin
+      logic [35:0] first_vpn;
+      logic [35:0] second_vpn;
+      logic [39:0] second_line;
+      int s;
+      s = (b + 1) % STREAMS;
+      first_vpn = page_for(8'h35, b, 60, 14'(20 + b));
+      second_vpn = page_for(8'h37, b, 61, 14'(30 + b));
+      map_page(expected_base, 8'h35, first_vpn, 28'(next_random()), 4'hF);
+      map_page(expected_base, 8'h37, second_vpn, 28'(next_random()), 4'hF);
+      second_line = ({expected_base, 12'd0} + {29'd0, 8'h37, 3'd0}) & ~40'hF;
+      wait_cycles(16);
+      reads_seen = 0;
+      push_request(s, {8'h35, first_vpn});
+      push_request(s, {8'h37, second_vpn});
+      wait_responses("walk starts of two misses to one bank");
+      if (last_accept[s] != previous_accept[s] + 1) begin
+        report_error($sformatf("bank %0d: two requests of stream %0d transferred %0d cycles apart", b, s,
+                               last_accept[s] - previous_accept[s]));
+      end else if (first_read_at - previous_accept[s] != WALK_START_CYCLES || second_read_address != second_line
+                   || second_read_at - first_read_at != WALK_SPACING_CYCLES) begin
+        report_error($sformatf("bank %0d: walks of two misses back to back start %0d and %0d cycles after the first request (second read %h), expected %0d and %0d",
+                               b, first_read_at - previous_accept[s], second_read_at - previous_accept[s], second_read_address,
+                               WALK_START_CYCLES, WALK_START_CYCLES + WALK_SPACING_CYCLES));
+      end
+    end
+    $display("walk starts of two misses to one bank: %0d and %0d cycles after the first request", first_read_at - previous_accept[0],
+             second_read_at - previous_accept[0]);
   endtask
 
   task automatic core_reset_once(int index);
@@ -1583,6 +1623,7 @@ module atu_tb;
     for (int s = 0; s < STREAMS; s++) begin
       presented[s] = '{default: '0};
       last_accept[s] = 0;
+      previous_accept[s] = 0;
       last_response[s] = 0;
       first_ready_cycle[s] = 0;
       response_mode[s] = READY_HIGH;
