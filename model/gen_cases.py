@@ -55,6 +55,14 @@ LOOKUP_CYCLES = 16
 # the one before the walker takes a waiting walk request at the bank's pins to the third after it
 TAKE_FIRST = 0
 TAKE_SWEEP = 5
+# the same sweep with a walk fence, from the failing read that frees a slot to the one that fences the page
+FENCE_TAKE_FIRST = 4
+# wait from a request to the release of a failing read whose walk fence reaches the banks in the first
+# cycle of the request's walk request on its bank's pins
+FIRST_CYCLE = 2
+# waits from a lone miss to an invalidation packet that reaches the banks in the first three cycles of its
+# walk request on the pins, while the walker grants it
+WITHDRAW_FIRST = 4
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 OUTPUT = ROOT / "tests" / "cases"
@@ -280,6 +288,11 @@ class Script:
         for leaf in leaves:
             self.wait_read(leaf)
         return leaves
+
+
+def on_bank(ctx, vpn, bank):
+    """The page of vpn's 512-page block, with the low bits changed, that lands on bank."""
+    return vpn ^ (m.page_hash(ctx, vpn)[0] ^ bank)
 
 
 def level_failure(script, ctx, vpn, level, value=0):
@@ -1083,9 +1096,6 @@ def faults(script):
 
     s.note("eight walk fences, each cleared and taken again, probed on every bank")
     s.latency(2, 6, 100)
-
-    def on_bank(ctx, vpn, bank):
-        return vpn ^ (m.page_hash(ctx, vpn)[0] ^ bank)
 
     # two probes a bank with complementary bits below the size, and pages just outside the range
     def fence(index, level):
@@ -1953,6 +1963,123 @@ def races(script):
         for bank, vpn in enumerate(pages):
             s.request((bank + 1) % 4, 0x6F, vpn)
         s.sync()
+
+    # A failing read on another bank, held while seven more walks fill the walker, fences the 512-page block
+    # of the target, whose walk request then waits for a slot. The failed level-3 entry stays broken until
+    # the fence is cleared, so a walk that ran for the target would answer it with PAGE_FAULT.
+    def fenced_block(ctx, culprit_bank, target_bank, failing_first=False):
+        culprit = s.pages(ctx, 1, bank=culprit_bank)[0]
+        block = culprit >> 9 << 9
+        target = on_bank(ctx, block | (culprit + 1 + s.random.randrange(510)) & 0x1FF, target_bank)
+        assert target != culprit
+        s.map(ctx, culprit)
+        s.map(ctx, target)
+        failing = s.entry(ctx, culprit, 3)
+        saved = s.model.tables.read(failing)
+        s.set_entry(failing, 0)
+        s.hold(failing)
+        s.request(0, ctx, culprit)
+        s.wait_read(failing)
+        busy = []
+        for bank in range(8):
+            if bank != culprit_bank:
+                vpn = s.pages(ctx + 1, 1, bank=bank)[0]
+                if failing_first and not busy:
+                    busy.append(level_failure(s, ctx + 1, vpn, 4))
+                else:
+                    s.map(ctx + 1, vpn)
+                    busy.append(s.entry(ctx + 1, vpn, 4))
+                s.hold(busy[-1])
+                s.request(bank % 4, ctx + 1, vpn)
+        for leaf in busy:
+            s.wait_read(leaf)
+        return block, target, failing, saved, busy
+
+    def block_cleared(ctx, block, target, failing, saved, busy, stream):
+        s.wait(60)
+        for leaf in busy:
+            s.release(leaf, racing=True)
+        s.sync()
+        s.clear_fence(ctx, 9, block)
+        s.wait_acks()
+        s.set_entry(failing, saved)
+        s.request(stream, ctx, target)
+        s.sync()
+
+    # Beats return one a cycle, so a slot freed by a good walk's beat is taken a cycle too late for a fence
+    # in the take cycle. The target's slot is freed instead by a walk that fails with a fence of its own,
+    # whose slot is taken five cycles after that fence. Every case uses the same two banks, so that the
+    # cases differ only in the wait.
+    s.note("a walk fence from another bank in each cycle around the walker's take of a waiting walk request")
+    s.latency(2, 2, 100)
+    for case in range(TAKE_SWEEP):
+        block, target, failing, saved, busy = fenced_block(0x7A, 5, 1, failing_first=True)
+        s.request(3, 0x7A, target)
+        s.wait_issued()
+        s.wait(LOOKUP_CYCLES)
+
+        # as in the invalidation sweep, the model learns of the freed slot only after the fence
+        s.flush_tables()
+        s.emit(OP_RELEASE, (busy[0] & ~0xF, 239, 40))
+        s.wait(FENCE_TAKE_FIRST + case)
+        s.release(failing, racing=True)
+        s.model.release(busy[0])
+        block_cleared(0x7A, block, target, failing, saved, busy[1:], case % 4)
+        s.clear_fence(0x7B, 36, 0)
+        s.wait_acks()
+
+    s.note("a walk fence in the first cycle of a waiting walk request on its bank's pins, and in the next")
+    for case in range(2):
+        bank = (5 * case + 2) % 8
+        block, target, failing, saved, busy = fenced_block(0x7C, (bank + 3) % 8, bank)
+        s.request(3, 0x7C, target)
+        s.wait(FIRST_CYCLE + case)
+        s.release(failing, racing=True)
+        block_cleared(0x7C, block, target, failing, saved, busy, case % 4)
+
+    # A withdrawal in the first three cycles of a walk request meets the grant that the walker makes from
+    # the offer, so each of these grants goes to waste and its slot must be free again after the take cycle.
+    s.note("nine walk requests withdrawn under their grants, then a miss on every bank at once")
+    ctx = 0x70
+    for index in range(9):
+        target = s.pages(ctx, 1, bank=index % 8)[0]
+        s.map(ctx, target)
+        s.request(index % 4, ctx, target)
+        s.wait(WITHDRAW_FIRST + index % 3)
+        s.invalidate(ctx, 0, target)
+        s.wait_acks()
+        # the model counts the reads of a walk that the withdrawal leaves out
+        s.sync(check_reads=False)
+
+    # every walk holds its slot at its leaf read until all eight have been issued
+    leaves = s.held_walks(0x71, range(8))
+    for leaf in leaves:
+        s.release(leaf, racing=True)
+    s.sync()
+
+    # The walker grants the first request as the invalidation withdraws it, and the bank shows the second in
+    # the ready cycle of that wasted grant. Broadcasts come at least three cycles apart, so the walk fence
+    # falls in the second request's take cycle, one after its first.
+    s.note("a walk fence in the take cycle of a walk request offered into a wasted grant")
+    block, target, failing, saved, busy = fenced_block(0x7C, 0, 3)
+    first = s.pages(0x76, 1, bank=3)[0]
+    s.map(0x76, first)
+    s.request(2, 0x76, first)
+    s.wait(6)
+    s.request(3, 0x7C, target)
+    s.wait_issued()
+    s.wait(LOOKUP_CYCLES)
+    s.invalidate(0x76, 0, first)
+    s.release(failing, racing=True)
+    s.wait(1)
+    s.flush_tables()
+    s.emit(OP_RELEASE, (busy[0] & ~0xF, 239, 40))
+    s.model.release(busy[0])
+    s.wait(60)
+    for leaf in busy[1:]:
+        s.release(leaf, racing=True)
+    s.wait_acks()
+    block_cleared(0x7C, block, target, failing, saved, [], 2)
 
 
 CASES = {
