@@ -383,10 +383,10 @@ routed layout have not run yet, and their rows say so.
        the overlaps from the request's first cycle to the take. A copy of the walker without the take cycle's
        compare fails ``test=races`` on that assertion, and a copy without the clear fails ``test=races`` and
        ``test=faults`` on the clear's own assertion.
-     - the walker's assertions in every bench run, ``test=races`` (take-window sweep), the walker request stage
-       model (all cycles, both range kinds, back-to-back requests)
-     - fixed. The bench sweep with a walk fence from a failing walk in another bank is not written, and the model
-       covers that case.
+     - the walker's assertions in every bench run, ``test=races`` (take-window sweeps with an invalidation and
+       with a walk fence from a failing walk on another bank), the walker request stage model (all cycles, both
+       range kinds, back-to-back requests)
+     - fixed
    * - W2
      - ``offer_range`` may be read as loaded from the configuration unit's registers at the same edge as the
        walker's own copy. It then holds the range of the offer's next cycle, and a walk fence in a request's first
@@ -398,8 +398,12 @@ routed layout have not run yet, and their rows say so.
        itself passed every bench run, because only a walk fence in a request's first cycle, or an invalidation in
        the first cycle of a request offered into a wasted grant, tells it apart. The walker request stage model
        reports it (seeded fault ``range_copy_not_behind``).
-     - the walker request stage model and its seeded fault, the walker's mark assertion
-     - open: a bench case that puts a walk fence in the first cycle of a waiting request
+     - the walker request stage model and its seeded fault, the walker's mark assertion, ``test=races``: a walk
+       fence from a failing walk in the first cycle of a waiting walk request on its bank's pins and in the
+       next, whose first case a walker copy with the seeded fault fails
+     - fixed. An invalidation in the first cycle of a request offered into a wasted grant cannot be reached from
+       the ports, because that cycle is the second after the withdrawing invalidation and broadcasts come at
+       least three cycles apart. ``test=races`` puts a walk fence in that request's take cycle instead.
    * - W3
      - The plan does not say that a reservation ends when its take cycle finds no valid offer, so eight
        withdrawals during grants would leave no free walk slot.
@@ -409,8 +413,9 @@ routed layout have not run yet, and their rows say so.
        slot is loaded only when the offer is valid. Plan fixed. Assertions check that each stage holds at most one
        slot, that no slot is held by two stages, and that held slots are free.
      - the walker's assertions in every bench run, the walker request stage model (seeded fault
-       ``take_stage_not_reserved``)
-     - fixed. The bench run with nine withdrawals followed by eight misses at once is not written.
+       ``take_stage_not_reserved``), ``test=races``: nine walk requests withdrawn under their grants, then a
+       miss on every bank at once, with all eight walks held in flight together
+     - fixed
    * - W4
      - The cycle-by-cycle model that the specification asks for, where a pipeline reads the protocol's state and
        writes it later, is missing for the request stage, and the messages model's waiting walk request hides every
@@ -444,8 +449,9 @@ routed layout have not run yet, and their rows say so.
        15 edges (8 to the bank's walk request, 4 to its transfer, 3 to the AR transfer). The interface
        specification gives 15 as exact with a walk slot free. ``test=latency`` now checks a lone miss in each of the
        eight banks at exactly 15 edges. The four-cycle spacing of grants to one bank is held by an assertion.
-     - ``test=latency``, the walker's assertions
-     - fixed. A bench case with two misses to one bank back to back is not written.
+     - ``test=latency`` (a lone miss, and two misses back to back whose walks start 15 and 19 edges after the
+       first request, in each bank), the walker's assertions
+     - fixed
    * - W7
      - The reset of the new registers is not given, and ``pass_bank_inverted`` must reset to all ones.
      - minor
