@@ -400,10 +400,16 @@ routed layout have not run yet, and their rows say so.
        reports it (seeded fault ``range_copy_not_behind``).
      - the walker request stage model and its seeded fault, the walker's mark assertion, ``test=races``: a walk
        fence from a failing walk in the first cycle of a waiting walk request on its bank's pins and in the
-       next, whose first case a walker copy with the seeded fault fails
-     - fixed. An invalidation in the first cycle of a request offered into a wasted grant cannot be reached from
-       the ports, because that cycle is the second after the withdrawing invalidation and broadcasts come at
-       least three cycles apart. ``test=races`` puts a walk fence in that request's take cycle instead.
+       next, whose first case a walker copy with the seeded fault fails, and the same fence two cycles and one
+       cycle before that first cycle and over a leader queued behind the bank's offered request
+     - open: the RTL fails two more cases of ``test=races``, a listed miss. A walk fence that reaches the banks
+       two cycles or one cycle before a waiting walk request's first cycle on the pins, or while its leader
+       waits behind the bank's offered request, is never compared with it in the walker. The walk runs
+       unmarked, fails again on the broken entry, and the bank answers PAGE_FAULT where FENCED is required.
+       The first-cycle case passes. An invalidation in the first cycle of a request offered into a wasted grant
+       cannot be reached from the ports, because that cycle is the second after the withdrawing invalidation
+       and broadcasts come at least three cycles apart. ``test=races`` puts a walk fence in that request's
+       take cycle instead.
    * - W3
      - The plan does not say that a reservation ends when its take cycle finds no valid offer, so eight
        withdrawals during grants would leave no free walk slot.

@@ -57,9 +57,10 @@ TAKE_FIRST = 0
 TAKE_SWEEP = 5
 # the same sweep with a walk fence, from the failing read that frees a slot to the one that fences the page
 FENCE_TAKE_FIRST = 4
-# wait from a request to the release of a failing read whose walk fence reaches the banks in the first
-# cycle of the request's walk request on its bank's pins
+# waits from a request to the release of a failing read whose walk fence reaches the banks in the first
+# cycle of the request's walk request on its bank's pins, and two cycles before that
 FIRST_CYCLE = 2
+EARLY_CYCLE = 0
 # waits from a lone miss to an invalidation packet that reaches the banks in the first three cycles of its
 # walk request on the pins, while the walker grants it
 WITHDRAW_FIRST = 4
@@ -2080,6 +2081,31 @@ def races(script):
         s.release(leaf, racing=True)
     s.wait_acks()
     block_cleared(0x7C, block, target, failing, saved, [], 2)
+
+    # A walk fence can reach the banks before a leader's walk request is on its bank's pins, where the
+    # walker's compares do not see it. The bank leaves an entry under a walk fence waiting for its walk's
+    # result, so that walk must still end marked and answer nothing.
+    s.note("a walk fence two cycles and one cycle before a waiting walk request reaches its bank's pins")
+    for case in range(2):
+        bank = (5 * case + 4) % 8
+        block, target, failing, saved, busy = fenced_block(0x7C, (bank + 3) % 8, bank)
+        s.request(3, 0x7C, target)
+        s.wait(EARLY_CYCLE + case)
+        s.release(failing, racing=True)
+        block_cleared(0x7C, block, target, failing, saved, busy, case % 4)
+
+    s.note("a walk fence over a walk leader queued behind its bank's waiting walk request")
+    bank = 6
+    block, target, failing, saved, busy = fenced_block(0x7E, 1, bank)
+    ahead = s.pages(0x72, 1, bank=bank)[0]
+    s.map(0x72, ahead)
+    s.request(2, 0x72, ahead)
+    s.wait(6)
+    s.request(3, 0x7E, target)
+    s.wait_issued()
+    s.wait(LOOKUP_CYCLES)
+    s.release(failing, racing=True)
+    block_cleared(0x7E, block, target, failing, saved, busy, 1)
 
 
 CASES = {
