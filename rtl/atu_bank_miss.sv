@@ -139,6 +139,7 @@ module atu_bank_miss #(
   logic    rsp_failed;
   vector_t answer_take;
   vector_t walk_take;
+  vector_t walk_sent;
   vector_t walk_presented;
   vector_t walk_cancel;
   vector_t fill_finished;
@@ -153,12 +154,16 @@ module atu_bank_miss #(
   vector_t cur_walk_out;
   vector_t cur_fill_due;
   vector_t waiting;
+  vector_t entry_queued;
+  vector_t queued;
+  logic    alloc_queued;
 
   vector_t outcome_invalidate;
   vector_t outcome_resolve;
   vector_t outcome_withdrawn;
   vector_t outcome_capture;
   vector_t outcome_refence;
+  vector_t outcome_unsent;
   vector_t status_write;
 
   vector_t used_next;
@@ -257,6 +262,7 @@ module atu_bank_miss #(
     );
 
     assign entry_rsp[i] = rsp_valid && used[i] && (6'(entry_leader_id[i]) == rsp_id);
+    assign entry_queued[i] = used[i] && walk_want[entry_leader_id[i]];
     assign probe_match[i] = probe_valid && used[i] && !marked[i] && entry_ctx[i] == probe_ctx && entry_page[i] == probe_page;
   end
 
@@ -269,6 +275,7 @@ module atu_bank_miss #(
   assign rsp_failed = rsp_status != 4'd0;
   assign answer_take = answer_load ? answer_select : '0;
   assign walk_take = walk_load ? leader_select : '0;
+  assign walk_sent = walk_take & ~fence_hit;
   assign fill_finished = fill_finish ? (vector_t'(1) << fill_finish_index) : '0;
 
   always_comb begin
@@ -299,21 +306,28 @@ module atu_bank_miss #(
   assign cur_fill_due = fill_due & ~alloc_vector;
   assign waiting = cur_pending & ~cur_ready;
 
-  // A walk fence cannot tell the failing walk's own entries from others, so a waiting entry
-  // that it covers keeps waiting: its walk returns unmarked and failed only if it is the failing walk.
+  // entries whose walk request has not yet been on the pins
+  assign alloc_queued = !alloc_join || walk_want[alloc_join_id[IW-1:0]];
+  assign queued = (entry_queued & ~alloc_vector) | (alloc_queued ? alloc_vector : '0);
+
+  // A walk fence cannot tell the failing walk's own entries from others once their walk has left
+  // the bank, so a waiting entry that it covers keeps waiting: its walk returns unmarked and failed only
+  // if it is the failing walk. A walk still queued here is never the failing one, and the walker never
+  // compares the range with it, so it is dropped and its entries are answered at once.
   assign outcome_invalidate = kind0 & cur_pending;
   assign outcome_resolve = ~kind0 & rsp_hit & waiting & (cur_marked | kind1);
   assign outcome_withdrawn = ~fence_hit & rsp_hit & waiting & ~cur_marked & (rsp_marked ? '1 : '0);
   assign outcome_capture = ~fence_hit & rsp_hit & waiting & ~cur_marked & (rsp_marked ? '0 : '1);
   assign outcome_refence = kind1 & cur_pending & cur_ready & ~cur_marked;
-  assign status_write = outcome_invalidate | outcome_resolve | outcome_withdrawn | outcome_capture | outcome_refence;
+  assign outcome_unsent = kind1 & waiting & queued;
+  assign status_write = outcome_invalidate | outcome_resolve | outcome_withdrawn | outcome_capture | outcome_refence | outcome_unsent;
 
-  assign ready_next = cur_ready | outcome_invalidate | outcome_resolve | outcome_withdrawn | outcome_capture;
+  assign ready_next = cur_ready | outcome_invalidate | outcome_resolve | outcome_withdrawn | outcome_capture | outcome_unsent;
   assign done_next = cur_done | outcome_capture;
   assign marked_next = cur_marked | fence_hit | outcome_withdrawn;
   assign pending_next = cur_pending & ~answer_take;
-  assign walk_want_next = cur_walk_want & ~walk_take & ~kind0;
-  assign walk_out_next = (cur_walk_out | walk_take) & ~rsp_hit & ~walk_cancel;
+  assign walk_want_next = cur_walk_want & ~walk_take & ~fence_hit;
+  assign walk_out_next = (cur_walk_out | walk_sent) & ~rsp_hit & ~walk_cancel;
   assign fill_due_next = (cur_fill_due | (outcome_capture & cur_leader & (rsp_failed ? '0 : '1))) & ~fence_hit & ~fill_finished;
   assign used_next = pending_next | walk_want_next | walk_out_next | fill_due_next;
 
@@ -573,7 +587,7 @@ module atu_bank_miss #(
   );
 
   // A fill chosen as a range covers its entry is dropped in the fill's first cycle, when the
-  // entry no longer owes a fill. A walk loaded in that cycle is still sent, and its result only frees the entry.
+  // entry no longer owes a fill. A walk request loaded in that cycle is never shown on the pins.
   assign still_due = (leader_select & fill_due) != '0;
   assign still_wanted = (leader_select & walk_want) != '0;
   assign fill_load = leader_chosen && leader_for_fill && still_due;
@@ -636,7 +650,7 @@ module atu_bank_miss #(
     if (rst)
       walk_req_valid <= 1'b0;
     else
-      walk_req_valid <= walk_load || (walk_req_valid && !walk_req_ready && !walk_hit);
+      walk_req_valid <= walk_sent != '0 || (walk_req_valid && !walk_req_ready && !walk_hit);
   end
 
   always_ff @(posedge clk) begin
@@ -669,8 +683,14 @@ module atu_bank_miss #(
   assign room = occupancy < (CW+2)'(MISS_DEPTH);
 
   // invariants
+  logic walk_shown;
+
+  always_ff @(posedge clk)
+    walk_shown <= !rst && walk_sent != '0;
+
   always @(posedge clk) begin
     if (!rst) begin
+      shown_walk_unmarked: assert (!(walk_shown && marked[walk_req_id[IW-1:0]]));
       reservation_held: assert (!(alloc_valid && free_entries == '0));
       walk_result_owned: assert (!(rsp_valid && entry_rsp == '0 && !alloc_rsp));
       marks_agree: assert (outcome_withdrawn == '0);
@@ -686,6 +706,7 @@ module atu_bank_miss #(
     always @(posedge clk) begin
       if (!rst) begin
         walk_for_waiting: assert (!(used[i] && pending[i] && !ready[i] && !(used[group] && leader[group] && (walk_want[group] || walk_out[group]))));
+        marked_walk_left_bank: assert (!(used[i] && pending[i] && !ready[i] && marked[i] && walk_want[group]));
         one_walk_per_page: assert (!(alloc_valid && !alloc_join && used[i] && !marked[i] && entry_ctx[i] == alloc_ctx && entry_page[i] == alloc_page));
       end
     end
