@@ -255,7 +255,9 @@ The writer of the model decided the following, beyond the counterexamples below.
 
 The model leaves out the permission and length check, the data of each request (only the page and the outcome are
 kept), more than one set, the context, resets, and the time the configuration unit waits for the other banks'
-scans. The walk results, fences and clears arrive whenever the model allows, which covers every walker and
+scans. A new walk is out from the cycle in which its leader entry is allocated, so the model has no walk
+request waiting in the bank, and a range marks the walk. That stands for the bank stopping a request that is still
+queued and for the walker marking one that has reached the pins. The walk results, fences and clears arrive whenever the model allows, which covers every walker and
 configuration unit behaviour. The range run has no pulls, and the port run has no invalidations or faults.
 
 Walker request stage model

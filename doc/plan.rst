@@ -417,6 +417,13 @@ result therefore never lands on a reused entry, and a new miss on its page start
 sends its result to the bank only after its fence has been broadcast, so the fence is in all banks before the first
 error response leaves.
 
+The walker sees a request only from its first cycle on the bank's pins, so a walk whose request is still in its bank
+when a range covers it is stopped in the bank. The request may be queued behind the bank's offered request, chosen,
+or loaded into the request registers in the range's cycle. The bank never sends that walk, a request loaded in that
+cycle is not shown on the pins, and the entries that wait on the walk are answered at once with INVALIDATED or
+FENCED. A walk fence answers them as well, because a walk that has not left its bank cannot be the failing walk,
+whose own entries wait for its result.
+
 Walker
 ------
 
@@ -459,11 +466,15 @@ mark is loaded at the end of the take cycle with the OR of three terms:
 From the cycle after the take the slot's own compare takes over. ``offer_marked`` is loaded with its own value OR the
 compare, AND the offer's valid, AND NOT ``take_bank``, so it clears in the cycle after a take and after any cycle in
 which the bank's valid was low, and a bank's next request starts unmarked. A bank withdraws a request that an
-invalidation covers, but not one that a walk fence covers, which stays offered and is marked in the walker.
+invalidation covers, but not one that a walk fence covers, which stays offered and is marked in the walker. A
+request that a range of either kind covers before its first cycle on the pins is never shown, as section Fences and
+invalidations describes, so the walker needs no compare for the cycles before it.
 
 The banks' side of the walk request interface differs from the AXI4 rules of the ports, and the walker relies on
 the rules below. Assertions in the walker check the held payload, and one take for every transfer with the
-payload of its transfer edge, at the bank pins in every bench run.
+payload of its transfer edge, at the bank pins in every bench run. Assertions in the bank's miss queue check that
+no waiting entry is marked while its walk is still in the bank, and that a request's first cycle on the pins finds
+its leader entry unmarked.
 
 .. list-table:: Walk request interface of each bank
    :header-rows: 1
@@ -473,7 +484,9 @@ payload of its transfer edge, at the bank pins in every bench run.
      - rule
    * - ``walk_req_valid``
      - Rises when the bank loads a walk leader's request, in a cycle with no request offered or with the offered
-       one transferring. Falls after a transfer with no next request, or when an invalidation covers the offered request
+       one transferring, unless a range of either kind covers that request in the same cycle. Such a request, and
+       one that a range covered while it was queued, is never shown (a rule added with row W10 of Aldabra-ATU
+       design review). Falls after a transfer with no next request, or when an invalidation covers the offered request
        in a cycle with ready low (a withdrawal). After a withdrawal valid stays low for at least one cycle.
    * - ``walk_req_ctx``, ``walk_req_page``, ``walk_req_id``
      - Change only with valid low or at a transfer, so they are stable while valid is high and ready low.
