@@ -13,12 +13,13 @@ port's m_axi_arready reached its clock gate's enable, which missed by 322 ps at 
 the two-entry queue with its output pointer stands as before. Rows F5, F6, F8 and F11 are answered for the queue.
 A fifth review, of the plan after the walker's request stage was added (offer registers at the walker's inputs, a
 registered grant, a ready register for each bank and a take cycle), gave W1 to W9, answered against the RTL of that
-change. A row is fixed where the plan or the specification changed, holds where the RTL already does what the
-finding asks, and open where a test is still missing, with what that test needs.
+change. Row W10 was found afterwards by a case of the top-level testbench, not by a review. A row is fixed where the
+plan or the specification changed, holds where the RTL already does what the finding asks, open where a test is
+still missing or failing, with what that test needs, and closed where its failing tests pass after a later fix.
 
 Tests are named as runs of the top-level testbench (``test=NAME``), as the two Murphi models (the messages model
 and the bank pipeline model, see Aldabra-ATU model checking), as the project's scripts, or as a stage of the flow.
-Every bench run named here passes on the RTL of 2026-12-21, and those of rows W1 to W9 on the RTL of 2026-12-23.
+Every bench run named here passes on the RTL of 2026-12-21, and those of rows W1 to W10 on the RTL of 2026-12-23.
 The models run without error. Checks that need a
 routed layout have not run yet, and their rows say so.
 
@@ -402,14 +403,12 @@ routed layout have not run yet, and their rows say so.
        fence from a failing walk in the first cycle of a waiting walk request on its bank's pins and in the
        next, whose first case a walker copy with the seeded fault fails, and the same fence two cycles and one
        cycle before that first cycle and over a leader queued behind the bank's offered request
-     - open: the RTL fails two more cases of ``test=races``, a listed miss. A walk fence that reaches the banks
-       two cycles or one cycle before a waiting walk request's first cycle on the pins, or while its leader
-       waits behind the bank's offered request, is never compared with it in the walker. The walk runs
-       unmarked, fails again on the broken entry, and the bank answers PAGE_FAULT where FENCED is required.
-       The first-cycle case passes. An invalidation in the first cycle of a request offered into a wasted grant
-       cannot be reached from the ports, because that cycle is the second after the withdrawing invalidation
-       and broadcasts come at least three cycles apart. ``test=races`` puts a walk fence in that request's
-       take cycle instead.
+     - closed: every case passes, the first cycle and the next, two cycles and one cycle before the first cycle
+       (banks 4 and 1) and the leader queued behind the bank's offered request (bank 6). The last three failed
+       until the bank stopped a walk request that a range covers before it reaches the pins (W10). An
+       invalidation in the first cycle of a request offered into a wasted grant cannot be reached from the
+       ports, because that cycle is the second after the withdrawing invalidation and broadcasts come at least
+       three cycles apart. ``test=races`` puts a walk fence in that request's take cycle instead.
    * - W3
      - The plan does not say that a reservation ends when its take cycle finds no valid offer, so eight
        withdrawals during grants would leave no free walk slot.
@@ -492,3 +491,24 @@ routed layout have not run yet, and their rows say so.
        figure.
      - ``make top-synth``
      - fixed
+   * - W10
+     - Found by ``test=races``. A walk fence from a failing walk reaches the banks while a walk leader's request is
+       still in its bank, queued behind the bank's offered request, chosen, or loaded into the request registers
+       in the fence's cycle. The bank leaves the entries that the fence covers waiting for the walker to mark
+       their walk, but the walker compares a request with the range only from its first cycle on the pins. The
+       walk runs unmarked, fails again on the broken level-3 entry and broadcasts a nested fence, and the request
+       gets PAGE_FAULT where FENCED is required. An invalidation in the load cycle sent the walk unmarked in the
+       same way, and a failing walk could then set a fence of its own.
+     - moderate
+     - The bank stops a walk that a range of either kind covers while its request is still in the bank. The
+       range takes the walk out of the bank's queue of walk requests, a request loaded in the range's cycle does
+       not raise ``walk_req_valid``, and a walk fence answers FENCED at once every waiting entry whose walk has
+       not been on the pins, since that walk cannot be the failing one. The implementation plan's table of the
+       walk request interface gives the new rule. The bank's ports and the hit path are unchanged. Two
+       assertions in the miss queue check that no waiting entry is marked while its walk is still in the bank
+       and that a request's first cycle on the pins finds its leader entry unmarked. A copy of the RTL without
+       the fix, with the assertions added, fails ``test=races`` on each of them.
+     - ``test=races``: a walk fence two cycles and one cycle before a waiting walk request's first cycle on its
+       bank's pins (banks 4 and 1) and over a leader queued behind the bank's offered request (bank 6), the
+       miss queue's assertions in every bench run
+     - fixed; the bank's layout and sign-off predate the change
