@@ -157,6 +157,7 @@ module atu_bank_miss #(
   vector_t entry_queued;
   vector_t queued;
   logic    alloc_queued;
+  logic    leader_covered;
 
   vector_t outcome_invalidate;
   vector_t outcome_resolve;
@@ -276,6 +277,7 @@ module atu_bank_miss #(
   assign answer_take = answer_load ? answer_select : '0;
   assign walk_take = walk_load ? leader_select : '0;
   assign walk_sent = walk_take & ~fence_hit;
+  assign leader_covered = (leader_select & fence_hit) != '0;
   assign fill_finished = fill_finish ? (vector_t'(1) << fill_finish_index) : '0;
 
   always_comb begin
@@ -650,7 +652,7 @@ module atu_bank_miss #(
     if (rst)
       walk_req_valid <= 1'b0;
     else
-      walk_req_valid <= walk_sent != '0 || (walk_req_valid && !walk_req_ready && !walk_hit);
+      walk_req_valid <= (walk_load && !leader_covered) || (walk_req_valid && !walk_req_ready && !walk_hit);
   end
 
   always_ff @(posedge clk) begin
@@ -686,7 +688,7 @@ module atu_bank_miss #(
   logic walk_shown;
 
   always_ff @(posedge clk)
-    walk_shown <= !rst && walk_sent != '0;
+    walk_shown <= !rst && walk_load && !leader_covered;
 
   always @(posedge clk) begin
     if (!rst) begin
