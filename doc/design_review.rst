@@ -13,12 +13,13 @@ port's m_axi_arready reached its clock gate's enable, which missed by 322 ps at 
 the two-entry queue with its output pointer stands as before. Rows F5, F6, F8 and F11 are answered for the queue.
 A fifth review, of the plan after the walker's request stage was added (offer registers at the walker's inputs, a
 registered grant, a ready register for each bank and a take cycle), gave W1 to W9, answered against the RTL of that
-change. A row is fixed where the plan or the specification changed, holds where the RTL already does what the
-finding asks, and open where a test is still missing, with what that test needs.
+change. Row W10 was found afterwards by a case of the top-level testbench, not by a review. A row is fixed where the
+plan or the specification changed, holds where the RTL already does what the finding asks, open where a test is
+still missing or failing, with what that test needs, and closed where its failing tests pass after a later fix.
 
 Tests are named as runs of the top-level testbench (``test=NAME``), as the two Murphi models (the messages model
 and the bank pipeline model, see Aldabra-ATU model checking), as the project's scripts, or as a stage of the flow.
-Every bench run named here passes on the RTL of 2026-12-21, and those of rows W1 to W9 on the RTL of 2026-12-23.
+Every bench run named here passes on the RTL of 2026-12-21, and those of rows W1 to W10 on the RTL of 2026-12-23.
 The models run without error. Checks that need a
 routed layout have not run yet, and their rows say so.
 
@@ -383,10 +384,10 @@ routed layout have not run yet, and their rows say so.
        the overlaps from the request's first cycle to the take. A copy of the walker without the take cycle's
        compare fails ``test=races`` on that assertion, and a copy without the clear fails ``test=races`` and
        ``test=faults`` on the clear's own assertion.
-     - the walker's assertions in every bench run, ``test=races`` (take-window sweep), the walker request stage
-       model (all cycles, both range kinds, back-to-back requests)
-     - fixed. The bench sweep with a walk fence from a failing walk in another bank is not written, and the model
-       covers that case.
+     - the walker's assertions in every bench run, ``test=races`` (take-window sweeps with an invalidation and
+       with a walk fence from a failing walk on another bank), the walker request stage model (all cycles, both
+       range kinds, back-to-back requests)
+     - fixed
    * - W2
      - ``offer_range`` may be read as loaded from the configuration unit's registers at the same edge as the
        walker's own copy. It then holds the range of the offer's next cycle, and a walk fence in a request's first
@@ -398,8 +399,16 @@ routed layout have not run yet, and their rows say so.
        itself passed every bench run, because only a walk fence in a request's first cycle, or an invalidation in
        the first cycle of a request offered into a wasted grant, tells it apart. The walker request stage model
        reports it (seeded fault ``range_copy_not_behind``).
-     - the walker request stage model and its seeded fault, the walker's mark assertion
-     - open: a bench case that puts a walk fence in the first cycle of a waiting request
+     - the walker request stage model and its seeded fault, the walker's mark assertion, ``test=races``: a walk
+       fence from a failing walk in the first cycle of a waiting walk request on its bank's pins and in the
+       next, whose first case a walker copy with the seeded fault fails, and the same fence two cycles and one
+       cycle before that first cycle and over a leader queued behind the bank's offered request
+     - closed: every case passes, the first cycle and the next, two cycles and one cycle before the first cycle
+       (banks 4 and 1) and the leader queued behind the bank's offered request (bank 6). The last three failed
+       until the bank stopped a walk request that a range covers before it reaches the pins (W10). An
+       invalidation in the first cycle of a request offered into a wasted grant cannot be reached from the
+       ports, because that cycle is the second after the withdrawing invalidation and broadcasts come at least
+       three cycles apart. ``test=races`` puts a walk fence in that request's take cycle instead.
    * - W3
      - The plan does not say that a reservation ends when its take cycle finds no valid offer, so eight
        withdrawals during grants would leave no free walk slot.
@@ -409,8 +418,9 @@ routed layout have not run yet, and their rows say so.
        slot is loaded only when the offer is valid. Plan fixed. Assertions check that each stage holds at most one
        slot, that no slot is held by two stages, and that held slots are free.
      - the walker's assertions in every bench run, the walker request stage model (seeded fault
-       ``take_stage_not_reserved``)
-     - fixed. The bench run with nine withdrawals followed by eight misses at once is not written.
+       ``take_stage_not_reserved``), ``test=races``: nine walk requests withdrawn under their grants, then a
+       miss on every bank at once, with all eight walks held in flight together
+     - fixed
    * - W4
      - The cycle-by-cycle model that the specification asks for, where a pipeline reads the protocol's state and
        writes it later, is missing for the request stage, and the messages model's waiting walk request hides every
@@ -444,8 +454,9 @@ routed layout have not run yet, and their rows say so.
        15 edges (8 to the bank's walk request, 4 to its transfer, 3 to the AR transfer). The interface
        specification gives 15 as exact with a walk slot free. ``test=latency`` now checks a lone miss in each of the
        eight banks at exactly 15 edges. The four-cycle spacing of grants to one bank is held by an assertion.
-     - ``test=latency``, the walker's assertions
-     - fixed. A bench case with two misses to one bank back to back is not written.
+     - ``test=latency`` (a lone miss, and two misses back to back whose walks start 15 and 19 edges after the
+       first request, in each bank), the walker's assertions
+     - fixed
    * - W7
      - The reset of the new registers is not given, and ``pass_bank_inverted`` must reset to all ones.
      - minor
@@ -484,3 +495,24 @@ routed layout have not run yet, and their rows say so.
        figure.
      - ``make top-synth``
      - fixed
+   * - W10
+     - Found by ``test=races``. A walk fence from a failing walk reaches the banks while a walk leader's request is
+       still in its bank, queued behind the bank's offered request, chosen, or loaded into the request registers
+       in the fence's cycle. The bank leaves the entries that the fence covers waiting for the walker to mark
+       their walk, but the walker compares a request with the range only from its first cycle on the pins. The
+       walk runs unmarked, fails again on the broken level-3 entry and broadcasts a nested fence, and the request
+       gets PAGE_FAULT where FENCED is required. An invalidation in the load cycle sent the walk unmarked in the
+       same way, and a failing walk could then set a fence of its own.
+     - moderate
+     - The bank stops a walk that a range of either kind covers while its request is still in the bank. The
+       range takes the walk out of the bank's queue of walk requests, a request loaded in the range's cycle does
+       not raise ``walk_req_valid``, and a walk fence answers FENCED at once every waiting entry whose walk has
+       not been on the pins, since that walk cannot be the failing one. The implementation plan's table of the
+       walk request interface gives the new rule. The bank's ports and the hit path are unchanged. Two
+       assertions in the miss queue check that no waiting entry is marked while its walk is still in the bank
+       and that a request's first cycle on the pins finds its leader entry unmarked. A copy of the RTL without
+       the fix, with the assertions added, fails ``test=races`` on each of them.
+     - ``test=races``: a walk fence two cycles and one cycle before a waiting walk request's first cycle on its
+       bank's pins (banks 4 and 1) and over a leader queued behind the bank's offered request (bank 6), the
+       miss queue's assertions in every bench run
+     - fixed; the bank's layout and sign-off predate the change
