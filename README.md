@@ -43,7 +43,7 @@ typical-only view.
 | narrowed revision, partition utilization | 56% at most | 52.09% at the start of placement | narrowed 2026-12-22 |
 | narrowed revision, netlist | equivalent to the frozen one | synthesized netlists of bank and top identical to the full-width ones; bank's final netlist equivalent (sign-off); top not routed | narrowed 2026-12-22 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (2026-12-22); top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL, failing slack, clocks, electrical, ir, routing, drc, lvs and levels); narrowed bank: SIGNOFF OPEN on clock slew (64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank sign-off 2026-12-22, top-route 3 (run 12), narrowed 2026-12-22 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (2026-12-22); top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL, failing slack, clocks, electrical, ir, routing, drc, lvs and levels); narrowed bank: SIGNOFF FAIL on electrical (slew over 320 ps on 8 pins at FF, 338.1 ps worst) with clock slew now passing after the leaf regrouping, and on its record, on the RTL before the bank's walk request fix; narrowed top: placed only | bank sign-off 2026-12-22, top-route 3 (run 12), narrowed 2026-12-22 |
 
 Test command: `bash .ci/run`
 
@@ -143,6 +143,11 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   run 23 with the clock gates set don't-touch in the repairs. It meets setup placed again (+0.2 ps), but the
   clone is still made and misses first on its tree (-96.9 ps at the start of the clock stage's repair). Run 21's detailed routing without a pass cap was a tenth through its first pass after 35
   minutes and was stopped.
+- The top bench's new walker cases (review rows W1 to W3 and W6) found that a walk fence which reaches the banks
+  before a waiting walk request gets to its bank's pins left the walk unmarked, so the request was answered
+  PAGE_FAULT where FENCED is required. The bank now stops such a request and answers its entries at once (review
+  row W10). Bench and mutant draw pass at both levels on that RTL. The bank's sign-off of 2026-12-22 and every built
+  level predate the change, so the bank and the top are rebuilt and signed off again.
 - Run 25 (record Top run 25) merges the clock gate clones that the tree builder makes back into their gates (the
   clones of runs 23 and 24 were the tree builder's, not placement repair's) and regroups the clock leaves after the
   tree: gated nets into leaves of at most 16 registers within 30 um, and every spread leaf into groups within 30 um.
