@@ -507,7 +507,8 @@ routed layout have not run yet, and their rows say so.
        walk request interface gives the new rule. The bank's ports and the hit path are unchanged. Two
        assertions in the miss queue check that no waiting entry is marked while its walk is still in the bank
        and that a request's first cycle on the pins finds its leader entry unmarked. A copy of the RTL without
-       the fix, with the assertions added, fails ``test=races`` on each of them.
+       the fix, with the assertions added, fails ``test=races`` on each of them. A generic two-input mapping of
+       the miss queue grows from 25,883 to 27,139 cells, about 4.9%, most of it the lookup of each entry's walk.
      - ``test=races``: a walk fence two cycles and one cycle before a waiting walk request's first cycle on its
        bank's pins (banks 4 and 1) and over a leader queued behind the bank's offered request (bank 6), the
        miss queue's assertions in every bench run

@@ -43,7 +43,7 @@ typical-only view.
 | narrowed revision, partition utilization | 56% at most | 52.09% at the start of placement | narrowed 2026-12-22 |
 | narrowed revision, netlist | equivalent to the frozen one | synthesized netlists of bank and top identical to the full-width ones; bank's final netlist equivalent (sign-off); top not routed | narrowed 2026-12-22 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (2026-12-22); top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL, failing slack, clocks, electrical, ir, routing, drc, lvs and levels); narrowed bank: SIGNOFF OPEN on clock slew (64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank sign-off 2026-12-22, top-route 3 (run 12), narrowed 2026-12-22 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (2026-12-22), on the RTL before its miss-queue change of 2026-12-23 (design review W10), so it is to be rebuilt and signed off again; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL, failing slack, clocks, electrical, ir, routing, drc, lvs and levels); narrowed bank: SIGNOFF OPEN on clock slew (64.2 ps at TT against 60 ps on 7 pins) and its mutant draw; narrowed top: placed only | bank sign-off 2026-12-22, top-route 3 (run 12), narrowed 2026-12-22 |
 
 Test command: `bash .ci/run`
 
@@ -145,7 +145,15 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   minutes and was stopped.
 - The bank, rebuilt from an empty build on the same commit, signed off with the same figures as its record
   (setup +9.2 ps, hold +4.9 ps). Its sign-off was OPEN on the mutants check alone, which now passes.
-- The top's mutants check catches 27 of 30 (bar 85%) and 17 of 20 in control logic, since `test=misses` checks the
+- The bank's miss queue changed after that sign-off (design review W10): a walk request that a range covers before it
+  reaches the walk request pins is stopped in the bank and its entries are answered at once, which the last three
+  cases of `test=races` require. On that RTL `signoff run signoff/atu_bank.toml --only lock,design,bench,mutants`
+  passes, with 26 of 30 mutants caught (bar 26) and 15 of 20 in control logic (bar 14). One of the four survivors
+  lies in the new logic: the lookup of whether an entry's walk is still queued, stuck at 0 for one entry, which
+  shows only when a walk fence covers that entry while its walk is queued, and no bench case does so. The bank's layout, its views and its full sign-off predate the
+  change. A generic two-input mapping of the miss queue grows from 25,883 to 27,139 cells with it, an estimate
+  until the bank is synthesized again.
+- The top's mutants check, run again on the changed bank, catches 27 of 30 (bar 85%) and 17 of 20 in control logic, since `test=misses` checks the
   replacement and fill order on every bank and hits a page every other cycle while a fill replaces its way. Three
   survivors are left. The pull-queue enable in bank 4 rewrites entry 1 only while the write pointer stands at that
   entry, and the entry is empty then, because the merge keeps one pull per bank outstanding. Bit 6 of bank 1's
