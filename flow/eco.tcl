@@ -1,4 +1,4 @@
-# Post-route timing ECO, run by ORFS's "run" target on a level's routed database.
+# Post-route timing ECO by Vt swaps, sourced by eco_stage.tcl once the routed repair has run.
 #
 # In the bank the clock gate enables of the miss queue lose 30 to 80 ps between the placement
 # estimate and the extracted wires, which no margin at the clock tree survived. This stage times the

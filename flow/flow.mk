@@ -96,8 +96,8 @@ bank-route: bank-cts
 	$(call run_stage,atu_bank,grt,/dev/null,cts,$(BANK_BACK_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
 	$(call run_stage,atu_bank,route,/dev/null,grt,$(BANK_BACK_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,route)
 
-# timing repair on the routed database, by Vt swaps on its extracted wires
-ECO_INPUTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_apply.tcl
+# repair on the routed database: design rules with wires of their own, then Vt swaps on its extracted wires
+ECO_INPUTS := flow/eco_stage.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_apply.tcl
 bank-eco: bank-route
 	$(call run_stage,atu_bank,eco,$(ECO_INPUTS),route,$(BANK_BACK_ARGS) run,5_4_eco.odb,rm -f $(BUILD)/atu_bank/5_4_eco.odb,eco)
 

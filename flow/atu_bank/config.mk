@@ -78,7 +78,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
 # eco
-export RUN_SCRIPT = $(FLOW_ROOT)/flow/eco.tcl
+# Slew and capacitance misses on the routed wires are repaired first, and their nets routed again
+# (flow/eco_stage.tcl); with none, the routed database goes to the Vt swaps unchanged. Hold is left to
+# the clock stage's repair, which aims 10 ps over the limit.
+export RUN_SCRIPT = $(FLOW_ROOT)/flow/eco_stage.tcl
 export RUN_LOG_NAME_STEM = 5_4_eco
 export ECO_SDC_FILE = $(FLOW_ROOT)/constraints/atu_bank.func.sdc
 # The flow's extraction read the same worst setup slack as sign-off's on the routed bank (-11.9 ps),

@@ -132,10 +132,12 @@ export ADDITIONAL_GDS = $(FLOW_ROOT)/build/atu_bank/6_final.gds
 
 # eco
 # Design rules and hold are repaired on the routed wires, and the changes routed again, before the setup
-# swaps (flow/atu_top/eco.tcl). Hold is repaired to 5 ps, for the difference between the flow's extraction
+# swaps (flow/eco_stage.tcl). Hold is repaired to 5 ps, for the difference between the flow's extraction
 # and sign-off's.
-export RUN_SCRIPT = $(FLOW_ROOT)/flow/atu_top/eco.tcl
-export TOP_ECO_HOLD_MARGIN = 5
+export RUN_SCRIPT = $(FLOW_ROOT)/flow/eco_stage.tcl
+export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_BUFFER_PERCENT = $(TOP_HOLD_BUFFER_PERCENT)
+export ECO_GRT_LOWER_ADJUSTMENT = $(TOP_GRT_LOWER_ADJUSTMENT)
 export RUN_LOG_NAME_STEM = 5_4_eco
 export ECO_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.func.sdc
 export ECO_SETUP_MARGIN = 0

@@ -1,12 +1,13 @@
-# design rules and hold on the routed top
+# design rules, and hold where the level sets ECO_HOLD_MARGIN, on a routed level
 # Both corners are loaded and scan_en is left free, as in the flow's constraints, so that one session
-# repairs slew at SS and hold at FF in the functional paths and the scan shifts. It repairs on the routed
-# wires' own parasitics, legalizes the new and resized cells, takes the wires off every net whose pins
-# changed or moved, and routes those nets again, globally and in detail, with the rest left in place.
+# repairs slew and capacitance at both corners, and hold at FF in the functional paths and the scan shifts. It
+# repairs on the routed wires' own parasitics, legalizes the new and resized cells, takes the wires off every
+# net whose pins changed or moved, and routes those nets again, globally and in detail, with the rest left in
+# place. With nothing to repair, the routed database goes on unchanged, byte for byte.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
+read_sdc $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
@@ -19,13 +20,14 @@ proc worst {corner side} {
   sta::time_sta_ui [$path slack]
 }
 set hold_slack [worst fast min]
+set repair_hold [env_var_exists_and_non_empty ECO_HOLD_MARGIN]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 utl::info FLW 967 [format "routed: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses" \
   [worst slow max] $hold_slack $slew_misses $cap_misses]
-if {$hold_slack >= $::env(TOP_ECO_HOLD_MARGIN) && $slew_misses + $cap_misses == 0} {
+if {(!$repair_hold || $hold_slack >= $::env(ECO_HOLD_MARGIN)) && $slew_misses + $cap_misses == 0} {
   utl::info FLW 969 "nothing to repair on the routed wires"
-  write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/5_4_eco_route.odb
   exit
 }
 report_checks -path_delay min -group_path_count 5 -format end
@@ -47,12 +49,16 @@ foreach net [$block getNets] {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment M2-M7 0
-set_global_routing_layer_adjustment M2-M3 $::env(TOP_GRT_LOWER_ADJUSTMENT)
+if {[env_var_exists_and_non_empty ECO_GRT_LOWER_ADJUSTMENT]} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+  set_global_routing_layer_adjustment M2-M3 $::env(ECO_GRT_LOWER_ADJUSTMENT)
+}
 global_route -start_incremental
-repair_design -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
-      -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]} {
+# the slew margin of the level's earlier repairs, since the flow's extraction and sign-off's differ
+set margin [expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0}]
+repair_design -slew_margin $margin -verbose
+if {$repair_hold && [catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+      -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose} message]} {
   utl::warn FLW 958 "hold repair stopped: $message"
 }
 detailed_placement
