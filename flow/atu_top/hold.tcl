@@ -1,10 +1,14 @@
-# hold repair at the fast corner alone
-# With both corners loaded, the clock stage's hold repair left 1,735 endpoints of run 12 missing hold at FF by up
-# to 138 ps, which a session with the fast corner alone, as sign-off times hold, sees and repairs. It reads the
-# clock stage's own database, so that a rerun starts from the same place, and writes the one global routing reads.
-foreach library [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
+# hold repair with both corners loaded
+# Run 27's stage timed the fast corner alone, as sign-off times hold, and could not see what its buffers
+# cost setup at SS: its worst path, from m_axi_arready, took ten hold buffers (230 ps at SS) and missed
+# setup by 113.2 ps after global routing. With the slow corner loaded as well, the repair inserts no
+# buffer where setup at SS would fail, and a hold miss that it leaves is a conflict between the two,
+# which the clock skew sets. Port budgets count from a reference register at every corner, so the
+# fast corner's input and output delays are those of a session with that corner alone. It reads the
+# clock stage's own database, so that a rerun starts from the same place, and writes the one global
+# routing reads.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
@@ -15,7 +19,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
-report_worst_slack -min
+proc report_corners {when} {
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      utl::info FLW 952 [format "%s: %s %s worst slack %.1f ps" $when $corner $side [sta::time_sta_ui [$path slack]]]
+    }
+  }
+}
+report_corners "before hold repair"
 
 # On run 21 the repair took the total from -4,348 to -1,042 ps (margin included) in its first 737
 # buffers, and then inserted 6,400 more over 5,500 passes for another 60 ps, while the worst slack stood
@@ -28,8 +40,9 @@ if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) \
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -min
+report_corners "after hold repair"
 report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
 write_db $::env(RESULTS_DIR)/4_cts.odb
 
 # shift mode, in a session of its own, since constraints read later only add to the functional ones
