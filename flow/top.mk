@@ -65,7 +65,7 @@ top-place: top-floorplan
 .PHONY: top-cts top-hold top-grt top-route top-eco top-final
 
 top-cts: top-place
-	$(call run_stage,atu_top,cts,flow/clock_leaves.tcl flow/atu_top/gate_clones.tcl flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/clock_balance.tcl flow/atu_top/scan_reorder.tcl flow/atu_top/bank_trunk.tcl flow/atu_bank/gate_skew.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
+	$(call run_stage,atu_top,cts,flow/clock_leaves.tcl flow/atu_top/gate_clones.tcl flow/atu_top/clock.tcl flow/atu_top/clock_repair.tcl flow/atu_top/clock_pull.tcl flow/atu_top/clock_balance.tcl flow/atu_top/scan_reorder.tcl flow/atu_top/bank_trunk.tcl flow/atu_bank/gate_skew.tcl,place,$(TOP_ARGS) do-cts,4_cts.odb,,cts)
 
 # hold at the fast corner alone, rewriting 4_cts.odb from the clock stage's 4_1_cts.odb
 top-hold: top-cts

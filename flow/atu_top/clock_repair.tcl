@@ -13,6 +13,7 @@ estimate_parasitics -placement
 # Port budgets count from the registers' mean clock arrival, which exists only from here on.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+source [file join [file dirname [info script]] clock_pull.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] bank_trunk.tcl]
 

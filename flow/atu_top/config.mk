@@ -103,6 +103,13 @@ export TOP_SHIFT_SDC_FILE = $(FLOW_ROOT)/constraints/atu_top.shift.sdc
 # Register leaves are delayed to the arrival that 90% of the registers reach, a buffer (about 17 ps at
 # SS) at a time (clock_balance.tcl).
 export TOP_CLOCK_BALANCE_PERCENTILE = 90
+# Ahead of the balance, leaves over two balance steps later than its target are hung on an earlier buffer
+# of their chain through tree buffers every 60 um, about 40 ps each at SS (clock_pull.tcl). On run 28's
+# balanced tree this took the walker's beat registers and the merge's pull sequence from 606 ps to 461 to
+# 514 ps at SS.
+export TOP_CLOCK_PULL_LATE = 34
+export TOP_CLOCK_PULL_HOP = 60
+export TOP_CLOCK_PULL_HOP_DELAY = 40
 export TOP_CLOCK_BALANCE_STEP = 17
 export GATE_SKEW_TARGET = 45
 export GATE_SKEW_RESERVE = 100
