@@ -125,6 +125,10 @@ export HOLD_SLACK_MARGIN = 10
 # repairs to 30 ps.
 export TOP_HOLD_MARGIN = 30
 export TOP_HOLD_BUFFER_PERCENT = 1.2
+# Hold buffers keep 50 ps of setup at SS on placement parasitics, and the shift-mode session leaves alone
+# every net of a functional path within 60 ps of failing setup at SS (hold.tcl).
+export TOP_HOLD_SETUP_MARGIN = 50
+export TOP_HOLD_SETUP_GUARD = 60
 
 # grt
 # Design repair runs on global-route parasitics, while timing repair waits for the routed database

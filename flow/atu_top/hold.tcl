@@ -33,7 +33,10 @@ report_corners "before hold repair"
 # buffers, and then inserted 6,400 more over 5,500 passes for another 60 ps, while the worst slack stood
 # still. Neither its pass nor its iteration limit stopped it, so the buffer count does (about 1,000 at
 # 1.2% of the instances), and the repair reports that as an error.
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) \
+# Run 28's repair, with both corners loaded but no setup margin, still put seven buffers on the path from
+# m_axi_arready, which placement parasitics timed with slack to spare and global-route parasitics did not.
+# It keeps TOP_HOLD_SETUP_MARGIN of setup at SS.
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -setup_margin $::env(TOP_HOLD_SETUP_MARGIN) \
       -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]} {
   utl::warn FLW 958 "hold repair stopped: $message"
 }
@@ -44,6 +47,25 @@ report_corners "after hold repair"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 write_db $::env(RESULTS_DIR)/4_cts.odb
+
+# The shift session times the fast corner in shift mode alone, where setup is ten times the period and
+# no functional path is seen. On run 28 it put four more buffers on the path from m_axi_arready, which
+# then missed setup at SS by 138.0 ps after global routing. The nets of every functional path within
+# TOP_HOLD_SETUP_GUARD ps of failing setup at SS are written here, and that session leaves them alone.
+set guarded [dict create]
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
+               -slack_max $::env(TOP_HOLD_SETUP_GUARD)] {
+  foreach pin [[$end path] pins] {
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      dict set guarded [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+}
+set file [open $::env(RESULTS_DIR)/4_2_setup_guard.txt w]
+puts $file [join [lsort [dict keys $guarded]] "\n"]
+close $file
+utl::info FLW 984 "[dict size $guarded] nets on paths within $::env(TOP_HOLD_SETUP_GUARD) ps of failing setup at SS kept from shift-mode hold repair"
 
 # shift mode, in a session of its own, since constraints read later only add to the functional ones
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
