@@ -15,6 +15,7 @@ help:
 	@echo "check-floorplan test-floorplan         floorplan and scan targets, and the check's failing case"
 	@echo "top-synth ... top-final                the same stages of atu_top, on the bank's views"
 	@echo "top-timing top-early                   placed timing and signoff --early of the top"
+	@echo "top-grt-timing top-clock-tail          timing after global routing, and the clock tree's late leaves"
 	@echo "flat-timing                            the whole block flat in sta, both modes and corners"
 	@echo "scan-shift-bank scan-shift-top         shift through every chain of a level's final netlist"
 	@echo "check-targets-bank check-targets-top   own targets: utilization, channels, SLVT share, pins, latency"

@@ -88,6 +88,22 @@ top-timing: top-place
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/atu_top/timing.tcl > $(BUILD)/atu_top/timing.txt
 	@grep -A4 '^== summary' $(BUILD)/atu_top/timing.txt
 
+# timing after global routing on parasitics from the global routes, one corner a session
+.PHONY: top-grt-timing top-clock-tail
+top-grt-timing:
+	@status=0 ; for corner in slow fast ; do \
+	  CORNER=$$corner VIEWS=$(TOP_VIEWS) RESULTS_DIR=$(BUILD)/atu_top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/atu_top/grt_timing.tcl > $(BUILD)/atu_top/grt_timing.$$corner.txt 2>&1 || status=1 ; \
+	  grep -A3 '^== summary' $(BUILD)/atu_top/grt_timing.$$corner.txt || { tail -5 $(BUILD)/atu_top/grt_timing.$$corner.txt ; status=1 ; } ; \
+	done ; exit $$status
+
+# the clock tree's latest register leaves and the drivers above them (TOP_TAIL_DB=4_cts and so on)
+TOP_TAIL_DB ?= 4_0_trees
+top-clock-tail:
+	DB=$(BUILD)/atu_top/$(TOP_TAIL_DB).odb VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/atu_top/clock_tail.tcl > $(BUILD)/atu_top/clock_tail.txt
+	@grep -m1 '^registers' $(BUILD)/atu_top/clock_tail.txt
+
 top-early: top-synth
 	signoff run signoff/atu_top.toml $(SIGNOFF_REVISION) --early $(BUILD)/atu_top/1_2_yosys.v --out $(BUILD)/signoff/atu_top.early
 
