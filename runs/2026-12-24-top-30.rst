@@ -74,3 +74,17 @@ starts, because no top has yet been routed to the router's end. Its first pass r
 
 With the narrowed bank's ECO routing beside it (14 GB), 0.5 GB of the machine's 47 GB was left, and the top's
 routing was stopped so that the bank's went on.
+
+The first pass was then run again alone to its end on 4 threads (``-droute_end_iter 1``), so that its report would
+show where the violations lie. It repeated the jump at the same point and went on growing::
+
+   Completing 10% with 63 violations.      elapsed time = 00:01:54, memory = 6997.78 (MB).
+   Completing 20% with 12372 violations.   elapsed time = 00:08:44, memory = 30988.03 (MB).
+   Completing 50% with 16570 violations.   elapsed time = 00:21:04, memory = 33517.79 (MB).
+   Completing 80% with 24894 violations.   elapsed time = 00:39:29, memory = 37961.79 (MB).
+
+At 38 GB, with the narrowed bank's sign-off and the narrowed top's clock stage beside it, the machine's free memory
+fell under the 1.8 GB at which a watchdog stops the run, and it was stopped before it wrote its report. Where the
+violations lie is therefore still not known. The count rises in steps at fixed points of the pass, the same in
+runs 25 and 30, and the memory with it, which points at a few regions of the die rather than at the spine's
+density as a whole.

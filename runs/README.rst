@@ -417,6 +417,46 @@ sign-off run of each level and is written by ``signoff run --record``.
      - none at global routing
      - not run
      - 324.9 x 616.4 um
+   * - 2026-12-24 bank-final (rebuilt, ECO with routed design repair)
+     - synthesis to GDS, views and full sign-off, 8 threads
+     - +8.3 (sign-off, SS)
+     - 0 (sign-off)
+     - +5.1 (sign-off, FF)
+     - 0 (global route)
+     - 0 after detailed routing (7 passes)
+     - 108.432 x 140.4 um, 49.9% (50.6% with taps)
+   * - 2026-12-24 narrowed bank-final (rebuilt, ECO with routed design repair)
+     - synthesis to GDS, views and full sign-off, 6 threads
+     - +8.1 (sign-off, SS)
+     - 0 (sign-off)
+     - +5.1 (sign-off, FF)
+     - 0 (global route)
+     - 0 after detailed routing and after the ECO's routing
+     - 103.248 x 140.4 um, 52.5% (53.2% with taps)
+   * - 2026-12-24 top run 28 (hold repair with both corners; bank clock-tree views)
+     - synthesis to global routing, 6 threads
+     - -138.0 after global routing (global-route parasitics)
+     - -3,261 after global routing (SS)
+     - -90.0 after global routing (FF)
+     - none at global routing
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-24 top run 29 (run 28 with the late clock leaves pulled in; bank clock-tree views)
+     - clock tree to global routing on run 28's placement, 6 threads
+     - -62.2 after global routing (global-route parasitics)
+     - -2,576 after global routing (SS)
+     - -62.5 after global routing (FF)
+     - none at global routing
+     - not run
+     - 324.9 x 616.4 um
+   * - 2026-12-24 top run 30 (runs 28 and 29 with hold guards, on the routed bank's views)
+     - synthesis to global routing, 6 threads; detailed routing's first pass stopped at 30% (8 threads) and at 80% (4 threads, alone)
+     - -74.1 after global routing (global-route parasitics)
+     - -9,611 after global routing (SS)
+     - -68.2 after global routing (FF)
+     - none at global routing
+     - 24,894 at 80% of the first pass (38 GB)
+     - 324.9 x 616.4 um
 
 Status before the rebuild of 2026-12-23
 ---------------------------------------

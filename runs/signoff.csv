@@ -19,18 +19,18 @@ atu_bank-narrow,bench_cycles,5930
 atu_bank-narrow,bench_hit_latency_cycles,9
 atu_bank-narrow,bench_translations_per_kcycle,4000
 atu_bank-narrow,bench_walk_start_cycles,15
-atu_bank-narrow,cell_area_um2,4546.67
+atu_bank-narrow,cell_area_um2,4547.01
 atu_bank-narrow,core_area_um2,13974.4
 atu_bank-narrow,die_area_um2,14496
 atu_bank-narrow,excepted_endpoints,0
 atu_bank-narrow,exceptions,2
-atu_bank-narrow,hold_slack_ns,0.005611
+atu_bank-narrow,hold_slack_ns,0.00511
 atu_bank-narrow,period_ns,0.909
-atu_bank-narrow,power_mw,47.3623
-atu_bank-narrow,setup_slack_ns,0.007536
+atu_bank-narrow,power_mw,47.3622
+atu_bank-narrow,setup_slack_ns,0.008118
 atu_bank-narrow,synth_cells,23253
 atu_bank-narrow,timed_endpoints,24294
-atu_bank-narrow,wire_length_um,283737
+atu_bank-narrow,wire_length_um,283725
 atu_top,bench_cycles,5888
 atu_top,bench_hit_latency_cycles,9
 atu_top,bench_translations_per_kcycle,4000

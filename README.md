@@ -4,46 +4,46 @@ Aldabra-ATU is the address translation and fault containment unit of a scale-up 
 virtual addresses of four request streams through eight cached translation banks and a shared page-table walker on
 an AXI4 read master, fences the pages of failed walks and invalidations, and carries the egress block's 512-bit bus
 through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened bank (`atu_bank`) placed eight times
-around a spine (`atu_top`). The narrowed revision, 16.362 um narrower, has its bank built and run through `signoff`
-with one miss of its own, and its top placed.
+around a spine (`atu_top`). The narrowed revision, 16.362 um narrower, has its bank built and signed off, and its
+top built on that bank's views.
 
-![top run 27 after global routing, 2026-12-23](runs/2026-12-23-top-grt-27.png)
+![top run 30 after global routing, 2026-12-24](runs/2026-12-24-top-grt-30.png)
 
-The picture is top run 27 after global routing (2026-12-23), the run that the targets table quotes. It has no final
+The picture is top run 30 after global routing (2026-12-24), the run that the targets table quotes. It has no final
 database yet. The eight banks are in grey in two columns, the spine's logic lies between them, and the two fenced bus
 stages lie across the spine about 150 um from its ends.
 
 ## Targets
 
 Each figure names the run that made it (records in `runs/`, earlier figures there too). The bank has been routed,
-repaired on its routed database and signed off. The top's current run (27) has been taken through global routing,
-so its figures are timed with propagated clocks on global-route parasitics.
+repaired on its routed database and signed off, in both revisions. The top's current run (30) has been taken
+through global routing, so its figures are timed with propagated clocks on global-route parasitics.
 The last top with sign-off figures is run 14, routed in two capped passes. Every figure through an SRAM rests on its
 typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +8.3 ps (sign-off); top -113.2 ps after global routing, TNS -7.07 ns, 459 endpoints (worst from m_axi_arready through ten hold buffers) | bank-final 27, top run 27 |
-| hold at FF | met | bank +5.1 ps (sign-off); top -63.8 ps after global routing (a scan input of the walker's slot registers), -37.6 ps on a D pin, with 994 functional hold buffers at the stage's cap | bank-final 27, top run 27 |
-| bus clock, asynchronous to the core | 1.2 GHz | top +36.3 ps setup at SS after global routing | top run 27 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +8.3 ps (sign-off); top -74.1 ps after global routing, TNS -9.61 ns, 531 endpoints (the walker's read address queue, launched late by gated registers) | bank-final 27 (signed off again 2026-12-24), top run 30 |
+| hold at FF | met | bank +5.1 ps (sign-off); top -68.2 ps after global routing (a scan input of the walker's slot registers), -41.8 ps on a D pin (u_walker.walk_rsp_id[0]), with the hold stage at its cap of about 1,000 buffers in each mode | bank-final 27, top run 30 |
+| bus clock, asynchronous to the core | 1.2 GHz | top +24.9 ps setup at SS after global routing (the first stage's gate enable) | top run 30 |
 | scan shift | 100 MHz | bank: both chains of the routed netlist shift in simulation; top: run 14's final netlist shifts through its 9 chains | bank-route 2 2026-12-21, top-route 4 (run 14) |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-final 27 |
-| west stream ports | 360 ps outside | inputs -2.7 ps setup at SS and -3.1 ps hold at FF, outputs +62.7 ps setup, after global routing on placement parasitics | top run 25 |
-| AXI4 and configuration ports | 450 ps outside | inputs -113.2 ps setup (m_axi_arready, through ten hold buffers), outputs -13.7 ps setup (cfg_ack_data[0]) in run 25, after global routing on global-route parasitics | top runs 25 and 27 |
-| bus ports, against bus_clk | 400 ps outside | outputs +86.4 ps setup (scan_out[8]), bus_out_data +130.4 ps, after global routing | top run 27 |
+| west stream ports | 360 ps outside | inputs -1.0 ps setup at SS and -17.8 ps hold at FF, outputs -22.9 ps setup (req_ready[3]) and +81.4 ps hold, after global routing on global-route parasitics | top run 30 |
+| AXI4 and configuration ports | 450 ps outside | inputs -12.1 ps setup (cfg_ack_ready) and -4.5 ps hold, outputs -1.2 ps setup (cfg_ack_data[5]) and +75.0 ps hold, after global routing on global-route parasitics | top run 30 |
+| bus ports, against bus_clk | 400 ps outside | outputs +85.0 ps setup (scan_out[8]) and +80.3 ps hold, after global routing | top run 30 |
 | partition utilization at the start | 50% | 49.9% of the core in netlist cells and macros, 50.6% with tap cells, on the frozen outline | bank-final 27 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired); top 9.1% of its own cells (routed, run 12) | bank-eco 2026-12-21, top-route 3 (run 12) |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing, not yet routed in detail to the router's end | bank-final 27, top run 27 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing; its detailed routing's first pass reached 24,894 violations at 80% (38 GB) and was stopped, so no top has been routed to the router's end | bank-final 27, top run 30 |
 | static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank within its share (sign-off's ir group passes); top 2.02% on VDD at the spine's middle rows, VSS within its bound | bank-final 27, top-route 4 (run 15) |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 9 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
 | size | about 208,000 cells and 56 macros | 8 x 23,253 bank cells and 52,488 top cells after synthesis, 56 macros | bank-final 27, top run 23 synthesis |
 | narrowed revision, east strip given up | 5% of the width | 16.362 um of 324.864 um, 5.04% | narrowed 2026-12-22 |
 | narrowed revision, partition utilization | 56% at most | 52.5% at the start of placement (53.2% with tap cells) | narrowed bank-final 27 |
-| narrowed revision, netlist | equivalent to the frozen one | scan-inserted bank netlist database byte for byte the full-width one's (the Verilog differs only in source paths); bank's final netlist equivalent (sign-off's equiv group); top not routed | narrowed bank-final 27 |
+| narrowed revision, netlist | equivalent to the frozen one | scan-inserted bank netlist database byte for byte the full-width one's (the Verilog differs only in source paths); bank's final netlist equivalent (sign-off's equiv group); top not routed | narrowed bank-final 27, narrowed bank 2026-12-24 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups; narrowed bank: SIGNOFF OPEN, 27 groups, electrical failing (slew 364.9 ps on 12 pins at SS); top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: started on the narrowed bank's views, not yet at global routing | bank-final 27, narrowed bank-final 27, top-route 3 (run 12) |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 29 groups (setup +8.3 ps, hold +5.1 ps); narrowed bank: SIGNOFF PASS, 29 groups (setup +8.1 ps, hold +5.1 ps), after the ECO's design repair on the routed wires cleared its 12 slew misses; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: NARROWTOP | bank-final 27 and 2026-12-24, narrowed bank 2026-12-24 (record Bank ECO with design repair on the routed wires), top-route 3 (run 12) |
 
 Test command: `bash .ci/run`
 
@@ -81,8 +81,10 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 
 - The bank, rebuilt on the frozen outline of 108.432 by 140.4 um with the miss queue's stop of covered walk
   requests (design review W10), is signed off: `signoff run signoff/atu_bank.toml --record` ended SIGNOFF PASS
-  atu_bank, 28 groups, setup +8.3 ps at SS, hold +5.1 ps at FF, 47.1 mW (record Bank rebuild on the frozen
-  outline). Its mutant draw catches 27 of 30 (bar 26) and 15 of 20 in control logic, since `test=races` now fences a
+  atu_bank, setup +8.3 ps at SS, hold +5.1 ps at FF, 47.1 mW (record Bank rebuild on the frozen outline), and the
+  same build made again on 2026-12-24 from a clean checkout ended SIGNOFF PASS with 29 groups and every figure within
+  the record (record Bank ECO with design repair on the routed wires). Its mutant draw catches 27 of 30 (bar 26) and
+  15 of 20 in control logic, since `test=races` now fences a
   queued walk leader in every miss-queue entry of one bank. Survivor 9 inverts the clock of miss entry 22's request
   registers, which then load half a cycle early in the allocation cycle, while every reader of those fields is gated
   by the entry's used flag. Survivor 23 stores entry 2 instead of 3 as the fill picker's last grant, which changes
@@ -92,15 +94,17 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 - The walk request stop grew the bank's netlist from 21,988 to 23,253 cells after the outline had frozen. At the
   frozen outline its netlist cells and macros fill 49.9% of the core, and 50.6% with the tap cells, which the floorplan
   check prints beside the figure it holds to 50%.
-- The narrowed bank, rebuilt the same way, ends SIGNOFF OPEN atu_bank-narrow with 27 groups passed (setup +7.5 ps,
-  hold +5.6 ps). Electrical fails on slew over 320 ps on 12 pins at SS (364.9 ps worst) on one select net of its
-  densest rows, which the bank's threshold-swap ECO cannot buffer.
-- The top has not been routed to the router's end. Run 27, the flow of run 25 on the rebuilt bank's views, reads
-  -113.2 ps setup at SS and -63.8 ps hold at FF after global routing on global-route parasitics (run 25: -43.8 ps and
-  -47.5 ps). Its worst path carries ten hold buffers from the hold stage, which times the fast corner alone; run 25's
-  worst paths were launched by the tree's late registers. The last top with sign-off figures is run 14 (-198.1 ps
-  setup, -59.0 ps hold), and the last top run through every sign-off group is run 12 (SIGNOFF FAIL). Each open item
-  of the top has a row in `signoff/pending`.
+- The narrowed bank is signed off: SIGNOFF PASS atu_bank-narrow, setup +8.1 ps, hold +5.1 ps, recorded. Its routed
+  wires had 12 slew misses on two select nets of its densest rows, which the ECO stage now repairs with a buffer on
+  each and routes again before the threshold swaps (record Bank ECO with design repair on the routed wires).
+- The top has not been routed to the router's end. Run 30, on the routed bank's views, reads -74.1 ps setup at SS
+  and -68.2 ps hold at FF after global routing on global-route parasitics. Its hold stage now repairs with both
+  corners loaded and a setup margin, and its clock stage pulls in leaves that the tree reaches late (runs 28 and 29
+  took the worst from -138.0 to -62.2 ps on the bank's clock-tree views). Its worst paths are launched late by gated
+  registers and cross long wires. Its detailed routing's first pass jumps to over 12,000 violations and 31 GB at a
+  fifth of the pass, as run 25's did, and reached 24,894 at 80% (38 GB) before it was stopped for memory. The last
+  top with sign-off figures is run 14 (-198.1 ps setup, -59.0 ps hold), and the last top run through every sign-off
+  group is run 12 (SIGNOFF FAIL). Each open item of the top has a row in `signoff/pending`.
 - The top's mutant draw catches 27 of 30 (bar 85%) and 17 of 20 in control logic. The pull-queue enable in bank 4
   rewrites entry 1 only while the write pointer stands at that entry, and the entry is empty then, because the merge
   keeps one pull per bank outstanding. Bit 6 of bank 1's sweep counter, inverted, visits all 256 sets in another
