@@ -38,8 +38,8 @@ five passes (41 min on 6 threads, beside other runs)::
 
 The swaps (136) then took setup at SS from -31.5 to +15.0 ps on the flow's extraction. The first sign-off run
 failed only because electrical, now passing, still had its pending row; with the row removed,
-``signoff run signoff/atu_bank.toml -D revision=narrow --record`` gave the verdict in the table below, recorded in
-``runs/signoff.csv``.
+``signoff run signoff/atu_bank.toml -D revision=narrow --record`` ended SIGNOFF PASS atu_bank-narrow, 28 groups
+passed (the six others not applicable), with the figures below, recorded in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
