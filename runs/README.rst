@@ -457,6 +457,14 @@ sign-off run of each level and is written by ``signoff run --record``.
      - none at global routing
      - 24,894 at 80% of the first pass (38 GB)
      - 324.9 x 616.4 um
+   * - 2026-12-24 narrowed top (run 30's flow on the narrowed bank's views)
+     - synthesis to global routing, 6 threads
+     - -133.4 after global routing (one scan-input net; -45.6 next)
+     - -3,241 after global routing (SS)
+     - -45.3 after global routing (FF)
+     - none at global routing
+     - not run
+     - 308.5 x 616.4 um
 
 Status before the rebuild of 2026-12-23
 ---------------------------------------

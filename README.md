@@ -43,7 +43,7 @@ typical-only view.
 | narrowed revision, partition utilization | 56% at most | 52.5% at the start of placement (53.2% with tap cells) | narrowed bank-final 27 |
 | narrowed revision, netlist | equivalent to the frozen one | scan-inserted bank netlist database byte for byte the full-width one's (the Verilog differs only in source paths); bank's final netlist equivalent (sign-off's equiv group); top not routed | narrowed bank-final 27, narrowed bank 2026-12-24 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 29 groups (setup +8.3 ps, hold +5.1 ps); narrowed bank: SIGNOFF PASS, 28 groups (setup +8.1 ps, hold +5.1 ps), after the ECO's design repair on the routed wires cleared its 12 slew misses; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: NARROWTOP | bank-final 27 and 2026-12-24, narrowed bank 2026-12-24 (record Bank ECO with design repair on the routed wires), top-route 3 (run 12) |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 29 groups (setup +8.3 ps, hold +5.1 ps); narrowed bank: SIGNOFF PASS, 28 groups (setup +8.1 ps, hold +5.1 ps), after the ECO's design repair on the routed wires cleared its 12 slew misses; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: through global routing on the narrowed bank's views, -133.4 ps setup (one scan-input net to bank 7 at 1,012 ps of slew; -45.6 ps without it) and -45.3 ps hold, not routed in detail | bank-final 27 and 2026-12-24, narrowed bank 2026-12-24 (record Bank ECO with design repair on the routed wires), top-route 3 (run 12), narrowed top 2026-12-24 |
 
 Test command: `bash .ci/run`
 
