@@ -34,7 +34,8 @@ No overflow (1,664,712 um; M3 at 38.5%, M5 at 29.7%). ``make top-grt-timing REVI
      - -45.3 ps / -3.86 ns, 629
 
 The worst path, and the only one past -46 ps, ends on bank 7's scan input, which is timed in the functional mode
-against the bank's own setup of 86 ps. Its last net is driven by a BUFx16f wire buffer and reads 70.3 fF and
-1,012 ps of slew at the bank pin (336.2 ps of wire), so the design repair at global routing left a slew far over
+against the bank's own setup of 86 ps. Its last net (``net36338``, not dont-touch) is driven by a BUFx16f wire
+buffer at the die's west edge (5.6, 317.1 um) and runs to the pin at (197.3, 530.6 um), about 400 um, with 70.3 fF
+and 1,012 ps of slew at the pin (336.2 ps of wire), so the design repair at global routing left a slew far over
 the 320 ps limit on it. The same net is the fast corner's setup miss (-53.8 ps) in the hold stage. Why the repair
 left it is not yet known; it is open with the top's electrical row.
