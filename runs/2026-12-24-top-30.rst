@@ -88,3 +88,18 @@ fell under the 1.8 GB at which a watchdog stops the run, and it was stopped befo
 violations lie is therefore still not known. The count rises in steps at fixed points of the pass, the same in
 runs 25 and 30, and the memory with it, which points at a few regions of the die rather than at the spine's
 density as a whole.
+
+Run a third time alone on 8 threads, the first pass reached its end in 36.5 min at a peak of 42.5 GB, with 34,383
+violations. The router's table, by type and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    359      0   1480      0     58      0    119      0
+   EOL                  0   1561      0    379      0    266      0     97      0     27      0      1
+   Metal Spacing      184    643      0   2106      0    618      0    994      0     67      0      6
+   Recheck             25   3273      0   2066      0   1172      0    416      0     30      0      6
+   Short                0   2054    101    691     50    387    181   1892     11     55      2    221
+   eolKeepOut           0   9621      0   1273      0   1179      0    616      0     93      0      3
+
+Half are on M2 (17,152), most of them end-of-line keep-outs, as in run 12's capped routing. The router's
+end-iteration setting did not stop it after that pass, and it was stopped in the next one for memory, again before
+it wrote the report with the violations' places.
