@@ -590,12 +590,14 @@ module atu_bank_miss #(
 
   // A fill chosen as a range covers its entry is dropped in the fill's first cycle, when the
   // entry no longer owes a fill. A walk request loaded in that cycle is never shown on the pins.
+  // A walk leader that waits for the offered walk request to be taken gives way to a due fill:
+  // it stays wanted and is chosen again, so no fill waits on the walk request interface.
   assign still_due = (leader_select & fill_due) != '0;
   assign still_wanted = (leader_select & walk_want) != '0;
   assign fill_load = leader_chosen && leader_for_fill && still_due;
   assign walk_load = leader_chosen && !leader_for_fill && still_wanted && (!walk_req_valid || walk_req_ready);
   assign leader_done = leader_chosen && (leader_for_fill || !still_wanted || !walk_req_valid || walk_req_ready);
-  assign choose_fill = (!leader_chosen || leader_done) && fill_any && fill_idle && !(leader_chosen && leader_for_fill);
+  assign choose_fill = fill_any && fill_idle && !(leader_chosen && leader_for_fill);
   assign choose_walk = (!leader_chosen || leader_done) && walk_any && !choose_fill;
 
   always_comb begin
