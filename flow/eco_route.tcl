@@ -13,6 +13,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
+if {[env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT]} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
 set block [ord::get_db_block]
 
 proc worst {corner side} {

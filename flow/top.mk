@@ -150,3 +150,11 @@ handoff: top-final
 	done
 	cp $(BANK_VIEWS)/atu_bank.lef $(BANK_VIEWS)/atu_bank_slow.lib $(BANK_VIEWS)/atu_bank_fast.lib $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# the first detailed-routing pass alone, with its markers binned by tile (build/atu_top/reports/route_probe*)
+.PHONY: top-route-probe
+top-route-probe:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) $(call orfs_dirs,atu_top) $(TOP_ARGS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/atu_top/route_probe.tcl RUN_LOG_NAME_STEM=5_2_route_probe run
+	@for report in $$(ls $(BUILD)/atu_top/reports/route_probe_drc.rpt* 2>/dev/null) ; do \
+	  echo "== $$report" ; $(PYTHON) flow/route_markers.py $$report || exit 1 ; done

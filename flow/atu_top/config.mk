@@ -74,6 +74,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # one fence region and reverted with the main region at 0.72 overflow.
 export MAX_PLACE_STEP_COEF = 1.03
 export TNS_END_PERCENT = 100
+# Run 11's sign-off markers lay in the spine's middle rows, where 10 um bins reached 63% of cell area and about
+# 20 pins per um2, and half of every first routing pass since has been M2 end-of-line keep-outs between
+# abutting cells' pins. Two sites of padding a side in global placement and one in every legalization keep
+# a gap of at least two sites between cells.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/atu_top/repair.tcl
 export PLACE_REPAIR_ITERATIONS = 1000
@@ -136,6 +142,8 @@ export TOP_HOLD_SETUP_GUARD = 60
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/atu_top/grt_repair.tcl
 export TOP_GRT_LOWER_ADJUSTMENT = 0.3
+# M2 keeps half its tracks for pin access (grt_repair.tcl)
+export TOP_GRT_M2_ADJUSTMENT = 0.5
 
 # route
 # Detailed routing runs to the router's end, with no cap on its passes.

@@ -13,3 +13,4 @@ proc repair_timing_helper {args} {
 # platform's derating, -110 ns with none, and -76 ns with M2 and M3 alone derated by 30%.
 set_global_routing_layer_adjustment M2-M7 0
 set_global_routing_layer_adjustment M2-M3 $::env(TOP_GRT_LOWER_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(TOP_GRT_M2_ADJUSTMENT)
