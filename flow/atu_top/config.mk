@@ -80,6 +80,8 @@ export TNS_END_PERCENT = 100
 # a gap of at least two sites between cells.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# The detailed placement optimizer breaks the padding (DPL-0011 on 46 cells of the bus stages and the walker).
+export ENABLE_DPO = 0
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/atu_top/repair.tcl
 export PLACE_REPAIR_ITERATIONS = 1000
