@@ -96,16 +96,16 @@ Clocks
      - egress block, on both sides of the bus
 
 The two clocks are asynchronous, and no data crosses between them inside the block, so the chip top needs no phase
-relation between them. The logic on the far side of each interface must run on that interface's clock. Where the
-chip's interconnect runs on another clock, its crossing lies outside the block. In scan shift both clocks run at
-100 MHz.
+relation between them. Either clock may stop while the other runs, because the two domains share no logic. The logic
+on the far side of each interface must run on that interface's clock. Where the chip's interconnect runs on another
+clock, its crossing lies outside the block. In scan shift both clocks run at 100 MHz.
 
 Resets
 ------
 
 Both resets are asynchronous and active low, and are synchronized inside the block. Each clock must run while its
-reset is low, and the reset must stay low across at least two rising edges of that clock, because the logic behind
-the synchronizers is reset synchronously.
+reset is low. ``core_rst_n`` must stay low across at least three rising edges of ``core_clk``, and ``bus_rst_n``
+across at least two of ``bus_clk``, because the logic behind the synchronizers is reset synchronously.
 
 The far side of every core_clk interface (request streams, response streams, AXI4 and configuration) must be reset
 with ``core_rst_n``. A core reset drops every request in flight without a response, so the far side must forget

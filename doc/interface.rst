@@ -364,10 +364,11 @@ already arrived). A request that joins a walk in flight takes an entry of its ow
 response has left the bank. The request that started the walk keeps its entry until the walk's fill has been
 written as well. The fill is due from the cycle in which the walk's result reaches the bank, and a fill that is
 alone is started at once. Among fills that are due together, the bank starts the one whose entry comes next
-after the entry of the last fill it started, counting upward from that entry and wrapping from 23 to 0. After a
-core reset the last fill counts as entry 0. Walk results of one bank that return one after another in that
-upward order are therefore written in that order whatever their timing. Together with the victim pointer, the
-order decides which pages a full set keeps, and so which later requests walk again and read the tables.
+after the entry of the last fill it started, counting upward from that entry, wrapping from 23 to 0, and reaching
+that entry itself last. After a core reset the last fill counts as entry 0. Walk results of one bank that return
+one after another in that upward order are therefore written in that order whatever their timing. Together with
+the victim pointer, the order decides which pages a full set keeps, and so which later requests walk again and
+read the tables.
 
 Checks of a translation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,8 +394,8 @@ req_ready is low, through a core reset and the clearing after it as well, transf
 req_ready before it sees req_valid of the same cycle, so it counts a request against its limits in every cycle in
 which req_ready is high, and keeps one request in reserve. While a stream has 47 requests outstanding, or 31 in one
 bank, and neither sends a request nor takes a response, its req_ready alternates high and low from cycle to cycle. A
-transfer in a cycle in which it is high takes the stream to the limit. A response transfer frees its place from the second edge after it,
-when req_ready held low by that limit rises again.
+transfer in a cycle in which it is high takes the stream to the limit. req_ready held low by that limit is high
+again at the third edge after the response transfer.
 
 Performance
 ~~~~~~~~~~~
@@ -475,7 +476,7 @@ MALFORMED.
      - the packet's id (of the first beat of a malformed packet)
    * - 7:4
      - type
-     - the packet's type field
+     - the packet's type field (of the first beat of a malformed packet)
    * - 3:2
      - count
      - the number of acknowledgements transferred since the last core reset before this one, modulo 4
@@ -511,16 +512,17 @@ Invalidations
 An INVALIDATE removes the context's cached translations in its range in every bank. While it is carried out, a
 request of that context inside the range, whether new, queued or in flight, gets INVALIDATED or a translation. The
 invalidation takes effect in every bank and in the walker in the same cycle. That is the cycle that ends at the fifth
-core_clk edge after the packet's transfer, or a later one when the fence of a failed walk goes first. The
-acknowledgement is sent when the removal has ended in every bank and every request transferred at the edge that ends
-that cycle, or at an earlier one, has had its response transferred. A request transferred at the packet's edge or up
-to five edges after it is therefore always among them. So after the acknowledgement no response with status OK
-carries a translation that the invalidation removed, and every translation returned after the acknowledgement was
-read from the tables after the invalidation took effect. Software therefore changes the tables before it sends the
-invalidation. The fence of an invalidation is released in every bank together, when the last bank has ended its
-removal. An invalidation inside a walk fence takes an entry of its own. With all eight entries held by walk fences,
-the invalidation instead holds each bank's input until that bank's removal ends, which delays but never refuses
-requests.
+core_clk edge after the packet's transfer, unless the fence of a failed walk goes first. The invalidation waits while
+a failed walk's fence request is pending. Each request is pending for four cycles at most, so fence requests that
+follow one another delay it by up to four cycles each. The acknowledgement is sent when the removal has ended in
+every bank and every request transferred at the edge that ends that cycle, or at an earlier one, has had its response
+transferred. A request transferred at the packet's edge or up to five edges after it is therefore always among them.
+So after the acknowledgement no response with status OK carries a translation that the invalidation removed, and
+every translation returned after the acknowledgement was read from the tables after the invalidation took effect.
+Software therefore changes the tables before it sends the invalidation. The fence of an invalidation is released in
+every bank together, when the last bank has ended its removal. An invalidation inside a walk fence takes an entry of
+its own. With all eight entries held by walk fences, the invalidation instead holds each bank's input until that
+bank's removal ends, which delays but never refuses requests.
 
 Cases where requests meet
 -------------------------
@@ -585,10 +587,12 @@ Each reset acts on its own domain only. The other domain keeps running.
    * - core_rst_n
      - Drops every translation, walk, fence, queued request and the context base. Requests in flight get no
        response. rsp_valid, m_axi_arvalid, cfg_ack_valid, req_ready and cfg_in_ready are low at every rising edge of
-       core_clk from the fourth after core_rst_n falls until after it rises. core_rst_n must stay low for at least two rising edges of core_clk. After release the banks clear their caches, and req_ready and cfg_in_ready stay
-       low until that ends, about 270 core_clk cycles. A transfer in the first cycle in which ready is high is
-       served. The far side of every core_clk interface (requests, responses, AXI4 and configuration) must be
-       reset with core_rst_n.
+       core_clk from the fourth after core_rst_n falls until after it rises. core_rst_n must stay low for at least
+       three rising edges of core_clk. After release the banks clear their caches, and req_ready and cfg_in_ready
+       stay low until that ends. Both are high again at the 263rd rising edge of core_clk after core_rst_n rises,
+       whatever the length of the reset. A transfer in the first cycle in which ready is high is served. The far
+       side of every core_clk interface (requests, responses, AXI4 and configuration) must be reset with
+       core_rst_n.
    * - bus_rst_n
      - Clears the valid bits of both bus stages, so bus_out_valid is low from the third bus_clk edge after
        bus_rst_n falls until the first beat after release. The sender must hold bus_in_valid low while bus_rst_n

@@ -314,7 +314,7 @@ while the stream's skid entry is empty. Every other push of that source in the s
 window, counts only as a notice, and its slot is pulled from the bank's pending SRAM later. The order queue keeps
 only what cannot be derived: the bank of each request and whether its response has been noticed. A slot to pull
 follows from the number of responses of that bank already delivered and the older requests of the same bank in the
-window. Pulls are issued back to back into the reorder buffer, at most four outstanding per bank. A source with
+window. Pulls are issued back to back into the reorder buffer, at most one outstanding per bank. A source with
 pulls outstanding takes no new header until they have returned, so it always comes back to delivery from pushes.
 Captured pushes never stop acceptance. Each source compares the sequence number of every push with its head and its
 window as the push is registered, once for the head as it stands and once for the head that a delivery in the same
@@ -423,6 +423,66 @@ or loaded into the request registers in the range's cycle. The bank never sends 
 cycle is not shown on the pins, and the entries that wait on the walk are answered at once with INVALIDATED or
 FENCED. A walk fence answers them as well, because a walk that has not left its bank cannot be the failing walk,
 whose own entries wait for its result.
+
+Bank interface
+--------------
+
+The bank is hardened once, with views of its own, so its behaviour over the miss-queue depths of 24 to 48 is
+verified at its pins. None of its inputs has a ready. The spine keeps the rules below and the bank relies on them,
+and assertions in the bank check that its input buffer, its pull queue and its scanner are never overrun. The walk
+request interface has rules of its own (section Walker).
+
+.. list-table:: Interface of each bank at its pins
+   :header-rows: 1
+   :widths: 25 75
+
+   * - signal
+     - rule
+   * - ``req_valid``, ``req_credit``
+     - The sender holds four credits after reset, spends one with each cycle of ``req_valid`` and regains one with
+       each cycle of ``req_credit``, usable from the next cycle. It sends only while it holds a credit. The payload
+       is read only with ``req_valid``. ``req_credit`` is high for one cycle, in the cycle after a request leaves
+       the four-entry input buffer for its lookup. A request can wait in the buffer for any number of cycles (for
+       example during the sweep after reset, a held invalidation or a full miss queue).
+   * - ``req_slot``
+     - The response slot of the request's source (0 to 31). A slot is named again only after the response in it
+       has been delivered, directly or through a pull.
+   * - ``cpl_*``
+     - Every request is completed exactly once, in any order, unless ``rst`` intervenes. ``cpl_valid`` is high for
+       one cycle per completion, with ``cpl_source`` and ``cpl_seq`` of the request and the response header in
+       ``cpl_data``, and has no ready. The response is written into the request's slot in the cycle before
+       ``cpl_valid``. A hit is completed in the fifth cycle after its ``req_valid`` at the earliest.
+   * - ``pull_*``, ``pulled_*``
+     - ``pull_valid`` is high for one cycle per pull and has no ready. ``pull_source`` and ``pull_slot`` name a slot
+       whose completion has been seen on ``cpl_*``, and ``pull_seq`` is returned unchanged. The bank queues up to
+       four pulls and serves them in order. ``pulled_valid`` is high for one cycle per pull, with
+       ``pulled_source``, ``pulled_seq`` and the slot's response in ``pulled_data``, in the third cycle after
+       ``pull_valid`` at the earliest. Lookups that complete in cycle 6 take the pending SRAM first, and pulls
+       alternate with walk completions in the other cycles. A pull that has waited two cycles holds the bank's
+       input, which frees the port three cycles later. At most four pulls may be outstanding, from ``pull_valid``
+       to ``pulled_valid``, and the spine keeps one per bank.
+   * - ``fence_valid``, ``fence_kind``, ``fence_ctx``, ``fence_page``, ``fence_size``
+     - ``fence_valid`` is high for one cycle per broadcast, and the payload is read only with it. The bank
+       registers the broadcast at its pins and compares the range in the next cycle. ``fence_kind`` 0 is an
+       invalidation, which starts a scan of the range, and 1 a walk fence, which starts none. ``fence_page`` is
+       aligned to the range's 2\ :sup:`fence_size` pages (``fence_size`` 0 to 36). A new invalidation is sent only
+       after ``scan_done`` of the one before. A walk fence can arrive in any cycle, during a scan as well.
+   * - ``fence_alloc``, ``fence_index``, ``fence_release_valid``, ``fence_release_index``
+     - With ``fence_alloc`` high, entry ``fence_index`` of the fence table takes the fence. The spine names a free
+       entry, the same in every bank. With ``fence_alloc`` low the range is compared but not held.
+       ``fence_release_valid`` frees entry ``fence_release_index``, registered at the pins like the broadcast. A
+       fence written to an entry in the cycle of its release stays held.
+   * - ``fence_hold``
+     - High only with an invalidation that takes no entry (``fence_alloc`` low). The bank then takes no request
+       from its input buffer into its lookup until the scan of that range ends.
+   * - ``scan_done``
+     - High for one cycle when the scan of an invalidation ends, after all 256 sets, or after the page's own set
+       when ``fence_size`` is 0. A walk fence gives none. The spine releases the invalidation's entry only after
+       all eight banks have reported ``scan_done``.
+   * - ``sweep_done``
+     - Low while ``rst`` is high and for 256 cycles after it falls, while the bank writes every set invalid, and
+       then high until the next reset. While it is low the bank takes no request into its lookup. The spine raises
+       ``req_ready`` and ``cfg_in_ready`` only when all eight banks report it.
 
 Walker
 ------
