@@ -17,6 +17,8 @@ module atu_tb;
   localparam int DRAIN_EDGES = 5;
   localparam int WALK_START_CYCLES = 15;
   localparam int WALK_SPACING_CYCLES = 4;
+  localparam int MISS_ENTRIES = 24;
+  localparam int FILL_BOUND_CYCLES = 64;
 
   // design ports
   logic core_clk;
@@ -136,7 +138,7 @@ module atu_tb;
   int beat_attribute [logic [39:0]];
   logic [27:0] table_pages [logic [63:0]];
   logic [27:0] next_table_page;
-  logic hold_armed [logic [39:0]];
+  int hold_armed [logic [39:0]];
   read_t reads_pending[$];
   read_t read_presented;
   logic read_presenting;
@@ -561,7 +563,10 @@ module atu_tb;
       read.held = hold_armed.exists(read.address);
       read.released = 1'b0;
       if (read.held) begin
-        hold_armed.delete(read.address);
+        hold_armed[read.address]--;
+        if (hold_armed[read.address] == 0) begin
+          hold_armed.delete(read.address);
+        end
       end
       reads_pending.push_back(read);
       ids_outstanding[m_axi_arid] = 1'b1;
@@ -971,16 +976,17 @@ module atu_tb;
     end
   endtask
 
-  task automatic wait_held(logic [39:0] address);
+  task automatic wait_held(logic [39:0] address, int count);
     int waited;
-    logic found;
+    int found;
     waited = 0;
-    found = 1'b0;
-    while (!found) begin
+    found = 0;
+    while (found < count) begin
+      found = 0;
       for (int i = 0; i < reads_pending.size(); i++) begin
-        found |= reads_pending[i].held && reads_pending[i].address == address;
+        found += int'(reads_pending[i].held && reads_pending[i].address == address);
       end
-      if (!found) begin
+      if (found < count) begin
         @(posedge core_clk);
         waited++;
         if (waited > WAIT_LIMIT_CYCLES) begin
@@ -1045,13 +1051,13 @@ module atu_tb;
           beat_attribute[command[239:200]] = int'(command[199:192]);
         end
         OP_HOLD: begin
-          hold_armed[command[239:200]] = 1'b1;
+          hold_armed[command[239:200]] = 1;
         end
         OP_RELEASE: begin
           release_read(command[239:200]);
         end
         OP_WAIT_READ: begin
-          wait_held(command[239:200]);
+          wait_held(command[239:200], 1);
         end
         OP_WAIT: begin
           wait_cycles(int'(command[239:208]));
@@ -1486,6 +1492,109 @@ module atu_tb;
     check_reads(pool.size(), pool.size(), "every set misses after the core reset");
   endtask
 
+  // Interface specification, section Replacement and fill order: a fill that is alone is started as soon as
+  // its walk's result reaches the bank, and the leader's entry is freed once it is written. Here every walk
+  // slot is taken and bank b's next walk request waits for one, which must not delay the fill.
+  task automatic test_fill_wait();
+    logic [7:0] ctx;
+    int bank;
+    logic [35:0] vpn;
+    logic [35:0] hit_page;
+    logic [35:0] leader_page;
+    logic [39:0] context_line;
+    logic [39:0] leaf_line;
+    request_t hit_request;
+    longint released_at;
+    longint leaf_cycle;
+    int later_reads;
+    ctx = 8'h4C;
+    bank = 5;
+    latency_low = 2;
+    latency_high = 6;
+    arready_percent = 100;
+
+    // a page of bank b that hits from now on
+    hit_page = page_for(ctx, bank, 10, 14'd100);
+    map_page(expected_base, ctx, hit_page, 28'(next_random()), 4'hF);
+    push_request(3, {ctx, hit_page});
+    wait_idle("the page that hits");
+    reads_seen = 0;
+
+    // seven walks in the other banks, held at their context reads
+    context_line = ({expected_base, 12'd0} + {29'd0, ctx, 3'd0}) & ~40'hF;
+    hold_armed[context_line] = BANKS - 1;
+    for (int b = 1; b < BANKS; b++) begin
+      vpn = page_for(ctx, (bank + b) % BANKS, 20, 14'(200 + b));
+      map_page(expected_base, ctx, vpn, 28'(next_random()), 4'hF);
+      push_request(0, {ctx, vpn});
+    end
+    wait_held(context_line, BANKS - 1);
+
+    // the eighth walk, for bank b, held at its leaf
+    leader_page = page_for(ctx, bank, 30, 14'd300);
+    map_page(expected_base, ctx, leader_page, 28'(next_random()), 4'hF);
+    leaf_line = {table_page(expected_base, ctx, leader_page, 3), leader_page[8:1], 4'd0};
+    hold_armed[leaf_line] = 1;
+    push_request(0, {ctx, leader_page});
+    wait_held(leaf_line, 1);
+
+    // the rest of bank b's miss queue, then one more walk for every other bank
+    for (int i = 0; i < MISS_ENTRIES - 1; i++) begin
+      vpn = page_for(ctx, bank, 40 + i, 14'(400 + i));
+      map_page(expected_base, ctx, vpn, 28'(next_random()), 4'hF);
+      push_request(1 + i % 2, {ctx, vpn});
+    end
+    wait_issued(4'b0110);
+    for (int b = 1; b < BANKS; b++) begin
+      vpn = page_for(ctx, (bank + b) % BANKS, 21, 14'(500 + b));
+      map_page(expected_base, ctx, vpn, 28'(next_random()), 4'hF);
+      push_request(0, {ctx, vpn});
+    end
+    wait_issued(4'b0001);
+    wait_cycles(100);
+    check_reads(BANKS - 1 + 5, BANKS - 1 + 5, "eight walks take every walk slot");
+
+    // The specification gives no figure from a walk's last beat to its fill. The hit is held to the 64 cycles
+    // that it allows a response waiting in a busy bank, well above the fill, the freed entry and the hit itself.
+    hit_request = scored_request(3, ctx, hit_page, 12'd0, 4'd1, 16'd63);
+    hit_request.bound = FILL_BOUND_CYCLES;
+    hit_request.bound_kind = BOUND_RELEASE;
+    issue_queue[3].push_back(hit_request);
+    wait_cycles(50);
+    if (outstanding[3].size() == 0 && issue_queue[3].size() == 0 && !presenting[3]) begin
+      report_error("the hit was answered while every miss-queue entry of its bank was in use");
+    end
+
+    // the leader's leaf beat, then the hit
+    released_at = cycle;
+    release_read(leaf_line);
+    while (release_beat_cycle < released_at) begin
+      @(posedge core_clk);
+      if (cycle > released_at + WAIT_LIMIT_CYCLES) begin
+        fail("timeout: the released leaf beat was never transferred");
+      end
+    end
+    leaf_cycle = release_beat_cycle;
+    while ((outstanding[3].size() > 0 || issue_queue[3].size() > 0 || presenting[3])
+           && cycle <= leaf_cycle + FILL_BOUND_CYCLES) begin
+      @(posedge core_clk);
+    end
+    if (outstanding[3].size() > 0 || issue_queue[3].size() > 0 || presenting[3]) begin
+      report_error($sformatf("the hit on %h still waits %0d cycles after the leaf beat of its bank's returned walk, bound %0d",
+                             hit_page, cycle - leaf_cycle, FILL_BOUND_CYCLES));
+    end else begin
+      $display("fill wait: hit answered %0d cycles after the leaf beat", last_response[3] - leaf_cycle);
+    end
+
+    // every held walk goes on
+    repeat (BANKS - 1) begin
+      release_read(context_line);
+    end
+    wait_idle("walks after the held beats");
+    later_reads = 4 * (BANKS - 1) + 5 * (MISS_ENTRIES - 1) + 5 * (BANKS - 1);
+    check_reads(later_reads, later_reads, "one walk for every page that missed, none for the hit");
+  endtask
+
   task automatic test_bus_reset();
     latency_low = 2;
     latency_high = 20;
@@ -1658,10 +1767,14 @@ module atu_tb;
     case (test_name)
       "workload": test_workload();
       "hashed": test_hashed();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        test_fill_wait();
+      end
       "core_reset": test_core_reset();
       "bus_reset": test_bus_reset();
       "sweep": test_sweep();
+      "fill_wait": test_fill_wait();
       "misses", "invalidate", "faults", "backpressure", "config", "races": run_script(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
