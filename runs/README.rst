@@ -465,6 +465,22 @@ sign-off run of each level and is written by ``signoff run --record``.
      - none at global routing
      - not run
      - 308.5 x 616.4 um
+   * - 2026-12-24 bank fill-wait (rebuilt on the miss queue's fill repair)
+     - synthesis to GDS, views and full sign-off, 8 threads
+     - +17.1 (sign-off, SS)
+     - 0 (sign-off)
+     - +1.9 (sign-off, FF)
+     - 0 (global route)
+     - 0 after detailed routing (8 passes)
+     - 108.432 x 140.4 um, 49.9% (50.6% with taps)
+   * - 2026-12-24 narrowed bank fill-wait (rebuilt on the miss queue's fill repair)
+     - synthesis to GDS, views and full sign-off, 6 threads
+     - +11.4 (sign-off, SS)
+     - 0 (sign-off)
+     - +5.4 (sign-off, FF)
+     - 0 (global route)
+     - 0 after detailed routing (8 passes)
+     - 103.248 x 140.4 um, 52.5% (53.2% with taps)
 
 Status before the rebuild of 2026-12-23
 ---------------------------------------
