@@ -149,6 +149,9 @@ export TOP_GRT_M2_ADJUSTMENT = 0.5
 
 # route
 # Detailed routing runs to the router's end, with no cap on its passes.
+# Its markers are written after every pass (the router's default is every fifth), so that a run stopped for
+# memory still shows where its violations lie.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/atu_bank/6_final.gds
 
 # eco
