@@ -12,7 +12,9 @@ bank to an answer within 64 cycles of the returned walk's leaf beat. Before the 
    ERROR fill_wait: the hit on 019000019 still waits 65 cycles after the leaf beat of its bank's returned walk, bound 64
 
 and unbounded the hit came 373 cycles after the beat. After the repair it is answered in 19 cycles. Every other
-bench run, coverage (lines 99.64%, branches 99.28%) and the mutant draw (27 of 30, 17 of 20 in control logic) pass.
+bench run, coverage (lines 99.64%, branches 99.28%) and the top's mutant draw (27 of 30, 17 of 20 in control
+logic) pass. The bank's own draw at sign-off catches 27 of 30 and 15 of 20 in control logic (bars 26 and 14). Its
+five control survivors are listed in the README, one of them on the changed release of the walk leader.
 
 Both revisions of the bank were then built again from synthesis on a new machine, the full-width bank on 8 threads
 and the narrowed one on 6, side by side.

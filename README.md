@@ -23,8 +23,8 @@ typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +8.3 ps (sign-off); top -74.1 ps after global routing, TNS -9.61 ns, 531 endpoints (the walker's read address queue, launched late by gated registers) | bank-final 27 (signed off again 2026-12-24), top run 30 |
-| hold at FF | met | bank +5.1 ps (sign-off); top -68.2 ps after global routing (a scan input of the walker's slot registers), -41.8 ps on a D pin (u_walker.walk_rsp_id[0]), with the hold stage at its cap of about 1,000 buffers in each mode | bank-final 27, top run 30 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +17.1 ps (sign-off); top -74.1 ps after global routing, TNS -9.61 ns, 531 endpoints (the walker's read address queue, launched late by gated registers) | bank fill-wait 2026-12-24, top run 30 |
+| hold at FF | met | bank +1.9 ps (sign-off); top -68.2 ps after global routing (a scan input of the walker's slot registers), -41.8 ps on a D pin (u_walker.walk_rsp_id[0]), with the hold stage at its cap of about 1,000 buffers in each mode | bank fill-wait 2026-12-24, top run 30 |
 | bus clock, asynchronous to the core | 1.2 GHz | top +24.9 ps setup at SS after global routing (the first stage's gate enable) | top run 30 |
 | scan shift | 100 MHz | bank: both chains of the routed netlist shift in simulation; top: run 14's final netlist shifts through its 9 chains | bank-route 2 2026-12-21, top-route 4 (run 14) |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-final 27 |
@@ -43,7 +43,7 @@ typical-only view.
 | narrowed revision, partition utilization | 56% at most | 52.5% at the start of placement (53.2% with tap cells) | narrowed bank-final 27 |
 | narrowed revision, netlist | equivalent to the frozen one | scan-inserted bank netlist database byte for byte the full-width one's (the Verilog differs only in source paths); bank's final netlist equivalent (sign-off's equiv group); top not routed | narrowed bank-final 27, narrowed bank 2026-12-24 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 29 groups (setup +8.3 ps, hold +5.1 ps); narrowed bank: SIGNOFF PASS, 28 groups (setup +8.1 ps, hold +5.1 ps), after the ECO's design repair on the routed wires cleared its 12 slew misses; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: through global routing on the narrowed bank's views, -133.4 ps setup (one scan-input net to bank 7 at 1,012 ps of slew; -45.6 ps without it) and -45.3 ps hold, not routed in detail | bank-final 27 and 2026-12-24, narrowed bank 2026-12-24 (record Bank ECO with design repair on the routed wires), top-route 3 (run 12), narrowed top 2026-12-24 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (setup +17.1 ps, hold +1.9 ps); narrowed bank: SIGNOFF PASS, 28 groups (setup +11.4 ps, hold +5.4 ps), both on the miss queue's fill repair; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: through global routing on the narrowed bank's views, -133.4 ps setup (one scan-input net to bank 7 at 1,012 ps of slew; -45.6 ps without it) and -45.3 ps hold, not routed in detail | bank fill-wait and narrowed bank fill-wait 2026-12-24, top-route 3 (run 12), narrowed top 2026-12-24 |
 
 Test command: `bash .ci/run`
 
@@ -79,24 +79,25 @@ netlists, routed databases, SPEF, SDC and pin placement of both levels) under `b
 
 The design is not signed off. Its open items are listed in `signoff/pending` with their figures.
 
-- The bank, rebuilt on the frozen outline of 108.432 by 140.4 um with the miss queue's stop of covered walk
-  requests (design review W10), is signed off: `signoff run signoff/atu_bank.toml --record` ended SIGNOFF PASS
-  atu_bank, setup +8.3 ps at SS, hold +5.1 ps at FF, 47.1 mW (record Bank rebuild on the frozen outline), and the
-  same build made again on 2026-12-24 from a clean checkout ended SIGNOFF PASS with 29 groups and every figure within
-  the record (record Bank ECO with design repair on the routed wires). Its mutant draw catches 27 of 30 (bar 26) and
-  15 of 20 in control logic, since `test=races` now fences a
-  queued walk leader in every miss-queue entry of one bank. Survivor 9 inverts the clock of miss entry 22's request
+- The bank, on the frozen outline of 108.432 by 140.4 um and rebuilt on the miss queue's fill repair (a fill that is
+  due no longer waits for the walker to take the bank's offered walk request), is signed off: `signoff run
+  signoff/atu_bank.toml --record` ended SIGNOFF PASS atu_bank, 28 groups, setup +17.1 ps at SS, hold +1.9 ps at FF,
+  47.4 mW (record Bank rebuild on the miss queue's fill repair). Its mutant draw catches 27 of 30 (bar 26) and 15 of
+  20 in control logic (bar 14). Survivor 9 inverts the clock of miss entry 22's request
   registers, which then load half a cycle early in the allocation cycle, while every reader of those fields is gated
   by the entry's used flag. Survivor 23 stores entry 2 instead of 3 as the fill picker's last grant, which changes
   the order only if entry 3 is due again at the next choice, after its own fill, beside a higher entry. Survivor 28
   leaves s6_valid without its own reset, so it clears at the second edge of a core reset, which lasts at least two
-  cycles.
+  cycles. The five survivors of the control draw have no test that catches them yet: the walk picker's request
+  flag stuck at 1, the walk leader's release inverted on `!walk_req_valid` (a leader stays chosen a cycle longer
+  after its request is loaded), the lookup's invalidation flag stuck off (`!fence_kind` stuck at 0), `sweep_done`
+  stuck at 1 during the sweep, and the answer picker's last-grant update inverted.
 - The walk request stop grew the bank's netlist from 21,988 to 23,253 cells after the outline had frozen. At the
   frozen outline its netlist cells and macros fill 49.9% of the core, and 50.6% with the tap cells, which the floorplan
   check prints beside the figure it holds to 50%.
-- The narrowed bank is signed off: SIGNOFF PASS atu_bank-narrow, setup +8.1 ps, hold +5.1 ps, recorded. Its routed
-  wires had 12 slew misses on two select nets of its densest rows, which the ECO stage now repairs with a buffer on
-  each and routes again before the threshold swaps (record Bank ECO with design repair on the routed wires).
+- The narrowed bank is signed off: SIGNOFF PASS atu_bank-narrow, 28 groups, setup +11.4 ps, hold +5.4 ps, recorded,
+  on the same RTL. The ECO stage repairs slew and capacitance on its routed wires before the threshold swaps, and
+  found nothing to repair in this build (record Bank rebuild on the miss queue's fill repair).
 - The top has not been routed to the router's end. Run 30, on the routed bank's views, reads -74.1 ps setup at SS
   and -68.2 ps hold at FF after global routing on global-route parasitics. Its hold stage now repairs with both
   corners loaded and a setup margin, and its clock stage pulls in leaves that the tree reaches late (runs 28 and 29
