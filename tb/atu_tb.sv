@@ -12,8 +12,7 @@ module atu_tb;
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_PATTERN = 1;
   localparam int TRAFFIC_RANDOM = 2;
-  localparam int CLEARING_LOW_CYCLES = 243;
-  localparam int CLEARING_HIGH_CYCLES = 297;
+  localparam int CLEARING_EDGES = 263;
   localparam int DRAIN_EDGES = 5;
   localparam int WALK_START_CYCLES = 15;
   localparam int WALK_SPACING_CYCLES = 4;
@@ -419,16 +418,15 @@ module atu_tb;
 
   // core domain, one process so that every edge is judged in one order
 
-  // The caches are cleared for about 270 cycles after a core reset, taken as 10% either way, and no ready
-  // may rise before that ends.
+  // both readies rise together at a fixed edge, the first rising edge after core_rst_n rises being edge 1
   function automatic void check_clearing_readies();
-    longint waited;
-    waited = cycle - release_cycle;
-    if (clearing_after_reset && (req_ready != 0 || cfg_in_ready)) begin
+    longint edges;
+    edges = cycle - release_cycle + 1;
+    if (clearing_after_reset && (req_ready != 0 || cfg_in_ready || edges >= CLEARING_EDGES)) begin
       clearing_after_reset = 1'b0;
-      if (waited < CLEARING_LOW_CYCLES || waited > CLEARING_HIGH_CYCLES) begin
-        report_error($sformatf("req_ready %b and cfg_in_ready %b rose %0d cycles after a core reset, expected %0d to %0d", req_ready,
-                               cfg_in_ready, waited, CLEARING_LOW_CYCLES, CLEARING_HIGH_CYCLES));
+      if (edges != CLEARING_EDGES || req_ready != 4'hF || !cfg_in_ready) begin
+        report_error($sformatf("req_ready %b and cfg_in_ready %b at edge %0d after core_rst_n rose, expected both to rise at edge %0d",
+                               req_ready, cfg_in_ready, edges, CLEARING_EDGES));
       end
     end
   endfunction
@@ -1345,7 +1343,8 @@ module atu_tb;
     core_rst_n = 1'b0;
     traffic_mode = TRAFFIC_NONE;
     $display("core reset %0d asserted at cycle %0d with %0d reads pending", index, cycle, reads_pending.size());
-    wait_cycles(12 + 7 * index);
+    // the shortest reset allowed, three rising edges, then a long one
+    wait_cycles(index == 0 ? 3 : 19);
 
     // requests that wait at the ports for the first ready after the reset; their pages were cached before it
     expected_base = 28'd0;
@@ -1490,6 +1489,91 @@ module atu_tb;
       warm_pool(first, 512);
     end
     check_reads(pool.size(), pool.size(), "every set misses after the core reset");
+  endtask
+
+  // Interface specification, section Replacement and fill order: after a core reset each victim pointer is
+  // 0 and moves once with every fill that finds its set full. The sweep run's reset leaves every set empty.
+  // In each turn seven banks fill one page into the same full set while a page of that set is invalidated
+  // in another context. That removes nothing, so no fill may be dropped and no pointer may move twice, and
+  // every page that the pointers leave must hit.
+  task automatic test_replacement_race();
+    logic [7:0] first_ctx;
+    logic [7:0] ctx;
+    logic [35:0] vpn;
+    logic [43:0] resident [BANKS][4];
+    logic [39:0] leaf_line [BANKS];
+    int victim [BANKS];
+    int set_index;
+    int spared;
+    first_ctx = 8'h48;
+    set_index = 77;
+    latency_low = 2;
+    latency_high = 2;
+    arready_percent = 100;
+
+    // walk fences left by the sweep
+    for (int k = 0; k < 8; k++) begin
+      push_packet({PACKET_CLEAR_FENCE, 8'hB0 + 8'(k), 8'h60 + 8'(k), 6'd36, 2'd0, 36'd0}, ACK_DONE);
+    end
+    wait_acks();
+
+    // four pages in one set of every bank, way by way
+    reads_seen = 0;
+    for (int way = 0; way < 4; way++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        ctx = first_ctx + 8'(b);
+        vpn = page_for(ctx, b, set_index, 14'(600 + 16 * way + b));
+        map_page(expected_base, ctx, vpn, 28'(next_random()), 4'hF);
+        resident[b][way] = {ctx, vpn};
+        victim[b] = 0;
+        push_request(b % STREAMS, {ctx, vpn});
+      end
+      wait_idle("a set of every bank filled way by way");
+    end
+    check_reads(5 * 4 * BANKS, 5 * 4 * BANKS, "four pages in one set of every bank");
+
+    for (int turn = 0; turn < BANKS; turn++) begin
+      // a new page of that set for every bank but one, held at its leaf read
+      spared = turn;
+      vpn = page_for(first_ctx, 0, set_index, 14'(700 + turn));
+      for (int b = 0; b < BANKS; b++) begin
+        if (b != spared) begin
+          ctx = first_ctx + 8'(b);
+          map_page(expected_base, ctx, vpn, 28'(next_random()), 4'hF);
+          leaf_line[b] = {table_page(expected_base, ctx, vpn, 3), vpn[8:1], 4'd0};
+          hold_armed[leaf_line[b]] = 1;
+          push_request(b % STREAMS, {ctx, vpn});
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (b != spared) begin
+          wait_held(leaf_line[b], 1);
+        end
+      end
+
+      // The leaf beats return one a cycle and the packet follows the last one at once, so that the
+      // invalidation takes effect while the middle banks of the turn read, merge and write their fills.
+      for (int k = 1; k < BANKS; k++) begin
+        release_read(leaf_line[(spared + k) % BANKS]);
+        @(posedge core_clk);
+      end
+      push_packet({PACKET_INVALIDATE, 8'hC0 + 8'(turn), first_ctx + 8'(spared), 6'd0, 2'd0, vpn}, ACK_DONE);
+      wait_idle("fills against an invalidation of another context");
+      check_reads(5 * (BANKS - 1), 5 * (BANKS - 1), "one walk for each new page");
+
+      // each new page replaced the way of its bank's pointer
+      for (int b = 0; b < BANKS; b++) begin
+        if (b != spared) begin
+          resident[b][victim[b]] = {first_ctx + 8'(b), vpn};
+          victim[b] = (victim[b] + 1) % 4;
+        end
+        for (int way = 0; way < 4; way++) begin
+          push_request(b % STREAMS, resident[b][way]);
+        end
+      end
+      wait_idle("the pages that every set keeps");
+      check_reads(0, 0, $sformatf("the pages that every set keeps after turn %0d", turn));
+    end
   endtask
 
   // Interface specification, section Replacement and fill order: a fill that is alone is started as soon as
@@ -1773,7 +1857,10 @@ module atu_tb;
       end
       "core_reset": test_core_reset();
       "bus_reset": test_bus_reset();
-      "sweep": test_sweep();
+      "sweep": begin
+        test_sweep();
+        test_replacement_race();
+      end
       "fill_wait": test_fill_wait();
       "misses", "invalidate", "faults", "backpressure", "config", "races": run_script(test_name);
       default: fail($sformatf("unknown test %s", test_name));
