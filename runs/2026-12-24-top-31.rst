@@ -1,0 +1,79 @@
+Top run 31: placement padding, on the views of the bank with the fill repair, 2026-12-24
+=======================================================================================
+
+Run 31 built the top from synthesis to global routing on 8 threads, on the views of the bank rebuilt on the miss
+queue's fill repair (record Bank rebuild on the miss queue's fill repair), and then started detailed routing. Since
+run 11, every first pass of the top's detailed routing has been about half M2 violations, most of them end-of-line
+keep-outs, and run 11's sign-off markers lay in the spine's middle rows, where 10 um bins reached 63% of cell area and
+about 20 pins per um\ :sup:`2`. Run 31 therefore adds three changes to run 30's flow:
+
+- two sites of padding on each side of every cell in global placement, and one in every legalization, the hold
+  stage's and the ECO's included (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``, ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``),
+- M2 derated by half at global routing (``TOP_GRT_M2_ADJUSTMENT``), so that its guides leave room for pin access,
+- the router's markers written after every pass (``-drc_report_iter_step 1``), since the router writes none after
+  its first.
+
+The detailed placement optimizer left 46 cells inside their neighbours' padding and stopped placement (DPL-0033),
+so it is off for the top (``ENABLE_DPO = 0``).
+
+Clock and hold stages
+---------------------
+
+The padded placement lengthened the register tree by about 60 ps::
+
+   run 30: before the balance: arrival at SS 341.3 to 473.2 ps, middle 90% 358.9 to 432.1 ps
+   run 31: before the balance: arrival at SS 380.6 to 534.5 ps, middle 90% 442.3 to 494.6 ps
+   run 31: after 1488 balance buffers: arrival at SS 478.1 to 534.4 ps, middle 90% 480.1 to 496.0 ps
+
+No late leaf needed the pull. The clock stage took 32 minutes, most of it in timing repair that stood at -99.8 ps on
+the enable of the merge's response clock gate of source 0. The hold stage reached its buffer cap in both modes, as
+in run 30 (1,003 and 1,015 buffers).
+
+Global routing
+--------------
+
+No overflow, 1,788,589 um (run 30: 1,706,686 um), M2 at 20.7%, M3 at 38.6%, M5 at 31.6%. The design repair at
+global routing inserted 143 buffers on 114 nets. ``make top-grt-timing`` on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global routing
+     - run 30
+     - run 31
+   * - setup at SS, WNS / TNS, failing endpoints
+     - -74.1 ps / -9.61 ns, 531
+     - -150.3 ps / -12.53 ns, 437
+   * - hold at FF, WNS / TNS, failing endpoints
+     - -68.2 ps / -4.37 ns, 562
+     - -52.5 ps / -6.53 ns, 854
+
+The worst setup endpoint is the enable of the merge's response clock gate of source 0 (-150.3 ps), then the
+walker's read address queue (-99.7 ps). The queue's path is the one of run 30, launched by the walker's slot state at
+580.6 ps and captured at 504.8 ps, and its data crosses about 200 um through a chain of four buffers.
+
+Detailed routing
+----------------
+
+The first pass repeated the jump of runs 25 and 30 at the same point, so the padding did not remove its cause::
+
+   Completing 10% with 79 violations.      elapsed time = 00:00:58, memory = 7686.66 (MB).
+   Completing 20% with 11231 violations.   elapsed time = 00:04:25, memory = 31640.93 (MB).
+   Completing 60% with 13993 violations.   elapsed time = 00:13:16, memory = 34984.77 (MB).
+   Completing 70% with 22946 violations.   elapsed time = 00:19:47, memory = 39025.68 (MB).
+   Number of violations = 30428.           elapsed time = 00:32:22, peak = 41277.47 (MB)
+
+The pass ended with 30,428 violations (run 30: 34,383), by type and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    314      0   1963      0     66      0     66      0
+   EOL                  0   1224      0    230      0    235      0     98      0     14      0      0
+   Metal Spacing      122    486      0   1677      0    587      0    958      0     24      0      1
+   Recheck              9   2565      0   1718      0   1274      0    454      0     31      0      3
+   Short                0   1417     69    567     45    396    205   2322     14     81      0    146
+   eolKeepOut           0   8415      0    859      0   1108      0    603      0     60      0      0
+
+M2 end-of-line keep-outs fell from 9,621 to 8,415. For scale, the bank's first pass ends at 12,268 violations on
+24,000 cells and its router reaches zero in eight passes, so the count of the top's first pass, on about 80,000
+cells, is not what stops it. The memory is: the jump between 10% and 20% of the first pass adds 24 GB, and the
+second pass started at 41 GB of the machine's 47 GB.
