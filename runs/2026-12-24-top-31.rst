@@ -16,6 +16,11 @@ about 20 pins per um\ :sup:`2`. Run 31 therefore adds three changes to run 30's 
 The detailed placement optimizer left 46 cells inside their neighbours' padding and stopped placement (DPL-0033),
 so it is off for the top (``ENABLE_DPO = 0``).
 
+.. image:: 2026-12-24-top-grt-31.png
+
+The picture is run 31 after global routing. The spine's logic is spread over more of the spine's height than in
+run 30.
+
 Clock and hold stages
 ---------------------
 
@@ -77,3 +82,35 @@ M2 end-of-line keep-outs fell from 9,621 to 8,415. For scale, the bank's first p
 24,000 cells and its router reaches zero in eight passes, so the count of the top's first pass, on about 80,000
 cells, is not what stops it. The memory is: the jump between 10% and 20% of the first pass adds 24 GB, and the
 second pass started at 41 GB of the machine's 47 GB.
+
+The second pass took 44.5 min and left 4,238 violations (run 11's capped second pass: 5,229), at a peak of
+45.5 GB::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    127      0     92      0     13      0      5
+   EOL                  0    339      0     65      0     19      0     10      0      1      0
+   Metal Spacing       54     78      0    660      0     48      0     36      0      3      0
+   Recheck              9    208      0    116      0     11      0      0      0      0      0
+   Short                0    185      2     41      0     37      0     15      0      0      0
+   eolKeepOut           0   1689      0    230      0     81      0     60      0      3      0
+
+Its marker report is the first that shows where the violations lie. ``flow/route_markers.py`` bins the markers by
+20 um tile; the densest tiles are all in the spine (x 120 to 200 um) and in its middle rows (y 160 to 420 um), the
+most at the spine's west edge beside the west column's middle banks and at its east side between y 320 and 360 um::
+
+   x (um)  y (um)  markers
+      180     340      214
+      120     380      206
+      120     220      171
+      120     400      161
+      120     360      158
+      180     320      153
+      120     200      134
+
+So the remaining violations are those of the dense spine logic, as in run 11, and not of the banks' pin gaps, the
+channels or the bus stage bands. The third pass started at 44.2 GB with 1 GB of the machine left, and the run was
+stopped so that the narrowed top and the integration checks could run. No top has yet been routed to the router's
+end. The router converges (30,428, then 4,238), so what stops the top is the router's memory, which stands at 31 GB
+after a fifth of its first pass and does not fall, and about 40 minutes a pass.
+
+Not done in this run: ECO, final, sign-off and ``make check-pins`` of the top.
