@@ -465,6 +465,14 @@ sign-off run of each level and is written by ``signoff run --record``.
      - none at global routing
      - not run
      - 308.5 x 616.4 um
+   * - 2026-12-24 top run 31 (run 30's flow with placement padding and M2 derated, on the fill-repair bank's views)
+     - synthesis to global routing, 8 threads; detailed routing's first two passes, stopped in the third
+     - -150.3 after global routing (global-route parasitics)
+     - -12,531 after global routing (SS)
+     - -52.5 after global routing (FF)
+     - none at global routing
+     - 30,428 after the first pass, 4,238 after the second (45.5 GB)
+     - 324.9 x 616.4 um
    * - 2026-12-24 bank fill-wait (rebuilt on the miss queue's fill repair)
      - synthesis to GDS, views and full sign-off, 8 threads
      - +17.1 (sign-off, SS)

@@ -7,25 +7,26 @@ through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened ban
 around a spine (`atu_top`). The narrowed revision, 16.362 um narrower, has its bank built and signed off, and its
 top built on that bank's views.
 
-![top run 30 after global routing, 2026-12-24](runs/2026-12-24-top-grt-30.png)
+![top run 31 after global routing, 2026-12-24](runs/2026-12-24-top-grt-31.png)
 
-The picture is top run 30 after global routing (2026-12-24), the run that the targets table quotes. It has no final
-database yet. The eight banks are in grey in two columns, the spine's logic lies between them, and the two fenced bus
+The picture is top run 31 after global routing (2026-12-24), on the views of the bank with the miss queue's fill
+repair. It has no final database yet. The eight banks are in grey in two columns, the spine's logic lies between them, and the two fenced bus
 stages lie across the spine about 150 um from its ends.
 
 ## Targets
 
 Each figure names the run that made it (records in `runs/`, earlier figures there too). The bank has been routed,
-repaired on its routed database and signed off, in both revisions. The top's current run (30) has been taken
-through global routing, so its figures are timed with propagated clocks on global-route parasitics.
+repaired on its routed database and signed off, in both revisions. The top's current run (31) has been taken
+through global routing and two passes of detailed routing, and its figures are timed with propagated clocks on
+global-route parasitics. The port figures are still those of run 30, on the bank's views before the fill repair.
 The last top with sign-off figures is run 14, routed in two capped passes. Every figure through an SRAM rests on its
 typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +17.1 ps (sign-off); top -74.1 ps after global routing, TNS -9.61 ns, 531 endpoints (the walker's read address queue, launched late by gated registers) | bank fill-wait 2026-12-24, top run 30 |
-| hold at FF | met | bank +1.9 ps (sign-off); top -68.2 ps after global routing (a scan input of the walker's slot registers), -41.8 ps on a D pin (u_walker.walk_rsp_id[0]), with the hold stage at its cap of about 1,000 buffers in each mode | bank fill-wait 2026-12-24, top run 30 |
-| bus clock, asynchronous to the core | 1.2 GHz | top +24.9 ps setup at SS after global routing (the first stage's gate enable) | top run 30 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +17.1 ps (sign-off); top -150.3 ps after global routing, TNS -12.53 ns, 437 endpoints (the enable of the merge's response clock gate, then the walker's read address queue, launched late by gated registers); run 30, without placement padding, -74.1 ps | bank fill-wait 2026-12-24, top runs 31 and 30 |
+| hold at FF | met | bank +1.9 ps (sign-off); top -52.5 ps after global routing, 854 endpoints, with the hold stage at its cap of about 1,000 buffers in each mode | bank fill-wait 2026-12-24, top run 31 |
+| bus clock, asynchronous to the core | 1.2 GHz | top +34.0 ps setup at SS after global routing (the first stage's gate enable) | top run 31 |
 | scan shift | 100 MHz | bank: both chains of the routed netlist shift in simulation; top: run 14's final netlist shifts through its 9 chains | bank-route 2 2026-12-21, top-route 4 (run 14) |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-final 27 |
 | west stream ports | 360 ps outside | inputs -1.0 ps setup at SS and -17.8 ps hold at FF, outputs -22.9 ps setup (req_ready[3]) and +81.4 ps hold, after global routing on global-route parasitics | top run 30 |
@@ -34,7 +35,7 @@ typical-only view.
 | partition utilization at the start | 50% | 49.9% of the core in netlist cells and macros, 50.6% with tap cells, on the frozen outline | bank-final 27 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired); top 9.1% of its own cells (routed, run 12) | bank-eco 2026-12-21, top-route 3 (run 12) |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing; its detailed routing's first pass reached 24,894 violations at 80% (38 GB) and was stopped, so no top has been routed to the router's end | bank-final 27, top run 30 |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing; detailed routing left 30,428 violations after its first pass and 4,238 after its second, at a peak of 45.5 GB of the machine's 47 GB, and was stopped in the third, so no top has been routed to the router's end | bank-final 27, top run 31 |
 | static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank within its share (sign-off's ir group passes); top 2.02% on VDD at the spine's middle rows, VSS within its bound | bank-final 27, top-route 4 (run 15) |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 9 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
@@ -98,17 +99,28 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 - The narrowed bank is signed off: SIGNOFF PASS atu_bank-narrow, 28 groups, setup +11.4 ps, hold +5.4 ps, recorded,
   on the same RTL. The ECO stage repairs slew and capacitance on its routed wires before the threshold swaps, and
   found nothing to repair in this build (record Bank rebuild on the miss queue's fill repair).
-- The top has not been routed to the router's end. Run 30, on the routed bank's views, reads -74.1 ps setup at SS
-  and -68.2 ps hold at FF after global routing on global-route parasitics. Its hold stage now repairs with both
-  corners loaded and a setup margin, and its clock stage pulls in leaves that the tree reaches late (runs 28 and 29
-  took the worst from -138.0 to -62.2 ps on the bank's clock-tree views). Its worst paths are launched late by gated
-  registers and cross long wires. Its detailed routing's first pass jumps to over 12,000 violations and 31 GB at a
-  fifth of the pass, as run 25's did, and reached 24,894 at 80% (38 GB) before it was stopped for memory. The last
-  top with sign-off figures is run 14 (-198.1 ps setup, -59.0 ps hold), and the last top run through every sign-off
-  group is run 12 (SIGNOFF FAIL). Each open item of the top has a row in `signoff/pending`.
-- The top's mutant draw catches 27 of 30 (bar 85%) and 17 of 20 in control logic. The pull-queue enable in bank 4
+- The top has not been routed to the router's end. Run 31, on the views of the bank with the fill repair, adds
+  placement padding (two sites a side in global placement, one in every legalization) and M2 derated by half at
+  global routing, aimed at the M2 end-of-line keep-outs that are half of every first routing pass. It reads
+  -150.3 ps setup at SS and -52.5 ps hold at FF after global routing on global-route parasitics. The padding
+  lengthened the register tree by about 60 ps, and run 30, without it, read -74.1 ps and -68.2 ps. The worst paths
+  are launched late by gated registers and cross long wires. Its detailed routing converges (30,428 violations after
+  the first pass, 4,238 after the second, the markers in the spine's middle rows), but the router's memory jumps to
+  31 GB a fifth of the way through the first pass and reached 45.5 GB of the machine's 47 GB in the second, each
+  pass takes about 40 minutes, and the run was stopped in the third. The last top with sign-off figures is run 14
+  (-198.1 ps setup, -59.0 ps hold), and the last top run through every sign-off group is run 12 (SIGNOFF FAIL). Each
+  open item of the top has a row in `signoff/pending`.
+- The top's mutant draw catches 27 of 30 (bar 85%) and 19 of 20 in control logic, since `test=sweep` now fills full
+  sets while an invalidation scan of another context reads them. The pull-queue enable in bank 4
   rewrites entry 1 only while the write pointer stands at that entry, and the entry is empty then, because the merge
   keeps one pull per bank outstanding. Bit 6 of bank 1's sweep counter, inverted, visits all 256 sets in another
   order and ends in the same cycle. answer_fenced stuck low in bank 7 gives an entry its own answer instead of FENCED
-  only when a walk fence covers it in the cycle it is answered, which the interface leaves to timing.
+  only when a walk fence covers it in the cycle it is answered, which the interface leaves to timing. The control
+  survivor holds bank 0's input for three cycles instead of one when a pull has waited two cycles for the pending
+  SRAM port. That changes only throughput under pull contention, for which the interface gives no figure.
+- A simulation of the bank's pending unit alone reached 11 cycles from a pull to its answer, a wait of 8 cycles for
+  the pending SRAM port, when completions arrive every cycle and a walk completion takes the freed cycle. The Model
+  checking document's bound of six cycles for that wait was not reproduced in the full block and is not confirmed.
+- The narrowed top was last taken through global routing on the narrowed bank's views before the fill repair
+  (2026-12-24, record Narrowed top); a run on the repaired bank's views was started in this build.
 - Earlier status notes, up to run 25, are kept with the runs table (`runs/README.rst`).
