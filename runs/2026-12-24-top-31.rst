@@ -113,4 +113,13 @@ stopped so that the narrowed top and the integration checks could run. No top ha
 end. The router converges (30,428, then 4,238), so what stops the top is the router's memory, which stands at 31 GB
 after a fifth of its first pass and does not fall, and about 40 minutes a pass.
 
-Not done in this run: ECO, final, sign-off and ``make check-pins`` of the top.
+Narrowed top
+------------
+
+The narrowed top was built with the same flow on the narrowed bank's views of the same rebuild, from synthesis to
+global routing on 8 threads. Global routing had no overflow (1,748,666 um). On global-route parasitics it reads
+-84.0 ps setup at SS (TNS -6.34 ns, 310 endpoints, the walker's read address queue) and -103.8 ps hold at FF (853
+endpoints, the worst on a scan input of the merge's response registers of source 1). It was not routed in detail.
+
+Not done in this run: detailed routing of the narrowed top, and ECO, final, sign-off and ``make check-pins`` of
+either top.

@@ -473,6 +473,14 @@ sign-off run of each level and is written by ``signoff run --record``.
      - none at global routing
      - 30,428 after the first pass, 4,238 after the second (45.5 GB)
      - 324.9 x 616.4 um
+   * - 2026-12-24 narrowed top with run 31's flow (on the fill-repair narrowed bank's views)
+     - synthesis to global routing, 8 threads
+     - -84.0 after global routing (global-route parasitics)
+     - -6,344 after global routing (SS)
+     - -103.8 after global routing (FF)
+     - none at global routing
+     - not run
+     - 308.5 x 616.4 um
    * - 2026-12-24 bank fill-wait (rebuilt on the miss queue's fill repair)
      - synthesis to GDS, views and full sign-off, 8 threads
      - +17.1 (sign-off, SS)

@@ -44,7 +44,7 @@ typical-only view.
 | narrowed revision, partition utilization | 56% at most | 52.5% at the start of placement (53.2% with tap cells) | narrowed bank-final 27 |
 | narrowed revision, netlist | equivalent to the frozen one | scan-inserted bank netlist database byte for byte the full-width one's (the Verilog differs only in source paths); bank's final netlist equivalent (sign-off's equiv group); top not routed | narrowed bank-final 27, narrowed bank 2026-12-24 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (setup +17.1 ps, hold +1.9 ps); narrowed bank: SIGNOFF PASS, 28 groups (setup +11.4 ps, hold +5.4 ps), both on the miss queue's fill repair; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: through global routing on the narrowed bank's views, -133.4 ps setup (one scan-input net to bank 7 at 1,012 ps of slew; -45.6 ps without it) and -45.3 ps hold, not routed in detail | bank fill-wait and narrowed bank fill-wait 2026-12-24, top-route 3 (run 12), narrowed top 2026-12-24 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (setup +17.1 ps, hold +1.9 ps); narrowed bank: SIGNOFF PASS, 28 groups (setup +11.4 ps, hold +5.4 ps), both on the miss queue's fill repair; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: through global routing on the repaired narrowed bank's views, -84.0 ps setup and -103.8 ps hold, not routed in detail | bank fill-wait and narrowed bank fill-wait 2026-12-24, top-route 3 (run 12), narrowed top with run 31's flow 2026-12-24 |
 
 Test command: `bash .ci/run`
 
@@ -121,6 +121,8 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 - A simulation of the bank's pending unit alone reached 11 cycles from a pull to its answer, a wait of 8 cycles for
   the pending SRAM port, when completions arrive every cycle and a walk completion takes the freed cycle. The Model
   checking document's bound of six cycles for that wait was not reproduced in the full block and is not confirmed.
-- The narrowed top was last taken through global routing on the narrowed bank's views before the fill repair
-  (2026-12-24, record Narrowed top); a run on the repaired bank's views was started in this build.
+- The narrowed top, built with run 31's flow on the repaired narrowed bank's views and taken through global routing
+  with no overflow, reads -84.0 ps setup at SS (the walker's read address queue) and -103.8 ps hold at FF (a scan
+  input of the merge's response registers of source 1) on global-route parasitics (record Top run 31). It has not
+  been routed in detail.
 - Earlier status notes, up to run 25, are kept with the runs table (`runs/README.rst`).
