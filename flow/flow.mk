@@ -45,6 +45,14 @@ define run_stage
 	fi
 endef
 
+# Detailed routing runs with jemalloc (Debian package libjemalloc2) in place of the C library's allocator.
+# On the top, one stretch of the router's first pass holds about 28 GB for a few minutes; the C library's
+# per-thread arenas kept that memory for the rest of the run, and the second pass then reached 45.5 GB of
+# the machine's 47, where jemalloc gives it back and the pass continues at 5 to 7 GB.
+ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+route_malloc = { test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) missing: apt-get install libjemalloc2" ; exit 1 ; } ; } && \
+  export LD_PRELOAD=$(ROUTE_MALLOC)
+
 orfs_dirs = DESIGN_CONFIG=$(CURDIR)/$(firstword $(wildcard flow/$(1)/$(REVISION).mk) flow/$(1)/config.mk) FLOW_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) \
   RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1) LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects

@@ -75,10 +75,10 @@ top-grt: top-hold
 	$(call run_stage,atu_top,grt,flow/atu_top/grt_repair.tcl,hold,$(TOP_ARGS) do-5_1_grt,5_1_grt.odb,,grt)
 
 top-route: top-grt
-	$(call run_stage,atu_top,route,/dev/null,grt,$(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,,route)
+	$(call run_stage,atu_top,route,/dev/null,grt,$(TOP_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(route_malloc),route)
 
 top-eco: top-route
-	$(call run_stage,atu_top,eco,$(ECO_INPUTS),route,$(TOP_ARGS) run,5_4_eco.odb,rm -f $(BUILD)/atu_top/5_4_eco.odb,eco)
+	$(call run_stage,atu_top,eco,$(ECO_INPUTS),route,$(TOP_ARGS) run,5_4_eco.odb,$(route_malloc) && rm -f $(BUILD)/atu_top/5_4_eco.odb,eco)
 
 top-final: top-eco
 	$(call run_stage,atu_top,final,/dev/null,eco,$(TOP_ARGS) do-6_final.sdc do-6_report do-gds,6_final.gds,cp $(BUILD)/atu_top/5_4_eco.odb $(BUILD)/atu_top/6_1_fill.odb && cp $(BUILD)/atu_top/5_route.sdc $(BUILD)/atu_top/6_1_fill.sdc,final)

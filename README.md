@@ -60,6 +60,7 @@ reason from a report, a review or a failing test, named in its commit.
 - Yosys, with its built-in slang front end
 - Verilator and Icarus Verilog
 - rumur, for `make model` (Debian package `rumur`)
+- jemalloc, which detailed routing runs with (Debian package `libjemalloc2`)
 - Python 3 with pytest, and GNU make
 
 ## Building
