@@ -454,8 +454,8 @@ routed layout have not run yet, and their rows say so.
        15 edges (8 to the bank's walk request, 4 to its transfer, 3 to the AR transfer). The interface
        specification gives 15 as exact with a walk slot free. ``test=latency`` now checks a lone miss in each of the
        eight banks at exactly 15 edges. The four-cycle spacing of grants to one bank is held by an assertion.
-     - ``test=latency`` (a lone miss, and two misses back to back whose walks start 15 and 19 edges after the
-       first request, in each bank), the walker's assertions
+     - ``test=latency`` (a lone miss, and two misses one to four edges apart whose walks start 15 and 19 edges
+       after the first request, in each bank), the walker's assertions
      - fixed
    * - W7
      - The reset of the new registers is not given, and ``pass_bank_inverted`` must reset to all ones.

@@ -1247,6 +1247,7 @@ module atu_tb;
 
   task automatic test_latency();
     int worst;
+    int stream;
     latency_low = 2;
     latency_high = 4;
     for (int b = 0; b < BANKS; b++) begin
@@ -1294,36 +1295,88 @@ module atu_tb;
     end
     $display("FIGURE walk_start_cycles %0d", first_read_at - last_accept[(BANKS - 1) % STREAMS]);
 
-    // Two misses to one bank back to back, in two contexts, so that the second walk's first read is its own
-    // context entry. The bank shows its second walk request in the cycle after the first one's transfer.
-    for (int b = 0; b < BANKS; b++) begin
-      logic [35:0] first_vpn;
-      logic [35:0] second_vpn;
-      logic [39:0] second_line;
-      int s;
-      s = (b + 1) % STREAMS;
-      first_vpn = page_for(8'h35, b, 60, 14'(20 + b));
-      second_vpn = page_for(8'h37, b, 61, 14'(30 + b));
-      map_page(expected_base, 8'h35, first_vpn, 28'(next_random()), 4'hF);
-      map_page(expected_base, 8'h37, second_vpn, 28'(next_random()), 4'hF);
-      second_line = ({expected_base, 12'd0} + {29'd0, 8'h37, 3'd0}) & ~40'hF;
-      wait_cycles(16);
-      reads_seen = 0;
-      push_request(s, {8'h35, first_vpn});
-      push_request(s, {8'h37, second_vpn});
-      wait_responses("walk starts of two misses to one bank");
-      if (last_accept[s] != previous_accept[s] + 1) begin
-        report_error($sformatf("bank %0d: two requests of stream %0d transferred %0d cycles apart", b, s,
-                               last_accept[s] - previous_accept[s]));
-      end else if (first_read_at - previous_accept[s] != WALK_START_CYCLES || second_read_address != second_line
-                   || second_read_at - first_read_at != WALK_SPACING_CYCLES) begin
-        report_error($sformatf("bank %0d: walks of two misses back to back start %0d and %0d cycles after the first request (second read %h), expected %0d and %0d",
-                               b, first_read_at - previous_accept[s], second_read_at - previous_accept[s], second_read_address,
-                               WALK_START_CYCLES, WALK_START_CYCLES + WALK_SPACING_CYCLES));
+    // Implementation plan, section Walker: a bank shows its next walk request in the cycle after a transfer.
+    // Two misses to one bank, one to four edges apart and in two contexts, so that the second walk's first read
+    // is its own context entry, therefore start 4 cycles apart. With a gap of 4 that is also the second's own start.
+    for (int gap = 1; gap <= WALK_SPACING_CYCLES; gap++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [35:0] first_vpn;
+        logic [35:0] second_vpn;
+        logic [39:0] second_line;
+        request_t second;
+        int s;
+        s = (b + gap) % STREAMS;
+        stream = s;
+        first_vpn = page_for(8'h35, b, 60, 14'(20 + b + 16 * (gap - 1)));
+        second_vpn = page_for(8'h37, b, 61, 14'(30 + b + 16 * (gap - 1)));
+        map_page(expected_base, 8'h35, first_vpn, 28'(next_random()), 4'hF);
+        map_page(expected_base, 8'h37, second_vpn, 28'(next_random()), 4'hF);
+        second_line = ({expected_base, 12'd0} + {29'd0, 8'h37, 3'd0}) & ~40'hF;
+        wait_cycles(16);
+        reads_seen = 0;
+        push_request(s, {8'h35, first_vpn});
+        second = random_access(s, 8'h37, second_vpn);
+        second.gap = gap;
+        issue_queue[s].push_back(second);
+        wait_responses("walk starts of two misses to one bank");
+        if (last_accept[s] != previous_accept[s] + gap) begin
+          report_error($sformatf("bank %0d: two requests of stream %0d transferred %0d cycles apart, expected %0d", b, s,
+                                 last_accept[s] - previous_accept[s], gap));
+        end else if (first_read_at - previous_accept[s] != WALK_START_CYCLES || second_read_address != second_line
+                     || second_read_at - first_read_at != WALK_SPACING_CYCLES) begin
+          report_error($sformatf("bank %0d: walks of two misses %0d cycles apart start %0d and %0d cycles after the first request (second read %h), expected %0d and %0d",
+                                 b, gap, first_read_at - previous_accept[s], second_read_at - previous_accept[s],
+                                 second_read_address, WALK_START_CYCLES, WALK_START_CYCLES + WALK_SPACING_CYCLES));
+        end
       end
     end
-    $display("walk starts of two misses to one bank: %0d and %0d cycles after the first request", first_read_at - previous_accept[0],
-             second_read_at - previous_accept[0]);
+    $display("walk starts of two misses to one bank: %0d and %0d cycles after the first request", first_read_at - previous_accept[stream],
+             second_read_at - previous_accept[stream]);
+  endtask
+
+  // Interface specification, sections Invalidations and Cases where requests meet: a request in the range that
+  // is in flight when an INVALIDATE takes effect gets INVALIDATED or a translation, and exactly one response.
+  // Two misses to one new page enter its bank on consecutive edges, so that the second joins the first one's
+  // walk, and the packet's transfer moves one edge at a time across their lookups.
+  task automatic test_invalidation_pairs();
+    logic [7:0] ctx;
+    ctx = 8'h4E;
+    latency_low = 2;
+    latency_high = 4;
+    arready_percent = 100;
+
+    // the case file's packets have all been acknowledged
+    packets_pushed = packets_loaded;
+    for (int offset = -4; offset <= 8; offset++) begin
+      logic [35:0] vpn;
+      request_t pair [2];
+      int index;
+      int s;
+      index = offset + 4;
+      s = index % STREAMS;
+      vpn = page_for(ctx, index % BANKS, 100 + index, 14'(900 + index));
+      map_page(expected_base, ctx, vpn, 28'(next_random()), 4'hF);
+      for (int k = 0; k < 2; k++) begin
+        pair[k] = scored_request(s, ctx, vpn, 12'(64 * k), 4'd1, 16'd63);
+        pair[k].allowed[STATUS_INVALIDATED] = 1'b1;
+      end
+      wait_cycles(16);
+      if (offset < 0) begin
+        push_packet({PACKET_INVALIDATE, 8'hD0 + 8'(index), ctx, 6'd0, 2'd0, vpn}, ACK_DONE);
+        wait_cycles(-offset);
+      end
+      issue_queue[s].push_back(pair[0]);
+      issue_queue[s].push_back(pair[1]);
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        push_packet({PACKET_INVALIDATE, 8'hD0 + 8'(index), ctx, 6'd0, 2'd0, vpn}, ACK_DONE);
+      end
+      wait_responses("two misses to one page against an INVALIDATE");
+      wait_acks();
+      wait_idle("two misses to one page against an INVALIDATE");
+      $display("invalidation pair %0d: requests at cycles %0d and %0d, packet at cycle %0d", index, previous_accept[s],
+               last_accept[s], last_config_accept);
+    end
   endtask
 
   task automatic core_reset_once(int index);
@@ -1862,7 +1915,11 @@ module atu_tb;
         test_replacement_race();
       end
       "fill_wait": test_fill_wait();
-      "misses", "invalidate", "faults", "backpressure", "config", "races": run_script(test_name);
+      "invalidate": begin
+        run_script(test_name);
+        test_invalidation_pairs();
+      end
+      "misses", "faults", "backpressure", "config", "races": run_script(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -84,16 +84,22 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 - The bank, on the frozen outline of 108.432 by 140.4 um and rebuilt on the miss queue's fill repair (a fill that is
   due no longer waits for the walker to take the bank's offered walk request), is signed off: `signoff run
   signoff/atu_bank.toml --record` ended SIGNOFF PASS atu_bank, 28 groups, setup +17.1 ps at SS, hold +1.9 ps at FF,
-  47.4 mW (record Bank rebuild on the miss queue's fill repair). Its mutant draw catches 27 of 30 (bar 26) and 15 of
+  47.4 mW (record Bank rebuild on the miss queue's fill repair). Its mutant draw catches 27 of 30 (bar 26) and 17 of
   20 in control logic (bar 14). Survivor 9 inverts the clock of miss entry 22's request
   registers, which then load half a cycle early in the allocation cycle, while every reader of those fields is gated
   by the entry's used flag. Survivor 23 stores entry 2 instead of 3 as the fill picker's last grant, which changes
   the order only if entry 3 is due again at the next choice, after its own fill, beside a higher entry. Survivor 28
-  leaves s6_valid without its own reset, so it clears at the second edge of a core reset, which lasts at least two
-  cycles. The five survivors of the control draw have no test that catches them yet: the walk picker's request
-  flag stuck at 1, the walk leader's release inverted on `!walk_req_valid` (a leader stays chosen a cycle longer
-  after its request is loaded), the lookup's invalidation flag stuck off (`!fence_kind` stuck at 0), `sweep_done`
-  stuck at 1 during the sweep, and the answer picker's last-grant update inverted.
+  leaves s6_valid without its own reset, so it clears at the second edge of a core reset, which lasts at least three
+  cycles. `test=latency` now sends two misses to one bank one to four edges apart and catches the walk leader's
+  release inverted on `!walk_req_valid`, and `test=invalidate` ends with two misses to one page against an
+  INVALIDATE moved one edge at a time, which catches the lookup's invalidation flag stuck off. The three survivors
+  of the control draw change nothing that the interface fixes, and their port traces matched the design's in all 12
+  bench runs. The walk picker's request flag stuck at 1 only resets its round-robin pointer in idle cycles, which
+  can swap the AR order of two walks of one bank, and reads of different walks may go in any order. `sweep_done`
+  forced to 1 acts only while no sweep runs, where after any reset it is 1 already, and the draw's proof reaches it
+  only from the all-zero state before a reset. The answer picker's last-grant update inverted changes which ready
+  miss entry of a bank is answered first, which moves a response by a cycle or swaps two streams' responses in
+  time, while each stream's order and values hold.
 - The walk request stop grew the bank's netlist from 21,988 to 23,253 cells after the outline had frozen. At the
   frozen outline its netlist cells and macros fill 49.9% of the core, and 50.6% with the tap cells, which the floorplan
   check prints beside the figure it holds to 50%.
