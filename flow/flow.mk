@@ -46,9 +46,9 @@ define run_stage
 endef
 
 # Detailed routing runs with jemalloc (Debian package libjemalloc2) in place of the C library's allocator.
-# On the top, one stretch of the router's first pass holds about 28 GB for a few minutes; the C library's
-# per-thread arenas kept that memory for the rest of the run, and the second pass then reached 45.5 GB of
-# the machine's 47, where jemalloc gives it back and the pass continues at 5 to 7 GB.
+# The router keeps every worker of a batch until the batch ends, which on the top's spine holds up to 38 GB.
+# The C library's arenas kept that memory after each batch, so the top's second pass reached 45.5 GB of the
+# machine's 47, where jemalloc gives it back between batches.
 ROUTE_MALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 route_malloc = { test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) missing: apt-get install libjemalloc2" ; exit 1 ; } ; } && \
   export LD_PRELOAD=$(ROUTE_MALLOC)

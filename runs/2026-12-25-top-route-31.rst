@@ -1,0 +1,71 @@
+Top run 31 routed to the end, 2026-12-25
+=========================================
+
+Run 31's global-routed database (record Top run 31) was routed in detail again on 8 threads, this time to the
+router's end. Its first two passes repeated those of the stopped attempt exactly (30,428 and 4,238 violations),
+so the router is deterministic at this thread count.
+
+Router memory
+-------------
+
+The router works the die in four checkerboard batches and keeps every worker of a batch until the whole batch has
+finished. On the top's spine a batch holds up to about 38 GB, and the memory falls again when the batch ends. With
+the C library's allocator the freed memory stayed with the process, so the stopped attempt started its third pass
+at 44.2 GB. A probe of the first pass with jemalloc (Debian package ``libjemalloc2``, preloaded) showed the same
+rise within a batch and the fall after it::
+
+   23:47:17  10.1 GB     23:49:47  29.0 GB     23:50:07  6.1 GB     (first pass, between 10% and 20%)
+
+``make top-route`` and ``make top-eco`` now preload jemalloc, and fail with the package's name where it is missing.
+The peak is the batch's own, 38.8 GB in the first two passes, so nothing else of size can run beside the top's
+router. Two attempts at the narrowed top's routing beside it were stopped at 1.3 GB of free memory (below).
+
+Detailed routing
+----------------
+
+.. image:: 2026-12-25-top-route-31.png
+
+The picture is the routed database. The spine's middle rows carry most of the wiring, as the markers of run 31's
+second pass had shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - elapsed (min)
+     - peak (GB)
+   * - 1
+     - 30,428
+     - 36.3
+     - 38.7
+   * - 2
+     - 4,238
+     - 53.6 (beside the narrowed top for 14 minutes)
+     - 38.8
+   * - 3
+     - 2,955
+     - 23.6
+     - 38.8 (the run's)
+   * - 4
+     - 93
+     - 13.8
+     -
+   * - 5 to 7 (guide and stubborn tiles)
+     - 7, 7, 0
+     - 6.3
+     -
+
+The route took 2 h 14 min and ended with no violation, 1,650,707 um of wire and 810,311 vias. The third pass's
+markers were still mostly M2 end-of-line keep-outs (1,269 of 2,955), as in every pass before it.
+
+On its own extraction (the ECO stage's parasitics) the routed database reads, with propagated clocks::
+
+   setup at SS   worst -198.40 ps   TNS -28.30 ns   823 failing endpoints
+   hold at FF    worst  -60.12 ps   TNS  -6.35 ns   701 failing endpoints
+   1,178 slew misses, no capacitance miss
+
+Setup lost 48 ps against global routing (-150.3 ps). The worst endpoints are now the walker's read address queue
+(``u_walker.g_queue[*].stored_line``, -198.4 ps), ahead of the merge's stored words of source 3 (-151.0 ps). The
+enable of the merge's response clock gate is no longer among the twelve worst. The queue's path is the one described in record Top run 31,
+launched late by the walker's gated slot state and crossing about 200 um of spine.
