@@ -95,7 +95,32 @@ foreach net [$block getNets] {
 }
 utl::info FLW 968 "$touched nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route.drc.rpt -verbose 1
+
+# The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231). That net then
+# loses its wires as well, and the routing starts again, up to three times.
+set log $::env(LOG_DIR)/5_4_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route.drc.rpt -verbose 1} message]} {
+    break
+  }
+  set stream [open $log]
+  set lines [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {$attempt > 3 || ![string match *DRT-1231* $message] || $lines eq ""} {
+    utl::error FLW 978 "detailed routing stopped: $message"
+  }
+  # the log gives the database's own name, brackets escaped
+  set pin [lindex $lines end]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 977 "no net found on $pin after DRT-1231"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  utl::warn FLW 976 "no access point on $pin: its net [[$iterm getNet] getName] is routed again"
+}
 if {[detailed_route_num_drvs]} {
   utl::warn FLW 979 "[detailed_route_num_drvs] routing violations left after the ECO's routing"
 }

@@ -83,6 +83,11 @@ top-eco: top-route
 top-final: top-eco
 	$(call run_stage,atu_top,final,/dev/null,eco,$(TOP_ARGS) do-6_final.sdc do-6_report do-gds,6_final.gds,cp $(BUILD)/atu_top/5_4_eco.odb $(BUILD)/atu_top/6_1_fill.odb && cp $(BUILD)/atu_top/5_route.sdc $(BUILD)/atu_top/6_1_fill.sdc,final)
 
+# the final stage on the routed database, without the ECO, for a top whose ECO routing has not finished
+.PHONY: top-final-route
+top-final-route: top-route
+	$(call run_stage,atu_top,final,/dev/null,route,$(TOP_ARGS) do-6_final.sdc do-6_report do-gds,6_final.gds,cp $(BUILD)/atu_top/5_route.odb $(BUILD)/atu_top/6_1_fill.odb && cp $(BUILD)/atu_top/5_route.sdc $(BUILD)/atu_top/6_1_fill.sdc,final)
+
 top-timing: top-place
 	VIEWS=$(TOP_VIEWS) RESULTS_DIR=$(BUILD)/atu_top PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/atu_top/timing.tcl > $(BUILD)/atu_top/timing.txt

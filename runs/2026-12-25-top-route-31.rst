@@ -69,3 +69,28 @@ Setup lost 48 ps against global routing (-150.3 ps). The worst endpoints are now
 (``u_walker.g_queue[*].stored_line``, -198.4 ps), ahead of the merge's stored words of source 3 (-151.0 ps). The
 enable of the merge's response clock gate is no longer among the twelve worst. The queue's path is the one described in record Top run 31,
 launched late by the walker's gated slot state and crossing about 200 um of spine.
+
+ECO stage
+---------
+
+``make top-eco`` repaired the routed database on its own extraction. Design repair fixed 347 slew misses with 338
+buffers and resized 9 cells, and hold repair inserted 1,034 buffers before it reached its cap (RSZ-0060), with
+1,176 endpoints below the 5 ps margin. Legalization moved cells by up to 44.8 um, and 3,185 nets lost their wires.
+
+Its detailed routing was no small patch. The router's first pass rips up and routes again every net of each
+worker, so the ECO's routing cost as much as the full route: 18,641 violations after 47.9 minutes and 1,721 after
+45.8 more, at a 42.9 GB peak. Ten minutes into the third pass it stopped on a pin of a net that the ECO had not
+touched::
+
+   [ERROR DRT-1231] Pin u_merge.g_source\[0\].u_source.g_order\[22\].stored_bank\[1\]$_DFF_P_/D does not have access point
+
+``flow/eco_route.tcl`` now takes the wires off the net of such a pin and routes again, up to three times. That
+retry has not run on a full ECO yet. It was checked only on this database, where it finds the pin's net
+(``net29386``) from the log line.
+
+Final stage and sign-off
+------------------------
+
+With no time left for another ECO of about two hours, ``make top-final-route`` took the routed database through the
+final stage without the ECO, so the sign-off below times the routed top as the router left it, with the 1,178 slew
+misses and the hold misses that the ECO would have repaired.
