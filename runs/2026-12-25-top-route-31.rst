@@ -94,3 +94,46 @@ Final stage and sign-off
 With no time left for another ECO of about two hours, ``make top-final-route`` took the routed database through the
 final stage without the ECO, so the sign-off below times the routed top as the router left it, with the 1,178 slew
 misses and the hold misses that the ECO would have repaired.
+
+``signoff run signoff/atu_top.toml --record`` (-j 14, 45 minutes) on that final database::
+
+   SIGNOFF FAIL atu_top (not signed off): 22 passed; failed: routing, ir, drc, lvs; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result on run 31 routed, without the ECO
+     - last figures before (run 12 or 14)
+   * - slack
+     - setup -198.4 ps at SS (825 endpoints, TNS -28.4 ns); hold -60.1 ps at FF, -53.8 ps at TT, -47.7 ps at SS
+     - setup -198.1 ps, hold -59.0 ps (run 14)
+   * - clocks
+     - clock slew passes; port skew over on one register of each clock (core_clk 75.9 ps at SS against 45.45 ps,
+       bus_clk 59.6 ps at SS against 41.65 ps)
+     - clock slew 256.7 ps at TT on 105 pins (run 14)
+   * - electrical
+     - slew over 320 ps on 1,060 pins at SS (worst 692.7 ps at the bus reset's gates); scan_out[2] without a buffer
+     - 872 pins at SS (run 14)
+   * - routing, drc, lvs
+     - every check passes (the deck ran on 410 of 2,046 windows, as for every level)
+     - 4,761 router violations, 150 DRC markers and 279 shorts after a capped route (run 12)
+   * - ir
+     - passes: VDD 1.62%, VSS 14.0 mV
+     - VDD 2.02% (run 15)
+
+The four failed groups failed only because their rows in ``signoff/pending`` were still there, and the rows are now
+removed. Every other group passed, the bench, the mutants (27 of 30, 19 of 20 in control logic) and the
+gate-level simulation among them.
+
+Narrowed top
+------------
+
+The narrowed top's routing was started twice beside the full-width top, on 6 and then 7 threads, and stopped both
+times when the machine had 1.3 GB of memory left, in its first pass (at 40% and at 10%): each router's batches take
+up to 39 GB, so the two tops can only be routed one after the other. On global-route parasitics the narrowed top
+has 44 slew misses at SS, the worst 736 ps at the bus reset's gates, and 475 ps into bank 7's ``scan_in[0]``
+(1,012 ps on the build before the fill repair).
+
+Not done in this run: the ECO's routing to its end (with the retry for DRT-1231), the narrowed top's detailed
+routing, ECO, final stage and sign-off, and ``make check-pins`` on final databases.

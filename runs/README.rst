@@ -473,6 +473,14 @@ sign-off run of each level and is written by ``signoff run --record``.
      - none at global routing
      - 30,428 after the first pass, 4,238 after the second (45.5 GB)
      - 324.9 x 616.4 um
+   * - 2026-12-25 top run 31 routed to the end (with jemalloc), sign-off without the ECO
+     - detailed routing to no violation, 8 threads; ECO stopped on DRT-1231; final stage from the routed database
+     - -198.4 sign-off
+     - -28,400 sign-off (SS)
+     - -60.1 sign-off (FF)
+     - none at global routing
+     - router 0 after seven passes; sign-off's drc, routing and lvs checks pass
+     - 324.9 x 616.4 um
    * - 2026-12-24 narrowed top with run 31's flow (on the fill-repair narrowed bank's views)
      - synthesis to global routing, 8 threads
      - -84.0 after global routing (global-route parasitics)

@@ -31,22 +31,23 @@ atu_bank-narrow,setup_slack_ns,0.011426
 atu_bank-narrow,synth_cells,23246
 atu_bank-narrow,timed_endpoints,24294
 atu_bank-narrow,wire_length_um,282539
-atu_top,bench_cycles,5888
+atu_top,bench_cycles,5930
 atu_top,bench_hit_latency_cycles,9
 atu_top,bench_translations_per_kcycle,4000
-atu_top,cell_area_um2,9743.92
+atu_top,bench_walk_start_cycles,15
+atu_top,cell_area_um2,10880.6
 atu_top,core_area_um2,198221
 atu_top,die_area_um2,200249
 atu_top,excepted_endpoints,10
 atu_top,exceptions,10
-atu_top,hold_slack_ns,-0.144172
+atu_top,hold_slack_ns,-0.060122
 atu_top,max_delays_ns,0.85
 atu_top,period_ns,0.909
-atu_top,power_mw,414.702
-atu_top,setup_slack_ns,-0.2304
-atu_top,synth_cells,47772
-atu_top,timed_endpoints,44561
-atu_top,wire_length_um,1.53232e+06
+atu_top,power_mw,424.959
+atu_top,setup_slack_ns,-0.198401
+atu_top,synth_cells,52715
+atu_top,timed_endpoints,50445
+atu_top,wire_length_um,1.65071e+06
 atu_top-narrow,bench_cycles,5888
 atu_top-narrow,bench_hit_latency_cycles,9
 atu_top-narrow,bench_translations_per_kcycle,4000

@@ -5,27 +5,27 @@ virtual addresses of four request streams through eight cached translation banks
 an AXI4 read master, fences the pages of failed walks and invalidations, and carries the egress block's 512-bit bus
 through two pipeline stages. It is built on ASAP7 at 1.1 GHz as one hardened bank (`atu_bank`) placed eight times
 around a spine (`atu_top`). The narrowed revision, 16.362 um narrower, has its bank built and signed off, and its
-top built on that bank's views.
+top built on that bank's views through global routing.
 
-![top run 31 after global routing, 2026-12-24](runs/2026-12-24-top-grt-31.png)
+![top run 31 routed, 2026-12-25](runs/2026-12-25-top-route-31.png)
 
-The picture is top run 31 after global routing (2026-12-24), on the views of the bank with the miss queue's fill
-repair. It has no final database yet. The eight banks are in grey in two columns, the spine's logic lies between them, and the two fenced bus
-stages lie across the spine about 150 um from its ends.
+The picture is top run 31 routed in detail to no violation (2026-12-25), on the views of the bank with the miss
+queue's fill repair. The eight banks are in grey in two columns, the spine's logic and most of the wiring lie between
+them, and the two fenced bus stages lie across the spine about 150 um from its ends.
 
 ## Targets
 
 Each figure names the run that made it (records in `runs/`, earlier figures there too). The bank has been routed,
-repaired on its routed database and signed off, in both revisions. The top's current run (31) has been taken
-through global routing and two passes of detailed routing, and its figures are timed with propagated clocks on
-global-route parasitics. The port figures are still those of run 30, on the bank's views before the fill repair.
-The last top with sign-off figures is run 14, routed in two capped passes. Every figure through an SRAM rests on its
+repaired on its routed database and signed off, in both revisions. The top's current run (31) has been routed in
+detail to the router's end and run through every sign-off group without its ECO stage, whose routing stopped
+(record Top run 31 routed to the end). The port figures are still those of run 30, on the bank's views before the
+fill repair. Every figure through an SRAM rests on its
 typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +17.1 ps (sign-off); top -150.3 ps after global routing, TNS -12.53 ns, 437 endpoints (the enable of the merge's response clock gate, then the walker's read address queue, launched late by gated registers); run 30, without placement padding, -74.1 ps | bank fill-wait 2026-12-24, top runs 31 and 30 |
-| hold at FF | met | bank +1.9 ps (sign-off); top -52.5 ps after global routing, 854 endpoints, with the hold stage at its cap of about 1,000 buffers in each mode | bank fill-wait 2026-12-24, top run 31 |
+| core clock, setup at SS (0.63 V, 100 C) | 1.1 GHz | bank +17.1 ps (sign-off); top -198.4 ps (sign-off, routed without the ECO), TNS -28.4 ns, 825 endpoints, the worst the walker's read address queue launched late by its gated slot state; -150.3 ps on the same run after global routing | bank fill-wait 2026-12-24, top run 31 routed 2026-12-25 |
+| hold at FF | met | bank +1.9 ps (sign-off); top -60.1 ps at FF (sign-off, routed without the ECO), 562 endpoints in the functional mode, most on scan inputs | bank fill-wait 2026-12-24, top run 31 routed 2026-12-25 |
 | bus clock, asynchronous to the core | 1.2 GHz | top +34.0 ps setup at SS after global routing (the first stage's gate enable) | top run 31 |
 | scan shift | 100 MHz | bank: both chains of the routed netlist shift in simulation; top: run 14's final netlist shifts through its 9 chains | bank-route 2 2026-12-21, top-route 4 (run 14) |
 | uncertainty | setup 3% of the period, hold 8 ps | in the constraints; sign-off's sdc check passes | bank-final 27 |
@@ -35,8 +35,8 @@ typical-only view.
 | partition utilization at the start | 50% | 49.9% of the core in netlist cells and macros, 50.6% with tap cells, on the frozen outline | bank-final 27 |
 | plain channels between partitions | 12 um at most | 10.704 to 10.896 um | top-place 6 |
 | SLVT cells | 28% at most | bank 0.9% (routed and repaired); top 9.1% of its own cells (routed, run 12) | bank-eco 2026-12-21, top-route 3 (run 12) |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, no overflow at global routing; detailed routing left 30,428 violations after its first pass and 4,238 after its second, at a peak of 45.5 GB of the machine's 47 GB, and was stopped in the third, so no top has been routed to the router's end | bank-final 27, top run 31 |
-| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank within its share (sign-off's ir group passes); top 2.02% on VDD at the spine's middle rows, VSS within its bound | bank-final 27, top-route 4 (run 15) |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | bank M2 to M6, sign-off's routing check passes; top M2 to M7, routed in detail to no violation in seven passes (2 h 14 min on 8 threads, 38.8 GB peak) | bank-final 27, top run 31 routed 2026-12-25 |
+| static IR drop per rail | 3% (top 2.0%, bank 1.0%) | bank within its share (sign-off's ir group passes); top 1.62% on VDD and 14.0 mV on VSS, sign-off's ir group passes | bank-final 27, top run 31 routed 2026-12-25 |
 | translation hit latency, west pins to west pins | 9 core cycles at most | 9 | bench `test=latency` |
 | sustained throughput on evenly spread hits | 4 translations per cycle | 4000 per 1000 cycles | bench `test=workload` |
 | size | about 208,000 cells and 56 macros | 8 x 23,253 bank cells and 52,488 top cells after synthesis, 56 macros | bank-final 27, top run 23 synthesis |
@@ -44,7 +44,7 @@ typical-only view.
 | narrowed revision, partition utilization | 56% at most | 52.5% at the start of placement (53.2% with tap cells) | narrowed bank-final 27 |
 | narrowed revision, netlist | equivalent to the frozen one | scan-inserted bank netlist database byte for byte the full-width one's (the Verilog differs only in source paths); bank's final netlist equivalent (sign-off's equiv group); top not routed | narrowed bank-final 27, narrowed bank 2026-12-24 |
 | narrowed revision, west, north and south pins | unchanged | 1,706 of 1,706 unchanged and 266 east pins in order, placed tops compared (`make check-pins`) | narrowed 2026-12-22 |
-| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (setup +17.1 ps, hold +1.9 ps); narrowed bank: SIGNOFF PASS, 28 groups (setup +11.4 ps, hold +5.4 ps), both on the miss queue's fill repair; top: not signed off, last run through `signoff` is run 12 (SIGNOFF FAIL); narrowed top: through global routing on the repaired narrowed bank's views, -84.0 ps setup and -103.8 ps hold, not routed in detail | bank fill-wait and narrowed bank fill-wait 2026-12-24, top-route 3 (run 12), narrowed top with run 31's flow 2026-12-24 |
+| sign-off, both revisions, every level | SIGNOFF PASS | bank: SIGNOFF PASS, 28 groups (setup +17.1 ps, hold +1.9 ps); narrowed bank: SIGNOFF PASS, 28 groups (setup +11.4 ps, hold +5.4 ps), both on the miss queue's fill repair; top: SIGNOFF FAIL on the routed database without the ECO, open on slack (-198.4 ps setup, -60.1 ps hold), clocks (port skew on one register of each clock) and electrical (slew), every other group passing its checks; narrowed top: through global routing on the repaired narrowed bank's views, -84.0 ps setup and -103.8 ps hold, not routed in detail | bank fill-wait and narrowed bank fill-wait 2026-12-24, top run 31 routed 2026-12-25, narrowed top with run 31's flow 2026-12-24 |
 
 Test command: `bash .ci/run`
 
@@ -106,17 +106,22 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
 - The narrowed bank is signed off: SIGNOFF PASS atu_bank-narrow, 28 groups, setup +11.4 ps, hold +5.4 ps, recorded,
   on the same RTL. The ECO stage repairs slew and capacitance on its routed wires before the threshold swaps, and
   found nothing to repair in this build (record Bank rebuild on the miss queue's fill repair).
-- The top has not been routed to the router's end. Run 31, on the views of the bank with the fill repair, adds
-  placement padding (two sites a side in global placement, one in every legalization) and M2 derated by half at
-  global routing, aimed at the M2 end-of-line keep-outs that are half of every first routing pass. It reads
-  -150.3 ps setup at SS and -52.5 ps hold at FF after global routing on global-route parasitics. The padding
-  lengthened the register tree by about 60 ps, and run 30, without it, read -74.1 ps and -68.2 ps. The worst paths
-  are launched late by gated registers and cross long wires. Its detailed routing converges (30,428 violations after
-  the first pass, 4,238 after the second, the markers in the spine's middle rows), but the router's memory jumps to
-  31 GB a fifth of the way through the first pass and reached 45.5 GB of the machine's 47 GB in the second, each
-  pass takes about 40 minutes, and the run was stopped in the third. The last top with sign-off figures is run 14
-  (-198.1 ps setup, -59.0 ps hold), and the last top run through every sign-off group is run 12 (SIGNOFF FAIL). Each
-  open item of the top has a row in `signoff/pending`.
+- The top is routed but not signed off. Run 31, on the views of the bank with the fill repair, adds placement
+  padding (two sites a side in global placement, one in every legalization) and M2 derated by half at global
+  routing. Its detailed routing reached no violation in seven passes (2 h 14 min on 8 threads). The router keeps
+  every worker of a batch until the batch ends, up to 38.8 GB on the top, and runs with jemalloc, which gives that
+  memory back between batches where the C library's allocator did not. The ECO stage's routing is a full first pass
+  as well: it stopped ten minutes into its third pass on a pin that the router found no access point for
+  (DRT-1231), and the retry that the ECO now makes for such a pin has not yet run on a full ECO. `make
+  top-final-route` therefore took the routed database through the final stage without the ECO, and `signoff run
+  signoff/atu_top.toml --record` on it ended SIGNOFF FAIL (record Top run 31 routed to the end). Its routing, drc, lvs and ir
+  groups pass every check and failed only because their pending rows were left, which are now removed, so the open
+  items are slack, clocks and electrical. Setup misses
+  by 198.4 ps at SS (825 endpoints), the worst on the walker's read address queue, launched late by its gated slot
+  state, and hold by 60.1 ps at FF (562 endpoints, most on scan inputs). Slew is over 320 ps on 1,060 pins at SS,
+  the worst at the bus reset's gates (693 ps). The padding lengthened the register tree by about 60 ps, and run 30,
+  without it, read -74.1 ps setup after global routing against run 31's -150.3 ps. Each open item of the top has a
+  row in `signoff/pending`.
 - The top's mutant draw catches 27 of 30 (bar 85%) and 19 of 20 in control logic, since `test=sweep` now fills full
   sets while an invalidation scan of another context reads them. The pull-queue enable in bank 4
   rewrites entry 1 only while the write pointer stands at that entry, and the entry is empty then, because the merge
@@ -130,6 +135,8 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   checking document's bound of six cycles for that wait was not reproduced in the full block and is not confirmed.
 - The narrowed top, built with run 31's flow on the repaired narrowed bank's views and taken through global routing
   with no overflow, reads -84.0 ps setup at SS (the walker's read address queue) and -103.8 ps hold at FF (a scan
-  input of the merge's response registers of source 1) on global-route parasitics (record Top run 31). It has not
-  been routed in detail.
+  input of the merge's response registers of source 1) on global-route parasitics (record Top run 31). It has 44
+  slew misses at SS there, the worst 736 ps at the bus reset's gates, and 475 ps into bank 7's `scan_in[0]`. It has
+  not been routed in detail: two attempts beside the full-width top's routing and ECO were stopped when the machine
+  had 1.3 GB of memory left, since each router's batches need up to 39 GB.
 - Earlier status notes, up to run 25, are kept with the runs table (`runs/README.rst`).
