@@ -152,7 +152,9 @@ routed layout have not run yet, and their rows say so.
      - Each source has a 4-entry reorder buffer at the merge over the head and the next three, which captures one
        push a cycle, the head's first. Every other push becomes a notice and its slot is pulled later. Only pulls
        stop acceptance. Dispatch lets a header overtake an older one only within that window.
-     - ``test=workload``, ``test=hashed``, ``test=backpressure``, and the messages model
+     - ``test=workload``, ``test=hashed``, ``test=backpressure``, ``test=misses`` (a miss and a hit of one stream
+       moved one edge at a time against each other behind a held miss, so that both complete in one cycle inside the
+       window, for three pairs of banks), and the messages model
      - passes
    * - D3
      - A walk marked by an invalidation then failed on the old tables and broadcast a walk fence, and requests after

@@ -1732,6 +1732,68 @@ module atu_tb;
     check_reads(later_reads, later_reads, "one walk for every page that missed, none for the hit");
   endtask
 
+  // Interface specification, section Ordering and flow control: responses of a stream leave in request order, and
+  // every accepted request gets exactly one response. The stream's oldest request misses and is held at its leaf,
+  // so its response cannot come first. The next one misses in another bank, and the third hits. The miss's leaf
+  // beat and the hit move one edge at a time against each other, so that in one of the steps both responses
+  // complete in the same cycle behind the held one. Each pair of banks is run in both roles.
+  task automatic test_window_pairs();
+    localparam int PAIRS = 3;
+    int hit_bank [PAIRS] = '{0, 1, 3};
+    int miss_bank [PAIRS] = '{1, 0, 6};
+    int head_bank [PAIRS] = '{2, 2, 4};
+    logic [7:0] ctx;
+    int index;
+    ctx = 8'h4F;
+    latency_low = 2;
+    latency_high = 4;
+    arready_percent = 100;
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [35:0] hit_page;
+      hit_page = page_for(ctx, hit_bank[p], 10, 14'(700 + p));
+      map_page(expected_base, ctx, hit_page, 28'(next_random()), 4'hF);
+      push_request(p % STREAMS, {ctx, hit_page});
+      wait_idle("the pages that hit");
+      for (int offset = -24; offset <= 24; offset++) begin
+        logic [35:0] head_page;
+        logic [35:0] miss_page;
+        logic [39:0] head_leaf;
+        logic [39:0] miss_leaf;
+        int s;
+        index = 64 * p + offset + 24;
+        s = index % STREAMS;
+        head_page = page_for(ctx, head_bank[p], 20 + offset + 24, 14'(1000 + index));
+        miss_page = page_for(ctx, miss_bank[p], 20 + offset + 24, 14'(1200 + index));
+        map_page(expected_base, ctx, head_page, 28'(next_random()), 4'hF);
+        map_page(expected_base, ctx, miss_page, 28'(next_random()), 4'hF);
+        head_leaf = {table_page(expected_base, ctx, head_page, 3), head_page[8:1], 4'd0};
+        miss_leaf = {table_page(expected_base, ctx, miss_page, 3), miss_page[8:1], 4'd0};
+        hold_armed[head_leaf] = 1;
+        hold_armed[miss_leaf] = 1;
+        push_request(s, {ctx, head_page});
+        push_request(s, {ctx, miss_page});
+        wait_held(head_leaf, 1);
+        wait_held(miss_leaf, 1);
+        wait_cycles(4);
+        if (offset < 0) begin
+          push_request(s, {ctx, hit_page});
+          wait_cycles(-offset);
+          release_read(miss_leaf);
+        end else begin
+          release_read(miss_leaf);
+          wait_cycles(offset);
+          push_request(s, {ctx, hit_page});
+        end
+        wait_cycles(60);
+        release_read(head_leaf);
+        wait_responses("a miss and a hit completing behind a held miss");
+        wait_idle("a miss and a hit completing behind a held miss");
+      end
+      $display("window pairs: hit in bank %0d, miss in bank %0d, behind a miss in bank %0d", hit_bank[p], miss_bank[p],
+               head_bank[p]);
+    end
+  endtask
+
   task automatic test_bus_reset();
     latency_low = 2;
     latency_high = 20;
@@ -1919,7 +1981,11 @@ module atu_tb;
         run_script(test_name);
         test_invalidation_pairs();
       end
-      "misses", "faults", "backpressure", "config", "races": run_script(test_name);
+      "misses": begin
+        run_script(test_name);
+        test_window_pairs();
+      end
+      "faults", "backpressure", "config", "races": run_script(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

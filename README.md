@@ -130,6 +130,10 @@ The design is not signed off. Its open items are listed in `signoff/pending` wit
   only when a walk fence covers it in the cycle it is answered, which the interface leaves to timing. The control
   survivor holds bank 0's input for three cycles instead of one when a pull has waited two cycles for the pending
   SRAM port. That changes only throughput under pull contention, for which the interface gives no figure.
+- `test=misses` ends with a miss and a hit of one stream whose responses are moved one edge at a time against each
+  other behind a held miss, for three pairs of banks, so that in one step of each sweep both complete in the same
+  cycle inside the merge's reorder window. A capture select that takes more than one push of a cycle then merges
+  two responses into one buffer entry and loses the other, and the run ends on a missing response.
 - A simulation of the bank's pending unit alone reached 11 cycles from a pull to its answer, a wait of 8 cycles for
   the pending SRAM port, when completions arrive every cycle and a walk completion takes the freed cycle. The Model
   checking document's bound of six cycles for that wait was not reproduced in the full block and is not confirmed.
